@@ -1,0 +1,719 @@
+Orpine-SF snoop filter slice
+============================
+
+Orpine-SF is the snoop filter slice of one core in a 64-core processor. It sits
+between the core's coherence agent and the L1 data cache, whose single tag port
+is shared by loads, stores and snoops. The slice answers every snoop from the
+fabric and forwards to the tag port only those that it cannot prove useless. It
+takes four snoops a cycle, one from each fabric snoop channel, and forwards at
+most one a cycle. The block is built flat as one level, ``orpine_sf``, on ASAP7
+at 1.0 GHz, with about 48,000 cells and eight ``fakeregfile_128x64`` macros.
+
+The filter scheme follows Design and Implementation of the Blue Gene/P Snoop
+Filter (HPCA 2008), sections Multi-component port filters, Stream registers,
+Stream registers: cache wrapping, and Snoop cache. The ports, registers and
+every rule that the agent must keep are given in the Orpine-SF interface, which
+you need beside this one.
+
+Data flow
+---------
+
+Each fabric snoop channel feeds its own port filter, and the four filters work
+independently. A snoop is registered at the north edge, looked up in three
+filters at once and decided four cycles after it was sampled. Its response
+leaves one cycle later. A passed snoop joins its port's forward queue, and a
+round-robin merge sends one queue head a cycle to the agent on ``fwd_*``.
+
+Fills come from the agent on one channel, at most one every second cycle. A
+fill updates the stream registers, marks its L1 slot in the wrap tracker and
+removes its line from all four snoop caches. Every snoop in flight is compared
+with every fill whose effects it cannot yet see, and such a snoop is passed.
+
+Slice packets on channel 0 read and write the configuration registers and start
+the memory built-in self-test (BIST). Their answers leave on ``cfg_*``.
+
+Throughout, cycle s is the cycle in which a snoop is valid at the pins, sampled
+at the edge ending s, and cycle f is the same for a fill.
+
+Filter rules
+------------
+
+A port filters a snoop, that is, answers it as not forwarded and drops it, when
+all of the following hold in its decision stage S4:
+
+* it is a snoop with opcode 0 (invalidate), and CTRL.filter_en is 1,
+* no must-pass condition holds (see below),
+* at least one of the three filters proves the line absent from the L1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Filter
+     - Proves the line absent when
+   * - Range
+     - some range r has range_en[r] set and base_r <= addr <= limit_r, compared
+       as 38-bit unsigned line addresses, both ends included. Software sets the
+       ranges over memory that is not shared.
+   * - Stream
+     - stream_on is 1 and no valid register of either stream set matches the
+       address, where register r matches when ``((addr ^ base_r) & mask_r)``
+       is zero. The register state used is that of cycle s+2.
+   * - Snoop cache
+     - the port's own snoop copy, read at the edge ending s+1, holds a valid way
+       at index addr[6:0] whose tag equals addr[37:7]. The hit is forced to 0
+       if the cache was in its init walk or in BIST during cycle s+1.
+
+Opcodes 1 to 7 are never filtered. Every snoop that is not filtered is passed,
+answered with ``rspP_forwarded`` = 1 and queued, whatever its opcode.
+
+Stream registers
+----------------
+
+The stream unit holds two sets of ``STREAM_REGS`` registers, each a valid bit,
+a 38-bit base and a 38-bit mask. ``STREAM_REGS`` is a parameter of
+``sf_stream`` and of the top, 8 by default, and may be 6 to 10. One set is
+active, selected by the index A, and the other holds history. Together the two
+sets hold a superset of the lines in the L1, because a register is only ever
+widened, and a set is cleared only when every line it could describe has left
+the L1.
+
+Affinity
+~~~~~~~~
+
+For a fill with line address addr, each valid register r of the active set gets
+two scores from ``d_r = (addr ^ base_r) & mask_r``, using the register state of
+cycle f+2:
+
+* the leading score L_r, the number of consecutive zero bits of d_r counted from
+  bit 37 downwards (0 to 38),
+* the Hamming distance H_r, the number of one bits in d_r.
+
+CTRL.affinity_hamming selects the rule. With 0, the best register has the
+largest L_r. With 1, it has the smallest H_r. A tie goes to the lowest index.
+The best register is worse than the threshold when L_best < CTRL.threshold
+(mode 0) or H_best > CTRL.threshold (mode 1). The threshold resets to 32.
+
+Update
+~~~~~~
+
+The fill then changes exactly one register of the active set:
+
+1. If no register of the active set is valid, register 0 takes the fill
+   (valid, base = addr, mask = all ones).
+2. Else, if the best register is worse than the threshold and some register
+   of the active set is invalid, the lowest-index invalid one takes the fill
+   in the same way.
+3. Else the best register joins the fill. Its mask loses the bits in which the
+   fill differs from its base (``mask &= ~(addr ^ base)``), and its base stays.
+
+The update is written at the edge ending f+3. A fill may arrive two cycles after
+the previous one, and it computes its scores from the state of its own cycle
+f+2, which already holds that update. This two-cycle loop is the one that extra
+pipeline stages cannot shorten, and it sets the stream unit's timing.
+
+Wrap tracker and swap
+~~~~~~~~~~~~~~~~~~~~~
+
+The wrap tracker (``sf_wrap``) holds one bit for each L1 slot, indexed by
+``fill_set * 8 + fill_way`` (1,024 bits), and a 10-bit count of bits set. A
+fill whose slot bit is clear sets it. If the count was 1,023, that fill
+completes the wrap: every line that was in the L1 at the last swap has since
+been replaced.
+
+At the edge ending f+3 of the fill that completes the wrap, in this order:
+
+1. the fill's own update goes into the current active set A,
+2. the history set 1-A is cleared (all registers invalid) and becomes active,
+   so A becomes 1-A,
+3. every tracker bit and the count are cleared (the completing fill's slot is
+   not set in the new tracker),
+4. stream_on becomes 1.
+
+The completing fill therefore lies in the set that is kept. After reset both
+sets are invalid, A is 0, the tracker is clear and stream_on is 0, so the
+stream filter stays off until the first wrap. It cannot be on earlier because
+the slice does not know which lines the L1 took while the slice was in reset.
+
+Snoop caches
+------------
+
+Each port owns a snoop cache (``sf_snoop_cache``) of 2 ways by 128 sets that
+holds lines already invalidated, as in Design and Implementation of the Blue
+Gene/P Snoop Filter (HPCA 2008), section Snoop cache. The index is addr[6:0]
+and the tag addr[37:7] (31 bits). One set is one 64-bit row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Bit 63
+     - Bits 62:32
+     - Bit 31
+     - Bits 30:0
+   * - way 1 valid
+     - way 1 tag
+     - way 0 valid
+     - way 0 tag
+
+The cache is held twice, in two macros. The snoop copy is read by the port's
+snoops and the fill copy by fills. Both copies get every write in the same
+cycle with the same data and write mask, so they never differ.
+
+Removal
+~~~~~~~
+
+A fill reads the fill copy of all four ports at index fill_addr[6:0] (address
+sampled at the edge ending f+2), finds every way whose valid bit is set and
+whose tag equals the fill's, and clears those ways in both copies at the edge
+ending f+4. A removal always wins the write port.
+
+Insert
+~~~~~~
+
+An invalidate is inserted into its port's cache only when the agent accepts it
+on ``fwd_*`` (``fwd_valid`` and ``fwd_ready`` both 1 in cycle a). Inserting
+any earlier would let a second invalidate of the line be filtered while the
+first still waits in a queue. Each queue entry carries lookup_hit (its own
+lookup found the line) and the two valid bits its lookup read.
+
+The insert reaches the port's insert stage in cycle a+1 and is written at the
+edge ending a+1, unless a removal holds the write port in that cycle. Then it
+waits in a one-entry buffer and tries again every cycle. A newer insert of the
+same port replaces a waiting one. An insert is dropped when any of these holds:
+
+* its own lookup_hit was 1,
+* its line equals that of an insert of the same port accepted in one of the
+  three previous cycles,
+* in any cycle while it is waiting, its write cycle included, a fill in F1,
+  F2, F3 or F4 carries its line,
+* the init walk or BIST is running.
+
+The third rule is needed because a removal clears only the ways that its own
+read found. Dropping an insert only costs filtering, never correctness.
+
+The insert takes the lowest way that was invalid in its lookup's valid bits.
+If both were valid it takes the way named by the port's victim pointer, a
+single bit that toggles after each insert written into the way it names. A
+line can still end up in both ways, for instance when two inserts of one line
+are accepted more than three cycles apart. That is safe because a removal
+clears every way holding the line.
+
+Init walk
+~~~~~~~~~
+
+After reset and after BIST, each cache writes zeros to rows 0 to 127, one row
+a cycle. After reset the walk writes row k at the edge ending cycle R+k (R is
+defined under Reset). While it runs, lookups miss and inserts and removals are
+dropped, and STATUS.init_busy reads 1.
+
+Must-pass window
+----------------
+
+A snoop sampled in cycle s must pass when a fill of the same 38-bit line address
+was presented in any cycle f with s-3 <= f <= s+4. A fill presented at s-4 or
+earlier has removed its line at the edge ending s at the latest, before the
+snoop-copy read at the edge ending s+1, and its stream update was written by
+the edge ending s-1. A fill presented at s+4 is the last one that the decision
+register can still see. A fill presented at s+5 or later finds the response
+already at the pins, and the agent's rule that a new line becomes readable no
+earlier than two cycles after its fill keeps that response ahead of the line.
+
+The window is built from these compares of the port's own address:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Snoop stage
+     - Fill stage
+     - Fill presented in cycle
+   * - S1
+     - F1, F2, F3, F4
+     - s, s-1, s-2, s-3
+   * - S2
+     - F1
+     - s+1
+   * - S3
+     - F1
+     - s+2
+   * - S4
+     - F1
+     - s+3
+   * - S4
+     - pins
+     - s+4
+
+The S4 compare with the pins is the one path from an input port that does not
+start at a register. ``fill_valid`` and ``fill_addr`` go through a 38-bit
+equality compare into each port's decision register, so that compare is kept to
+a few gate levels.
+
+Pipelines
+---------
+
+Stage Xn names the register contents during cycle s+n or f+n.
+
+.. list-table:: Snoop pipeline, each port
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S1
+     - s+1
+     - Input register in the north strip and opcode decode. Range compares,
+       registered into S2. Snoop-copy read address, sampled by the macro at the
+       edge ending s+1. The address goes to the stream unit, which registers
+       its own copy at the edge ending s+1. Window compare with F1 to F4.
+   * - S2
+     - s+2
+     - Snoop-copy row out of the macro, registered at the end of the cycle. The
+       stream unit compares its copy with all 2 x ``STREAM_REGS`` registers (16
+       with eight a set) and registers the match bits. Window compare with F1.
+   * - S3
+     - s+3
+     - Tag compare of both ways. The stream unit ORs the port's registered
+       match bits and returns the result, registered into S4. Window compare
+       with F1.
+   * - S4
+     - s+4
+     - Decision. Window compares with F1 and with the fill at the pins. The
+       response register, the queue write and, for a slice packet, the
+       configuration access take effect at the edge ending s+4.
+   * - S5
+     - s+5
+     - Response at the pins. A passed snoop is visible in its queue. A filtered
+       snoop's credit release is counted.
+
+.. list-table:: Fill pipeline
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - F1
+     - f+1
+     - Input register (``sf_fill_in``). The same unit keeps the valid bit and
+       address of F1 to F4 for the window compares and the insert drop rule.
+   * - F2
+     - f+2
+     - Address registered at the stream unit, at each snoop cache and at the
+       wrap tracker. Fill-copy read address, sampled at the edge ending f+2.
+       Affinity scores from the state of cycle f+2, registered. The tracker
+       reads the slot bit and registers whether the fill completes the wrap.
+   * - F3
+     - f+3
+     - Fill-copy row out, way match registered. Best register chosen and its
+       update written at the edge ending f+3, with the swap if the fill
+       completes the wrap. Tracker bit set, or the tracker cleared on a swap,
+       at the same edge.
+   * - F4
+     - f+4
+     - Removal written to both copies of every port whose row holds the line,
+       at the edge ending f+4.
+
+Every lookup whose S1 falls in cycle f+5 or later, that is every snoop sampled
+at f+4 or later, sees all of the fill's effects. A fill therefore reaches every
+lookup within 5 cycles, as the Orpine-SF requirements ask.
+
+Forward queues and merge
+------------------------
+
+Each port has a 12-entry queue (``sf_fwd_queue``), written at the edge ending
+s+4. An entry holds the line address, opcode[2:0], the requester ID,
+lookup_hit and the two valid bits of the lookup. The merge (``sf_fwd_merge``)
+takes the queue heads in round-robin order into an output register backed by a
+skid register. ``fwd_ready`` drives only the output and skid registers, so its
+late input meets a short path. Order is kept within a port and is free across
+ports. With ``fwd_ready`` high the merge sends one forward every cycle.
+
+A queue cannot overflow, because each entry holds a credit until it leaves the
+queue, and a channel has as many credits as the queue has entries.
+
+Credits and the return counter
+------------------------------
+
+Each channel has 12 credits. The agent's counter starts at 12 together with the
+slice, and the slice sends no initial credit pulses. Each snoop or slice packet
+uses one credit, and the slice releases it:
+
+* for a filtered snoop and for every slice packet, in cycle s+5, when its
+  response or configuration answer leaves (or would leave, for a dropped
+  packet),
+* for a passed snoop, when it leaves its queue for the output stage.
+
+A filtered snoop and a passed snoop of one port can release in the same cycle,
+so ``sf_port_in`` keeps a return counter per port. It adds up to two releases a
+cycle and pulses ``snpP_credit`` once per cycle while it is non-zero. A release
+counted at the edge ending cycle c can pulse in cycle c+1 at the earliest.
+
+Twelve credits let one channel forward every cycle on its own. A passed snoop
+sampled in cycle s can leave its queue at the edge ending s+5 at the earliest,
+its credit pulses in s+6, and the agent can reuse it in s+7. That loop of 7
+cycles grows to about 9 with a turn of the round robin and the agent's own
+register, which leaves 3 credits spare (estimate).
+
+Configuration
+-------------
+
+The configuration registers live in ``sf_cfg``. A slice packet of channel 0
+reaches them from port 0's S4 stage. A write takes effect at the edge ending
+s+4, and a read returns the value held in cycle s+4. Either is answered on
+``cfg_*`` in cycle s+5, the same latency as a snoop response. The register map
+and every field are in the Orpine-SF interface.
+
+Reset and the first cycle after reset
+-------------------------------------
+
+There is one clock domain, so a reset always resets the whole slice. ``rst_n``
+is asynchronous and passes through ``sf_sync``, two flip-flops without reset.
+The internal reset ``rst`` is active high and is ``!rst_n`` in test mode and
+the synchronized ``!rst_n`` otherwise. Every flip-flop is reset synchronously,
+because ASAP7 scan flip-flops have no asynchronous reset, so ``clk`` must run
+while ``rst_n`` is low. Control state is reset. Wide datapath registers may go
+without reset, but every output port is driven from a reset register, so no
+output is unknown after reset.
+
+Let E0 be the first rising edge at which ``rst_n`` is sampled high. The
+synchronizer passes it at E0 and E1, ``rst`` falls just after E1, and E2 is the
+first edge at which the logic works. The cycle that ends at E2 is called R. A
+snoop or fill presented in cycle R is the first one taken, and anything
+presented earlier is ignored. In test mode the synchronizer is bypassed and R
+is the cycle that ends at E0.
+
+Entry into reset is also synchronized. If D0 is the first rising edge at which
+``rst_n`` is sampled low, the flip-flops are reset at D2 (at D0 in test mode)
+and at every later edge until reset ends. While ``rst`` is high the slice sends no credit pulse,
+response, forward or configuration answer, ignores snoops and fills, and holds
+every output low.
+
+A reset in mid-traffic discards every snoop that the slice holds. Snoops whose
+response has not left get none, and queued forwards are lost. The agent shares
+``rst_n`` with the slice, so its credit counters return to 12 with it, and it
+must invalidate its whole L1 whenever the slice is reset. Every reset of the
+agent also resets the slice.
+
+Memory BIST
+-----------
+
+``sf_mbist`` runs a March C- test on all eight macros at once, with write data of
+all zeros and all ones and the full write mask. A write of BIST.data[0] = 1
+starts it, and such a write is ignored while BIST is busy. The expected row is
+compared one cycle after the read edge, when the data leaves the macro. While
+BIST runs it owns the macros, filter writes are dropped and lookups miss. The
+range and stream filters keep working, so traffic goes on.
+
+At the end, STATUS.bist_done becomes 1 and STATUS.bist_fail holds one sticky
+bit per macro (m = 2P + copy, copy 0 being the snoop copy). Both clear when the
+next BIST starts. The init walk follows at once, and STATUS.init_busy rises in
+the cycle in which bist_busy falls. BIST and its walk end within 2,048 cycles
+of the write that started them.
+
+Clocks, modes and clock gates
+-----------------------------
+
+There is one clock, ``clk``. In the func mode it is the 1.0 GHz mesh clock, a
+quarter of the DDR5-8000 DRAM clock. In scan shift the tester drives 100 MHz
+on the same pin, asynchronous to the mesh clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Period
+     - Use
+   * - func
+     - 0
+     - 0
+     - 1.0 ns
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - load and unload the eight scan chains
+   * - capture
+     - 0
+     - 1
+     - 1.0 ns
+     - at-speed capture, synchronizer bypassed
+
+Clock gates (``sf_clock_gate``, one ICGx1_ASAP7_75t_R each) cover the stream
+registers, the wrap tracker, the configuration registers and the queue entries.
+Each gate's test enable is ``scan_en``, and each enable includes ``rst``, so a
+synchronous reset reaches the registers behind a closed gate. Eight scan chains
+are stitched by location after the first global placement. ``scan_out`` is
+tied to 0 in the RTL.
+
+Units and size
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 10 14
+
+   * - Unit
+     - Module
+     - Copies
+     - Planned cells (all copies)
+   * - Snoop input, opcode decode, credits
+     - ``sf_port_in``
+     - 4
+     - 1,000
+   * - Port pipeline, fill window, decision, response
+     - ``sf_port_filter``
+     - 4
+     - 4,400
+   * - Range compares
+     - ``sf_range``
+     - 1
+     - 3,000
+   * - Stream registers, compares, affinity
+     - ``sf_stream``
+     - 1
+     - 16,000
+   * - Wrap tracker
+     - ``sf_wrap``
+     - 1
+     - 3,500
+   * - Snoop cache control
+     - ``sf_snoop_cache``
+     - 4
+     - 4,800
+   * - Forward queues
+     - ``sf_fwd_queue``
+     - 4
+     - 5,200
+   * - Forward merge and output stage
+     - ``sf_fwd_merge``
+     - 1
+     - 500
+   * - Fill input and distribution
+     - ``sf_fill_in``
+     - 1
+     - 300
+   * - Configuration registers
+     - ``sf_cfg``
+     - 1
+     - 1,500
+   * - Memory BIST
+     - ``sf_mbist``
+     - 1
+     - 1,500
+   * - Wrappers
+     - ``sf_sram_128x64``, ``sf_clock_gate``, ``sf_sync``
+     -
+     - 100
+   * - Logic cells
+     -
+     -
+     - 41,800
+   * - Buffers added by repair (estimate)
+     -
+     -
+     - 6,000
+   * - Placed design
+     -
+     -
+     - about 47,800
+
+About 6,600 of the cells are flip-flops (estimate). The stream unit moves the
+size most. One step of ``STREAM_REGS``, one register more in each set, costs
+about 2,000 cells.
+
+The size is counted as the logic cells of the synthesized netlist, without
+buffers and ties, as the sign-off size check counts it. After the first
+synthesis ``STREAM_REGS`` is set, within 6 to 10, to bring that logic count
+nearest 48,000, and the value is recorded with that run. If the count is still far off at either end, the planned size here is
+corrected. The design is neither padded nor cut to reach a size.
+
+Memories
+--------
+
+The eight macros are ``fakeregfile_128x64``: 128 rows of 64 bits, 8.36 x 33.6
+um, one read port and one write port with clocks ``rclk`` and ``wclk``, a write
+mask, and all pins on one long edge on M4. Macro m belongs to port m/2, even m
+being the snoop copy and odd m the fill copy. Both clocks are ``clk``. Each
+macro sits behind ``sf_sram_128x64``. The kit's Verilog for this macro has the
+wrong ports, so the project keeps its own model.
+
+A read registers its row at the rising edge of ``rclk`` when ``ren_in`` is 1
+and holds it otherwise. A write at the rising edge of ``wclk`` stores
+``(row & ~wmask) | (wdata & wmask)``. A read and a write of one row at the same
+edge return the old row. The read clock-to-output time is 218 ps at the typical
+corner. The macro has a typical timing view only, so it is timed with a 10%
+derate (240 ps), and every figure that rests on it is an estimate.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The planned cells take about 6,000 um\ :sup:`2` (47,800 cells at an average of
+0.125 um\ :sup:`2`, estimate). The macros take 8 x 8.36 x 33.6 = 2,247
+um\ :sup:`2`. At 54% utilization the core needs (6,000 + 2,247) / 0.54 =
+15,270 um\ :sup:`2`, which at 2:1 is about 175 x 87.5 um. The die must hold the
+east bump column at x = 175 um, so it is at least 178 x 89 um. The core follows
+from the synthesized cell area at 54% utilization, and any difference to the
+die goes into the core margin. The long edge faces north.
+
+Pins
+~~~~
+
+All 389 wide-interface pins are on the north edge in the order given in the
+Orpine-SF interface, spread evenly at about 0.45 um. Each channel's 62 pins then
+span about 28 um, so the four channels cover x = 0 to about 112 um, and the
+forward, fill and configuration pins follow to the east. The 20 clock, reset
+and test pins are on the south edge, east of the last macro pair.
+
+Regions
+~~~~~~~
+
+Each region is sized from its cell area, buffers included, at a local density
+of 65%. With the planned cells that is about 0.22 um\ :sup:`2` of region for
+each logic cell. The regions below hold about 9,200 um\ :sup:`2` of the 13,060
+um\ :sup:`2` left beside the macros, and the rest is keep-out and spare room.
+They are resized from the first synthesis, and the figures here are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 14 30
+
+   * - Region
+     - Contents
+     - Area, um\ :sup:`2`
+     - Place (x, y in um)
+   * - North strip
+     - input and output registers, ``sf_port_in``, ``sf_fill_in``
+     - 360
+     - full width, about 3 um deep
+   * - Port slice p
+     - ``sf_port_filter`` p and its share of ``sf_range``
+     - 4 x 400
+     - under channel p's pins, x = 28p to 28p + 28, about 14 um deep
+   * - Macro pair p
+     - snoop copy west, fill copy east, ``sf_snoop_cache`` p in the channel
+       between them
+     - 4 x 260 (channel)
+     - under channel p, flush with the south edge, 33.6 um high
+   * - Stream unit
+     - ``sf_stream``
+     - 3,520
+     - centred at about x = 85, between the port slices and the macro pairs,
+       spreading west over the pairs, about 104 x 34 um
+   * - East
+     - ``sf_fwd_queue``, ``sf_fwd_merge``, ``sf_cfg``, ``sf_mbist``
+     - 1,880
+     - east of the stream unit, under the forward, fill and configuration pins
+   * - South-east
+     - ``sf_wrap``, ``sf_sync``
+     - 770
+     - east of the macro pairs
+
+In each macro pair the two copies stand with their long edges north to south
+and are mirrored, so both pin edges face the channel between them. The channel
+holds the tag compares, the write arbiter, the insert buffer and hold buffers.
+Its width follows from its cells: about 260 um\ :sup:`2` over 33.6 um is about 8
+um, so a pair is about 25 um wide and fits under its channel's 28 um of pins.
+The north strip carries no upper power straps beyond what its own rows need,
+so that the pin escape keeps its tracks.
+
+Power grid
+----------
+
+Bumps sit on a 50 um grid offset 25 um from the lower-left corner of the die.
+Columns alternate by net and are the only feed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Net
+     - Bump columns, x in um
+     - Bump rows, y in um
+   * - VDD
+     - 25, 125
+     - 25, 75
+   * - VSS
+     - 75, 175
+     - 25, 75
+
+That gives four bumps per rail. M9 straps run north to south across the whole
+die, widest under the bump columns, and the bumps are given to sign-off as
+points along the straps under each pad. Wide M8 straps run east to west. M7, M6
+and M5 carry the current down to the M1 and M2 rails, and M5 straps cross every
+macro to reach its M4 supply pins.
+
+The rails are not loaded alike. The VSS column at x = 75 um is the nearest one
+for everything from the west edge to about x = 125 um, which holds the macros,
+the port slices and most of the stream unit. Taking power in proportion to
+region area with 2 mW for each macro, at 55 mW that column carries about 28 mA
+a bump against about 11 mA on each bump at x = 175 um (estimate). M8 therefore
+has more VSS straps west of x = 75 um. The bump currents are recomputed from the
+placed design's power, and the grid is first checked against a uniform current
+map at the estimated peak before placement.
+
+The peak workload is four random snoops every cycle, a fill every second cycle,
+and the forward channel busy every cycle. The first estimate at that load is 50
+to 60 mW in all, 3.2 to 3.8 W/mm\ :sup:`2` over a 178 x 89 um die, with each
+macro counted at 2 mW (estimate, there is no power model for the macro).
+
+The specification's limit is a static drop within 3% per rail at 1.25 times
+peak power. Drop is linear in current, so at the peak workload itself the limit
+is 3 / 1.25 = 2.4%, which is 16.8 mV of 0.70 V at the typical corner.
+
+Timing
+------
+
+Setup is checked at the slow corner, SS at 0.63 V and 100 C, with 5% on-chip
+variation derates early and late. Hold is checked there and at the fast corner,
+FF at 0.77 V and 0 C. Clock uncertainty is 30 ps for setup and 8 ps for hold.
+The macros have only a typical view and get a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 48
+
+   * - Ports
+     - Budget
+     - Left inside the slice at 1.0 ns, before setup and derate
+   * - Snoop inputs ``snp*``
+     - input 400 ps
+     - 570 ps to the input register in the north strip
+   * - Fills ``fill_*``, ``fwd_ready``
+     - input 500 ps
+     - 470 ps to the fill input register, the skid register and, through the
+       S4 compare, each port's decision register
+   * - Responses ``rsp*``, credits ``snp*_credit``
+     - output 400 ps
+     - 570 ps from the clock pin through the output register
+   * - Configuration answers ``cfg_*``
+     - output 450 ps
+     - 520 ps
+   * - Forwards ``fwd_*``
+     - output 500 ps
+     - 470 ps, the tag port lying beyond the agent
+
+Every other input enters a register in the north strip and every output leaves
+one, so the only deep boundary path is the S4 compare with the fill pins. It
+runs from the fill pins at about x = 135 um to port 0's decision register near
+x = 15 um. Some 120 um of buffered wire, a 38-bit equality tree of about six
+levels and the decision gate take about 300 ps at the slow corner against the
+470 ps budget (estimate). Because the minimum input delay is 0, every input
+register needs a data delay of at least its clock insertion delay plus hold
+time, so hold buffers on the 254 input bits are expected.
+
+The inner paths with the least room are the affinity loop (scores in F2,
+choice and update in F3), the 64 stream compares in S2 and the fill-window
+compares. The snoop-copy read path is short: 240 ps of derated clock-to-output
+leaves about 700 ps to the S2 register.
+
+SLVT cells make up at most 28% of all cells, counted by the project's own
+script. Signals are routed on M1 to M7, and M8 and M9 carry power only.
