@@ -1,0 +1,231 @@
+Protocol models
+===============
+
+The snoop filter answers an invalidate as not forwarded only when it can prove that the L1 does not hold the line.
+That proof depends on the order in which snoops, fills, snoop cache writes and forwards meet, so it is checked in two
+Murphi models before the RTL is written. You run both with::
+
+    model/check.sh
+
+The script generates each verifier with rumur (2 threads), compiles it with ``cc -O2 -mcx16 -pthread``, runs it with a
+limit of 300 s and prints one line per run. Builds and logs go to ``build/model/``. A run that finds an error where none is
+expected, fails to build or reaches the time limit counts as a failure, and the script then exits with 1. The limit can be
+lowered with ``MODEL_TIMEOUT`` (seconds), which is how a failing run was shown: with ``MODEL_TIMEOUT=5`` the long runs
+report ``FAIL: no result within 5 s`` and the script exits with 1.
+
+Each model has constants that select the original timing, in which an invalidate is inserted into the snoop cache
+when it is queued and S4 is not compared with the fill at the pins. The script sets them in a copy of the model, and
+the runs that use them must fail with a named error. Such runs print ``failed as expected`` together with the error, and
+any other outcome is a failure.
+
+Message model
+-------------
+
+``model/sf_messages.m`` models the messages between the fabric, one or two slice ports, the agent with its forward queue and
+tag port, and the L1. There is no clock. Each step is one message or one agent action, in any order that the rules allow.
+
++-----------------+-------------------------------------------------------------------------------------------------+
+| Agent           | Behaviour in the model                                                                          |
++=================+=================================================================================================+
+| Fabric          | Sends an invalidate or a read snoop on a port while it holds a credit.                          |
++-----------------+-------------------------------------------------------------------------------------------------+
+| Slice port      | Decides its oldest snoop. An invalidate is filtered when no must-pass mark is set and either the |
+|                 | stream filter is on and neither stream set holds the line, or the port's snoop cache holds it.  |
+|                 | A passed snoop is queued. A filtered one returns its credit at once.                            |
++-----------------+-------------------------------------------------------------------------------------------------+
+| Forward channel | Moves the head of any port's queue to the agent and returns its credit. An invalidate is        |
+|                 | inserted into that port's snoop cache at this point.                                            |
++-----------------+-------------------------------------------------------------------------------------------------+
+| Fill            | Presented into an empty L1 way for a line that the L1 does not hold (rule 1). It removes the    |
+|                 | line from every snoop cache, adds it to the active stream set, sets the wrap tracker slot and   |
+|                 | marks every undecided snoop of the line as must pass. The L1 installs the line later.           |
++-----------------+-------------------------------------------------------------------------------------------------+
+| Agent           | Applies accepted forwards in order at the tag port (rule 3). A forward of a line whose fill was |
+|                 | presented before its acceptance acts on that fill once it is installed. It acts on a filtered   |
+|                 | response only after every forward accepted before the response arrived is applied (rule 4). It  |
+|                 | can evict a readable line at any time.                                                          |
++-----------------+-------------------------------------------------------------------------------------------------+
+
+The slice's fill effects are atomic in this model. The pipeline model checks that the real timing gives the same result.
+A snoop cache entry may be lost at any time, which stands for victim replacement, dropped inserts and the init walk.
+
+Checks:
+
+* A filtered invalidate is safe. When the agent acts on the response, no L1 way holds the line readable with data from a fill
+  presented before the decision. No such fill may become readable later unless a forward has killed it.
+* Credits are conserved on every port, and no credit is returned while the fabric holds all of them.
+* Every credit can return (a liveness property, so no state can deadlock).
+* After the first wrap, the two stream sets together hold every line that the L1 holds or is filling.
+* Unexpected messages are errors: a snoop into a full input stage, a passed snoop into a full queue, a credit beyond the
+  limit, a forward with an unknown opcode, and a stale mark on an empty way.
+
+Size: one set of two L1 ways, two lines, and a snoop cache and a stream set that can each hold both lines. The one-port
+run has 2 credits, and both invalidates and read snoops. The two-port run has 1 credit per port and invalidates only. The
+agent accepts one forward at a time, and each port holds at most as many unacted responses as it has credits.
+
+Left out: the range filter, because it rests on software keeping those lines out of the L1 and has no order to check; cycle
+timing; configuration packets, BIST and reset; snoop cache capacity beyond two lines; the order of responses, which
+is kept by construction because each port decides in order.
+
+Pipeline model
+--------------
+
+``model/sf_pipeline.m`` models one port cycle by cycle. One rule is one clock edge, and the rule's parameters are the inputs
+in that cycle: a snoop, a fill (line and way), ``fwd_ready`` and an L1 eviction. The model contains:
+
+* snoop stages S1 to S4 with the fill window compares S1 against F1 to F4, S2, S3 and S4 against F1, and S4 against the
+  fill at the pins;
+* fill stages F1 to F4;
+* a snoop cache of one set and two ways, with its snoop-copy read at the edge ending s+1 and fill-copy read at the edge ending
+  f+2, a read and a write of one row at the same edge returning the old row;
+* the insert stage and one-entry buffer, the way choice by lookup and victim pointer, the three-cycle insert history,
+  and the drop rules;
+* the removal at the edge ending f+4, which wins the write port;
+* a forward queue of 2 entries, an output register and acceptance on ``fwd_ready``;
+* the stream unit with one register in each of two sets, affinity by leading matching bits, the update at the edge ending f+3,
+  the swap and ``stream_on``;
+* a wrap tracker of two slots, one for each L1 way;
+* an L1 of two ways, which installs a fill two cycles after it was presented (rule 2) and kills a line when a forward is
+  accepted (rules 3 and 4).
+
+Fills are at most every second cycle. The fabric sends a snoop only while fewer than 2 snoops are in S1 to S4, the queue and
+the output register together. The model starts from any L1 contents with every table empty and the stream filter off.
+
+Checks:
+
+* A filtered invalidate never concerns a line that the L1 holds, or will hold from a fill presented in or before the
+  cycle of the decision (S4). The check is made after every forward accepted up to that cycle has been applied.
+* A line in the snoop cache is never held by the L1, except while a fill of that line is in F1 to F4.
+* While the stream filter is on, every L1 line whose fill has left F3 matches a valid register of one of the sets.
+* A passed snoop never meets a full queue.
+
+Each proof source is checked in a run of its own, with two lines: the snoop cache with the stream unit off, and the stream
+unit with the snoop cache off. Both together, or three lines, did not finish within the limit (more than 7 million states). The
+split is sound for safety because a snoop filtered by one source has no effect on the other source's state, and the
+fabric could equally have left that snoop out.
+
+Left out: the range filter; the other three ports and their own snoop caches, which a fill also clears; the init walk and BIST;
+configuration and reset; read snoops; the skid register and the credit return counter (the model holds a credit until
+acceptance, so fewer snoops are in flight than the design allows); the Hamming affinity mode and thresholds other than an
+exact match; more than one register per set; and L1 installs later than two cycles after the fill. With the check
+formulated as above, none of the three checks depends on when the L1 installs a line, because a line still being filled
+already counts as held.
+
+Decisions taken to write the models
+-----------------------------------
+
+The specification needs each of these, and the RTL must follow them. Where it does not, the model must be changed and run
+again.
+
+#. A fill's data includes every write whose invalidate the slice decided before the fill was presented. A fill presented
+   in the decision cycle (s+4) or later may be older than the invalidate. The must-pass window s-3 <= f <= s+4 relies on this,
+   and the interface document must state it as a rule for the fabric.
+#. An invalidate answered as not forwarded is safe if the line is absent when the agent acts on the response, or is
+   present only from a fill presented after the decision. Checking "absent" alone would reject correct behaviour.
+#. Rule 4 covers forwards accepted in a cycle before the one in which the response is at the pins. A forward accepted in
+   that same cycle need not be applied first.
+#. Rule 3 covers fills presented in a cycle before the forward's acceptance. A fill at the pins in the acceptance cycle
+   is not covered, and it need not be, because its data is newer (decision 1).
+#. A removal uses the write port only when the fill-copy read found the line in at least one way. A removal with no match
+   does not delay an insert.
+#. When the insert stage and the buffer both hold an insert and the write port is free, the insert stage writes and the
+   buffered insert is dropped.
+#. The three-cycle insert history holds every accepted invalidate of the port, including those whose insert was dropped
+   because their lookup hit.
+#. The stream proof is ``stream_on`` and no match, with both taken from the register state in cycle s+2.
+#. The removal's way match comes from the fill-copy row read at the edge ending f+2. An insert written after that read is
+   not seen by the match, and the fill window drops every insert of the same line pending in F1 to F4.
+
+Results
+-------
+
+Runs of ``model/check.sh`` with 2 threads, final timing unless the run name says otherwise. The times are from three
+runs on a shared machine. Two threads search in parallel, so the state count at which a failing run stops, and the
+counterexample that it finds first, can change from run to run.
+
++-----------------------------------------+---------------------------------+---------------+---------+
+| Run                                     | Result                          | States        | Time    |
++=========================================+=================================+===============+=========+
+| messages_one_port                       | pass                            | 2,299,912     | 45-47 s |
++-----------------------------------------+---------------------------------+---------------+---------+
+| messages_two_ports                      | pass                            | 3,463,474     | 76-98 s |
++-----------------------------------------+---------------------------------+---------------+---------+
+| messages_insert_when_queued             | fails as expected (case 1)      | about 500     | < 1 s   |
++-----------------------------------------+---------------------------------+---------------+---------+
+| messages_without_rule_3                 | fails as expected (case 4)      | about 11,000  | < 1 s   |
++-----------------------------------------+---------------------------------+---------------+---------+
+| messages_without_rule_4                 | fails as expected (case 5)      | about 1,000   | < 1 s   |
++-----------------------------------------+---------------------------------+---------------+---------+
+| pipeline_snoop_cache                    | pass                            | 1,075,178     | 45-48 s |
++-----------------------------------------+---------------------------------+---------------+---------+
+| pipeline_stream                         | pass                            | 518,675       | 28-33 s |
++-----------------------------------------+---------------------------------+---------------+---------+
+| pipeline_original_snoop_cache           | fails as expected (case 1 or 3) | about 50,000  | 1 s     |
++-----------------------------------------+---------------------------------+---------------+---------+
+| pipeline_original_stream                | fails as expected (case 2)      | about 110,000 | 3-4 s   |
++-----------------------------------------+---------------------------------+---------------+---------+
+| pipeline_no_pin_compare_snoop_cache     | fails as expected (case 3)      | about 50,000  | 1-3 s   |
++-----------------------------------------+---------------------------------+---------------+---------+
+| pipeline_insert_when_queued             | fails as expected (case 1)      | about 55,000  | 2 s     |
++-----------------------------------------+---------------------------------+---------------+---------+
+| pipeline_insert_when_queued_cache_check | fails as expected (case 1)      | about 7,000   | < 1 s   |
++-----------------------------------------+---------------------------------+---------------+---------+
+
+The whole script takes about 4.5 minutes. The final timing passes every check, and the original timing fails in both
+models.
+
+Counterexamples and testbench cases
+-----------------------------------
+
+Cycle s is the cycle in which the snoop is at the pins, f that of the fill and a that of the forward's acceptance. In
+every case the filter is enabled and the ranges are off. Each case becomes a directed test, and its expected outcome is
+the final timing's.
+
+Case 1: second invalidate behind an unsent first (insert when queued)
+  Line X is in the L1, the stream filter is off, and ``fwd_ready`` is low.
+
+  * Cycle 0: invalidate X on port 0. At cycle 5 it is answered as forwarded and it waits in the forward output.
+  * Cycle 5: a second invalidate X on port 0.
+  * Cycle 10: its response. With the original timing the first invalidate was inserted at the edge ending cycle 5, the
+    second one's lookup hit, and it is answered as not forwarded while X is still valid in the L1.
+  * Expected: forwarded = 1 for both. Neither is in the snoop cache until it is accepted. After ``fwd_ready`` rises, both
+    leave in order on ``fwd_*``.
+
+Case 2: fill at the pins while the snoop is in S4 (stream proof)
+  The stream filter is on and no register of either set matches X (for example, just after a swap in which X was not
+  filled). X is not in the L1.
+
+  * Cycle s: invalidate X.
+  * Cycle s+2: the stream compare finds no match.
+  * Cycle s+4: fill of X at the pins. The original timing compares S4 only with F1, so it does not see this fill.
+  * Expected: forwarded = 1 at s+5. With the original timing, the response is not forwarded, and the L1 then fills X with
+    data that misses the invalidate.
+
+Case 3: fill at the pins while the snoop is in S4 (snoop cache proof)
+  The stream filter is off. An invalidate of X was forwarded and accepted while X was not in the L1, so X is in the
+  port's snoop cache.
+
+  * Cycle s: invalidate X. Its lookup at the edge ending s+1 hits.
+  * Cycle s+4: fill of X at the pins.
+  * Expected: forwarded = 1 at s+5. Repeat with the fill at every offset f - s from -6 to +6. Forwarded = 1 is expected
+    from -6 to +4: at -6 to -4 the removal comes before the lookup, and at -3 to +4 the snoop must pass. At +5 and +6,
+    forwarded = 0 is expected.
+
+Case 4: forward accepted while its line's fill is pending (rule 3)
+  The stream filter is off, and X is neither in the L1 nor in the snoop cache.
+
+  * Cycle f: fill of X into some way.
+  * Cycle f+1: invalidate X. It must pass, and it is accepted at a. The testbench's L1 model installs X after a.
+  * After the insert at a+1, a second invalidate X hits in the snoop cache and is filtered.
+  * Expected: the second response is not forwarded. The testbench's L1 model must apply the first forward to X when X is
+    installed, so X is never valid there. If it does not, X becomes valid with data older than the second invalidate,
+    which is the fault that rule 3 prevents.
+
+Case 5: accepted forward applied before a filtered response (rule 4, insert timing)
+  The stream filter is off, X is in the L1, and ``fwd_ready`` is high.
+
+  * Cycle 0: invalidate X. It is accepted at cycle a and inserted at the edge ending a+1.
+  * Cycle a: a second invalidate X. Its lookup at the edge ending a+1 reads the old row. Expected: forwarded = 1.
+  * Cycle a+1: a third invalidate X. Its lookup sees the insert. Expected: forwarded = 0 at a+6.
+  * The testbench's agent must apply the forward accepted at a before it checks the third response. Without rule 4 the
+    response is acted on while X is still valid.
