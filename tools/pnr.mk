@@ -1,0 +1,143 @@
+# Layout flow with laypnr in OpenROAD-flow-scripts
+
+LAYOUT_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME      ?= /opt/orfs/flow
+LAYOUT_CONFIG   = $(LAYOUT_ROOT)/flow/config.mk
+LAYOUT_WORK    ?= $(LAYOUT_ROOT)/build/flow
+LAYOUT_NETLIST ?= $(LAYOUT_ROOT)/build/synth/orpine_sf.synth.v
+LAYOUT_SDC     ?= $(LAYOUT_ROOT)/constraints/orpine_sf.sdc
+LAYOUT_CORES   ?= 6
+LAYOUT_TOOL     = /usr/local/bin/laypnr
+LAYOUT_VIEWER  ?= openroad
+LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/orpine_sf/base
+LAYOUT_LOGS     = $(LAYOUT_WORK)/logs/asap7/orpine_sf/base
+LAYOUT_FLOW     = $(LAYOUT_ROOT)/flow
+
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+  NUM_CORES=$(LAYOUT_CORES) SKIP_REPORT_METRICS=1
+
+# Write a database out as DEF for the open tools and sign-off
+define layout_def
+	ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_TOOL) -exit -no_init -threads $(LAYOUT_CORES) $(FLOW_HOME)/scripts/write_def.tcl \
+	  > $(LAYOUT_LOGS)/$(notdir $(2)).log 2>&1
+endef
+
+.PHONY: floorplan place placed-def placed-netlist cts grt route gds final-netlist layout-check layout-picture layout-density \
+  layout-timing layout-clean
+
+# Netlist and constraints
+# Each stage runs again when its input database or its own scripts change, and the stages after it follow.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
+	cp $< $@
+
+$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# Floorplan, pins, macros, taps and grid
+$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_CONFIG) $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/pins.tcl $(LAYOUT_FLOW)/scan.tcl $(LAYOUT_FLOW)/hooks/post_floorplan.tcl
+	$(ORFS) do-2_1_floorplan
+
+$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_RESULTS)/2_1_floorplan.odb $(LAYOUT_FLOW)/macros.tcl
+	$(ORFS) do-2_2_floorplan_macro
+
+$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb $(LAYOUT_FLOW)/pdn.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(LAYOUT_RESULTS)/2_floorplan.def: $(LAYOUT_RESULTS)/2_floorplan.odb
+	$(call layout_def,$<,$@)
+
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.def
+
+# Placement
+$(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb: $(LAYOUT_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io
+
+$(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb
+	$(ORFS) do-3_2_place_iop
+
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(LAYOUT_FLOW)/scan.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl
+	$(ORFS) do-3_3_place_gp
+
+$(LAYOUT_RESULTS)/3_4_place_resized.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/3_place.odb
+	$(call layout_def,$<,$@)
+
+# Write the placed netlist for the equivalence check
+$(LAYOUT_RESULTS)/3_place.v: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_ROOT)/scripts/write_netlist.tcl
+	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_3_place NETLIST_STAGE=3_place
+
+place: $(LAYOUT_RESULTS)/3_place.odb
+placed-def: $(LAYOUT_RESULTS)/3_place.def
+placed-netlist: $(LAYOUT_RESULTS)/3_place.v
+
+# Clock tree
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(LAYOUT_RESULTS)/4_cts.def: $(LAYOUT_RESULTS)/4_cts.odb
+	$(call layout_def,$<,$@)
+
+cts: $(LAYOUT_RESULTS)/4_cts.def
+
+# Routing
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LAYOUT_RESULTS)/5_route.def: $(LAYOUT_RESULTS)/5_route.odb
+	$(call layout_def,$<,$@)
+
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+route: $(LAYOUT_RESULTS)/5_route.def
+
+# Final reports and GDS
+$(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_FLOW)/hooks/pre_final_report.tcl
+	$(ORFS) do-finish
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+gds: $(LAYOUT_RESULTS)/6_final.gds
+
+# Write the final netlist again from the final database, without taps and fill
+# The final report writes one too, so this runs whenever it is asked for.
+final-netlist: $(LAYOUT_RESULTS)/6_final.def
+	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_6_final NETLIST_STAGE=6_final
+
+# Checks and pictures of the placed design, in the open tools
+layout-check: $(LAYOUT_RESULTS)/3_place.def
+	LAYOUT_DEF=$< LAYOUT_CONFIG=$(LAYOUT_CONFIG) \
+	  $(LAYOUT_VIEWER) -exit -no_init -threads 1 $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
+
+layout-picture: $(LAYOUT_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(LAYOUT_WORK)/placed.png \
+	  $(LAYOUT_VIEWER) -exit -no_init -threads 1 $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+
+layout-density: $(LAYOUT_RESULTS)/3_place.def
+	LAYOUT_DEF=$< $(LAYOUT_VIEWER) -exit -no_init -threads 1 $(LAYOUT_ROOT)/scripts/density.tcl
+
+layout-clean:
+	rm -rf $(LAYOUT_WORK)
+
+# Timing of a saved stage, such as TIMING_STAGE=3_place
+TIMING_STAGE ?= 3_place
+layout-timing: $(LAYOUT_RESULTS)/$(TIMING_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) \
+	  TIMING_STAGE=$(TIMING_STAGE)
