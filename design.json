@@ -18,21 +18,60 @@
     "rtl/orpine_sf.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "orpine_sf_tb",
-    "files": ["tb/models/fakeregfile_128x64.v", "tb/sf_ref_model.sv", "tb/orpine_sf_tb.sv"],
+    "files": [
+      "tb/models/fakeregfile_128x64.v",
+      "tb/sf_ref_model.sv",
+      "tb/orpine_sf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=slice[2].u_snoop_cache +fault_macros=30",
+      "+test=config",
+      "+test=wrap",
+      "+test=directed"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/sf_ref_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/orpine_sf.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Design and Implementation of the Blue Gene/P Snoop Filter (HPCA 2008)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/orpine_sf.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and Implementation of the Blue Gene/P Snoop Filter (HPCA 2008)"
+    ]
+  }
 }

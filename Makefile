@@ -1,0 +1,53 @@
+# Orpine-SF build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CONFIG := signoff/orpine_sf.toml
+HANDOFF := build/handoff
+
+include tools/synth.mk
+include tools/eq.mk
+include tools/pnr.mk
+include tools/sim.mk
+
+.PHONY: help model signoff-ci early ci placed-equivalence signoff signoff-timing handoff
+
+help:
+	@echo "make ci                  checks run on every landing"
+	@echo "make sim                 testbench runs on the RTL"
+	@echo "make sim-four-state      reset run in four states"
+	@echo "make model               protocol models (outside CI)"
+	@echo "make synth cells         synthesis and cell count"
+	@echo "make place               layout through detailed placement"
+	@echo "make gds                 layout to GDS"
+	@echo "make signoff             full sign-off run on the routed layout"
+	@echo "make handoff             hand-off views in $(HANDOFF)"
+
+# Protocol models
+model:
+	bash model/check.sh
+
+# Sign-off groups that need only the sources
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+
+# Constraints and taps on the placed design
+early: placed-def
+	signoff run $(SIGNOFF_CONFIG) --early $(R)/3_place.def --out build/signoff/early -j 8
+
+# Placed netlist against the RTL
+placed-equivalence: placed-netlist
+	$(MAKE) --no-print-directory equivalence NETLIST=$(R)/3_place.v
+
+# Checks on every landing
+ci: signoff-ci sim-four-state synth cells place layout-check placed-equivalence early
+	@echo "ci: all checks passed"
+
+# Full sign-off on the routed layout
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
+
+# Slack and electrical checks between layouts
+signoff-timing: gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/timing
