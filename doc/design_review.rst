@@ -5,7 +5,8 @@ The plan of Orpine-SF was reviewed before design work, against the Orpine-SF
 requirements alone, by working concrete cases through it. Rows R1 to R11 come
 from that review. The architecture then changed, and the changed plan got the
 same review, which gave rows C1 to C4. Each fix below is part of the plan. The
-testbench runs named in the table are described in the Orpine-SF test plan.
+testbench runs named in the table are described in the Orpine-SF test plan, and
+the synthesis and layout runs (synth-1, place-1) in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,8 @@ testbench runs named in the table are described in the Orpine-SF test plan.
      - serious
      - Agent rule 2: a new line becomes readable two cycles after its fill at
        the earliest.
-     - protocol pipeline model, run ``fill_window``
-     - plan changed, test pending
+     - run ``directed``, fill offsets -6 to +6
+     - fixed; test passes on RTL
    * - R2
      - (a) A fill into slot (5,3) completes a wrap while the old line P of that
        slot is still readable, the history set that alone covers P is cleared,
@@ -37,8 +38,8 @@ testbench runs named in the table are described in the Orpine-SF test plan.
      - Agent rules 1 and 3: fill only after the replaced line is unreadable,
        and a forward taken after a fill acts on that fill's line once
        installed.
-     - protocol message model, run ``wrap``
-     - plan changed, test pending
+     - run ``wrap``, with the L1 model's rules 1 and 3 in every run
+     - fixed; test passes on RTL
    * - R3
      - A passed snoop of port 0 leaves its queue in the same cycle as a
        filtered snoop of port 0 answers. Both release a credit on one
@@ -46,16 +47,16 @@ testbench runs named in the table are described in the Orpine-SF test plan.
      - serious
      - Return counter per port, adding up to two releases a cycle and pulsing
        once a cycle.
-     - run ``credits``, credit check in every run
-     - fix in RTL, test pending
+     - run ``directed``, with the credit check of every run
+     - fixed; test passes on RTL
    * - R4
      - A passed snoop holds its credit for about 9 cycles, so with 8 credits a
        channel whose snoops all pass forwards at most 8/9 a cycle.
      - serious
      - 12 credits and 12-entry queues, the credit released when the snoop
        leaves its queue.
-     - runs ``credits`` and ``workload``
-     - fix in RTL, test pending
+     - run ``directed``, and the figures of ``workload``
+     - fixed; test passes on RTL
    * - R5
      - A forwarded invalidate of A waits in port 2's queue with ``fwd_ready``
        low when ``rst_n`` falls. The queue is cleared, A stays valid in the L1,
@@ -65,16 +66,15 @@ testbench runs named in the table are described in the Orpine-SF test plan.
        invalidates its whole L1 and resets its counters with it, and the first
        cycle after reset is named.
      - run ``reset``
-     - plan changed, test pending
+     - fixed; test passes on RTL
    * - R6
      - The configuration registers and the wrap tracker sit behind clock gates
        that open only on a write or a fill, so a synchronous reset never
        reaches them and a random range enable filters shared lines.
      - serious
      - Every clock gate's enable includes the internal reset.
-     - four-state simulation after reset, gate-level runs, mutants on the
-       reset terms
-     - fix in RTL, test pending
+     - four-state run of ``reset``
+     - fixed; four-state run passes on RTL
    * - R7
      - Two invalidates of X one cycle apart both miss and both insert, into
        ways 1 and 0. A removal that clears only the first matching way leaves
@@ -83,8 +83,8 @@ testbench runs named in the table are described in the Orpine-SF test plan.
      - A removal clears every way holding the line. An insert is dropped when
        its lookup found the line or it matches an insert of the last three
        cycles on its port.
-     - protocol pipeline model, run ``snoop_cache``
-     - fix in RTL, test pending
+     - run ``directed``
+     - fixed; test passes on RTL
    * - R8
      - The VSS column at x = 75 um feeds everything west of about 125 um,
        where the macros and most port logic sit, so its bumps carry about
@@ -94,9 +94,9 @@ testbench runs named in the table are described in the Orpine-SF test plan.
      - M9 across the whole die, more VSS straps on M8 in the west, bumps as
        points along the straps, macro pairs placed with the bump columns in
        view, grid checked on a uniform current map before placement.
-     - static drop in sign-off on the workload, IR map at 1.25 times peak, an
-       early run of the grid alone
-     - plan changed, run pending
+     - static drop of the routed layout on the workload activity, IR map at
+       1.25 times peak
+     - open until the routed IR run
    * - R9
      - At 54% utilization the core is about 175 x 87.5 um. With 7% fewer
        cells the die is under 175 um wide, the VSS column at x = 175 um is
@@ -104,16 +104,17 @@ testbench runs named in the table are described in the Orpine-SF test plan.
      - serious
      - The die is at least 178 x 89 um, and the core follows from 54%
        utilization with any difference in the core margin.
-     - the project's floorplan check in CI
-     - plan changed, run pending
+     - the project's floorplan check on run place-1 (die 178 x 89 um)
+     - floorplan check passes at placement
    * - R10
      - With the stream unit in the west, the band between the north strip
        and the macros holds most of the logic.
      - minor
      - Stream unit moved to the centre, and each region kept at 65% density
        or less.
-     - placement density map and layout picture of the first placement
-     - plan changed, run pending
+     - density map of run place-1 (highest region 61.7%, densest 10 um bin
+       64.8%)
+     - densities at placement within 65%
    * - R11
      - The cell table counted 6,000 repair buffers while the sizing rule
        compared the synthesized count with 48,000, which would push
@@ -122,9 +123,8 @@ testbench runs named in the table are described in the Orpine-SF test plan.
      - minor
      - The size is counted as logic cells of the synthesized netlist without
        buffers and ties, and the table reads "a step".
-     - cell count of the first synthesis, with the chosen ``STREAM_REGS``, in
-       its run record
-     - plan changed, run pending
+     - cell count of run synth-1 (29,492 logic cells at ``STREAM_REGS`` = 10)
+     - fixed; counted in synth-1, size corrected
    * - C1
      - An invalidate of X is in S4 while the fill of X is at the pins. The
        window compared only registered fills, so the invalidate could be
@@ -133,8 +133,8 @@ testbench runs named in the table are described in the Orpine-SF test plan.
      - serious
      - S4 is also compared with the fill at the pins. The must-pass window is
        s-3 <= f <= s+4, and agent rule 2 stays.
-     - protocol pipeline model, run ``fill_window`` (offset +4)
-     - fix in RTL, test pending
+     - run ``directed``, fill offset +4
+     - fixed; test passes on RTL
    * - C2
      - An invalidate of X passes and is inserted into the snoop cache when
        queued. While it waits behind ``fwd_ready`` low, a second invalidate of
@@ -144,8 +144,8 @@ testbench runs named in the table are described in the Orpine-SF test plan.
      - Insert only when the forward is taken on ``fwd_*``, and agent rule 4:
        forwards taken before a not-forwarded response are applied before the
        agent acts on it.
-     - protocol message model, run ``snoop_cache``
-     - fix in RTL, test pending
+     - run ``directed``
+     - fixed; test passes on RTL
    * - C3
      - The slice returned its 12 initial credits as pulses after reset. An
        agent that leaves reset a few cycles later misses them and starts with
@@ -154,7 +154,7 @@ testbench runs named in the table are described in the Orpine-SF test plan.
      - No initial pulses. The agent's counters reset to 12 with the slice, and
        every reset of the agent resets the slice.
      - run ``reset``
-     - plan changed, test pending
+     - fixed; test passes on RTL
    * - C4
      - The stream unit needs about 3,500 um\ :sup:`2` at 65% density with its
        buffers, but the centre region between the port pins and the fill pins
@@ -164,5 +164,6 @@ testbench runs named in the table are described in the Orpine-SF test plan.
      - Regions sized from the synthesized cell area at 65% density, buffers
        included, with the stream unit spreading west over the macro pairs. Bump
        currents recomputed from the placed design's power.
-     - the project's floorplan check, static drop in sign-off
-     - plan changed, run pending
+     - density map of run place-1 (highest region 61.7%, densest 10 um bin
+       64.8%)
+     - densities at placement within 65%

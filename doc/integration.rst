@@ -61,8 +61,8 @@ run record.
 Placement and pins
 ------------------
 
-The die is at least 178 x 89 um, long edge north, and its exact outline is in
-the abstract. Place the block with the agent to its north. The 389 north pins
+The die is 178 x 89 um, long edge north, the smallest that holds the bump
+columns, and its exact outline is in the abstract. Place the block with the agent to its north. The 389 north pins
 follow the agent's pin order, west to east: channels 0 to 3, each with its
 snoop, credit and response pins, then the forward, fill and configuration
 pins, every bus LSB first. The Orpine-SF interface lists every bit with its
@@ -159,8 +159,9 @@ insertion delay. There is no divided or generated clock in the block.
      - at-speed capture, reset synchronizer bypassed
 
 There are eight scan chains, chain k from ``scan_in[k]`` to ``scan_out[k]``,
-stitched by location after placement, so they hold about 825 flip-flops each
-(estimate, the final lengths come with the netlist). ``scan_en`` also drives
+stitched by location after placement, so they hold about 1,010 flip-flops
+each (estimate from the 8,094 registers of the first synthesis, the final
+lengths come with the netlist). ``scan_en`` also drives
 the test enable of every clock gate. The macros are not on the chains and are
 tested by the memory BIST, which you start with a register write and read back
 from STATUS.

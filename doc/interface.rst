@@ -350,9 +350,9 @@ Every snoop (opcode 0 to 7) gets exactly one response, exactly 5 cycles after
 it was sampled: ``rspP_valid`` is 1 in cycle s+5 with ``rspP_rid`` equal to
 the snoop's rid. Responses on a channel therefore come in request order, and
 the Orpine-SF requirements allow 6 cycles. ``rspP_forwarded`` is 1 when the
-snoop was queued for the L1 and 0 when it was filtered. Slice packets get no response on
-``rsp*``. The rid and forwarded bits mean something only while
-``rspP_valid`` is 1.
+snoop was queued for the L1 and 0 when it was filtered. Slice packets get no
+response on ``rsp*``. ``rspP_rid`` and ``rspP_forwarded`` are meaningful only
+while ``rspP_valid`` is 1.
 
 Forwards
 ~~~~~~~~
@@ -361,7 +361,7 @@ Forwards
 which ``fwd_valid`` and ``fwd_ready`` are both 1. Once ``fwd_valid`` is 1, it
 and the other ``fwd_*`` outputs stay unchanged until the forward is taken.
 ``fwd_addr``, ``fwd_opcode`` and ``fwd_rid`` are the snoop's address, opcode
-bits 2:0 and rid. Every snoop answered as forwarded is offered exactly once,
+bits 2:0 and rid, and are meaningful only while ``fwd_valid`` is 1. Every snoop answered as forwarded is offered exactly once,
 in cycle s+6 at the earliest. Forwards of one channel keep their order, and
 the order across channels is free. The four channels share the forward
 channel in round-robin order. With ``fwd_ready`` held at 1 the slice can send
@@ -377,7 +377,8 @@ presented in cycle R or later.
 
 Every snoop sampled in cycle f+4 or later sees all effects of a fill presented
 in cycle f. An invalidate sampled in cycle s passes whenever a fill of the
-same 38-bit line address was presented in a cycle f with s-3 <= f <= s+4.
+same 38-bit line address was presented in a cycle f with s-3 <= f <= s+4. This
+window is enough only because of ordering rule 5.
 
 Credits
 -------
@@ -415,7 +416,8 @@ Configuration answers
 ~~~~~~~~~~~~~~~~~~~~~
 
 A legal slice packet sampled in cycle s is answered with ``cfg_valid`` = 1 in
-cycle s+5, with ``cfg_rid`` equal to its rid. A write is applied at the edge
+cycle s+5, with ``cfg_rid`` equal to its rid. ``cfg_rid`` and ``cfg_data`` are
+meaningful only while ``cfg_valid`` is 1. A write is applied at the edge
 ending s+4 and answered with ``cfg_data`` = 0. A read answers with the
 register's value in cycle s+4, before any write at that edge. Packets on
 channel 0 therefore act in their order, and a read sampled one cycle after a
@@ -554,21 +556,29 @@ A range covers the line addresses from base to limit, both included, compared
 as 38-bit unsigned numbers. A range whose base is above its limit covers
 nothing. An error bit set and cleared at the same edge stays set.
 
-Ordering rules for the agent
-----------------------------
+Ordering rules for the agent and the fabric
+-------------------------------------------
 
-The slice is correct only if the agent keeps these four rules. With rules 3 and
-4, a snoop-cache hit proves that the line is not in the L1.
+The slice is correct only if the agent and the fabric keep these five rules.
+With rules 3 and 4, a snoop-cache hit proves that the line is not in the L1.
 
 1. A fill is presented only after the line that it replaces in its set and way
    can no longer be read in the L1.
 2. The line of a fill presented in cycle f becomes readable in cycle f+2 at the
    earliest.
 3. The agent applies forwarded snoops at the tag port in the order it took
-   them, and a forward taken after a fill was presented acts on that fill's
-   line once the line is installed.
-4. Every forward that the agent took before a not-forwarded response arrives is
-   applied at the tag port before the agent acts on that response.
+   them. A forward taken in cycle a acts on the line of every fill presented in
+   a cycle before a, once that line is installed. A fill presented in cycle a
+   itself need not be covered, because its data is already newer (rule 5).
+4. Every forward that the agent took in a cycle before the one in which a
+   not-forwarded response is at the pins is applied at the tag port before the
+   agent acts on that response. A forward taken in the same cycle as the
+   response need not be applied first.
+5. A fill's data includes every write whose invalidate the slice decided before
+   the fill was presented, that is, of every invalidate sampled in a cycle s
+   with s+4 < f. The fabric and the agent keep this rule together. A fill
+   presented in cycle s+4 or earlier may be older than the invalidate, and the
+   must-pass window s-3 <= f <= s+4 rests on this rule.
 
 The agent also presents fills at most every second cycle, sends a snoop only
 with a credit, and sends slice packets on channel 0 only.
@@ -611,7 +621,9 @@ A register write of BIST with data bit 0 = 1 starts a March C- test of all
 eight macros. STATUS.bist_busy is 1 while it runs, STATUS.bist_done and
 STATUS.bist_fail are cleared when it starts, and at the end bist_done becomes
 1 and bist_fail shows each macro that failed. The init walk follows, and
-STATUS.init_busy rises in the cycle in which bist_busy falls. BIST and its
+STATUS.init_busy rises in the cycle in which bist_busy falls. A BIST started
+during an init walk stops the walk at once, and init_busy falls in the cycle in
+which bist_busy rises. BIST and its
 walk end within 2,048 cycles of the write. Poll STATUS until bist_done is 1
 and init_busy is 0.
 
@@ -647,13 +659,23 @@ Where requests meet
      - No snoop-cache hit is possible, because an insert is written only in
        the cycle after its forward was taken (a+1). A snoop sampled at a+1 or
        later can hit.
+   * - A forward taken in the cycle in which a fill of its line is presented
+     - The forward need not act on that fill's line, because the fill's data
+       already includes the write (rules 3 and 5).
+   * - A forward taken in the cycle in which a not-forwarded response is at
+       the pins
+     - The agent may act on the response before it applies the forward
+       (rule 4).
    * - An insert and a removal on one port's cache in one cycle
-     - The removal is written, and the insert waits and retries the next cycle.
+     - A removal whose read found the line is written, and the insert waits
+       and retries the next cycle. A removal that found nothing does not delay
+       the insert.
    * - An insert and a fill of its line
      - The insert is dropped if the fill is in F1 to F4 in any cycle while the
        insert waits or is written. A fill presented later removes it.
    * - Two inserts of one port waiting
-     - The newer one replaces the older one, which is dropped.
+     - The newer one replaces the older one, which is dropped. When the write
+       port is free, the newer one is written.
    * - A lookup and a write of one cache row at the same edge
      - The lookup sees the row as it was before the write.
    * - Two fills two cycles apart
@@ -683,7 +705,9 @@ Where requests meet
    * - A BIST start while BIST runs
      - Ignored.
    * - A BIST start during an init walk
-     - BIST starts at once, and the init walk runs again in full after it.
+     - BIST starts at once and the walk stops, so STATUS.init_busy falls in
+       the cycle in which bist_busy rises. The walk runs again in full after
+       BIST.
    * - A slice packet on channel 1, 2 or 3, or opcode 10 to 15 on channel 0
      - Dropped. No response and no configuration answer. STATUS.error[P] is
        set at the edge ending s+4, and the credit is released in cycle s+5.

@@ -29,9 +29,9 @@ tag port, and the L1. There is no clock. Each step is one message or one agent a
 +=================+=================================================================================================+
 | Fabric          | Sends an invalidate or a read snoop on a port while it holds a credit.                          |
 +-----------------+-------------------------------------------------------------------------------------------------+
-| Slice port      | Decides its oldest snoop. An invalidate is filtered when no must-pass mark is set and either the |
-|                 | stream filter is on and neither stream set holds the line, or the port's snoop cache holds it.  |
-|                 | A passed snoop is queued. A filtered one returns its credit at once.                            |
+| Slice port      | Decides its oldest snoop. An invalidate is filtered when no must-pass mark is set and either    |
+|                 | the stream filter is on and neither stream set holds the line, or the port's snoop cache holds  |
+|                 | it. A passed snoop is queued. A filtered one returns its credit at once.                        |
 +-----------------+-------------------------------------------------------------------------------------------------+
 | Forward channel | Moves the head of any port's queue to the agent and returns its credit. An invalidate is        |
 |                 | inserted into that port's snoop cache at this point.                                            |
@@ -118,8 +118,8 @@ The specification needs each of these, and the RTL must follow them. Where it do
 again.
 
 #. A fill's data includes every write whose invalidate the slice decided before the fill was presented. A fill presented
-   in the decision cycle (s+4) or later may be older than the invalidate. The must-pass window s-3 <= f <= s+4 relies on this,
-   and the interface document must state it as a rule for the fabric.
+   in the decision cycle (s+4) or earlier may be older than the invalidate. The must-pass window s-3 <= f <= s+4 relies on this,
+   and the Orpine-SF interface states it as ordering rule 5.
 #. An invalidate answered as not forwarded is safe if the line is absent when the agent acts on the response, or is
    present only from a fill presented after the decision. Checking "absent" alone would reject correct behaviour.
 #. Rule 4 covers forwards accepted in a cycle before the one in which the response is at the pins. A forward accepted in
@@ -178,8 +178,8 @@ Counterexamples and testbench cases
 -----------------------------------
 
 Cycle s is the cycle in which the snoop is at the pins, f that of the fill and a that of the forward's acceptance. In
-every case the filter is enabled and the ranges are off. Each case becomes a directed test, and its expected outcome is
-the final timing's.
+every case the filter is enabled and the ranges are off. The Orpine-SF test plan names the testbench run that covers
+each case, and its expected outcome is the final timing's.
 
 Case 1: second invalidate behind an unsent first (insert when queued)
   Line X is in the L1, the stream filter is off, and ``fwd_ready`` is low.

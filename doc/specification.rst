@@ -7,7 +7,8 @@ is shared by loads, stores and snoops. The slice answers every snoop from the
 fabric and forwards to the tag port only those that it cannot prove useless. It
 takes four snoops a cycle, one from each fabric snoop channel, and forwards at
 most one a cycle. The block is built flat as one level, ``orpine_sf``, on ASAP7
-at 1.0 GHz, with about 48,000 cells and eight ``fakeregfile_128x64`` macros.
+at 1.0 GHz, with about 29,500 logic cells and eight ``fakeregfile_128x64``
+macros.
 
 The filter scheme follows Design and Implementation of the Blue Gene/P Snoop
 Filter (HPCA 2008), sections Multi-component port filters, Stream registers,
@@ -58,7 +59,8 @@ all of the following hold in its decision stage S4:
    * - Stream
      - stream_on is 1 and no valid register of either stream set matches the
        address, where register r matches when ``((addr ^ base_r) & mask_r)``
-       is zero. The register state used is that of cycle s+2.
+       is zero. stream_on and the registers are both taken as they stand in
+       cycle s+2.
    * - Snoop cache
      - the port's own snoop copy, read at the edge ending s+1, holds a valid way
        at index addr[6:0] whose tag equals addr[37:7]. The hit is forced to 0
@@ -72,7 +74,8 @@ Stream registers
 
 The stream unit holds two sets of ``STREAM_REGS`` registers, each a valid bit,
 a 38-bit base and a 38-bit mask. ``STREAM_REGS`` is a parameter of
-``sf_stream`` and of the top, 8 by default, and may be 6 to 10. One set is
+``sf_stream`` and of the top. It may be 6 to 10, and the slice is built with 10
+(see Units and size). One set is
 active, selected by the index A, and the other holds history. Together the two
 sets hold a superset of the lines in the L1, because a register is only ever
 widened, and a set is cleared only when every line it could describe has left
@@ -166,7 +169,11 @@ Removal
 A fill reads the fill copy of all four ports at index fill_addr[6:0] (address
 sampled at the edge ending f+2), finds every way whose valid bit is set and
 whose tag equals the fill's, and clears those ways in both copies at the edge
-ending f+4. A removal always wins the write port.
+ending f+4. The way match comes from the row read at the edge ending f+2, so an
+insert written after that read is not seen by it. The fill-window drop rule
+below removes such inserts. A removal uses the write port only when its read
+matched a way, and then it wins the port. A removal that matched nothing does
+not delay an insert.
 
 Insert
 ~~~~~~
@@ -180,11 +187,15 @@ lookup found the line) and the two valid bits its lookup read.
 The insert reaches the port's insert stage in cycle a+1 and is written at the
 edge ending a+1, unless a removal holds the write port in that cycle. Then it
 waits in a one-entry buffer and tries again every cycle. A newer insert of the
-same port replaces a waiting one. An insert is dropped when any of these holds:
+same port always replaces a waiting one. When both the insert stage and the
+buffer hold an insert and the write port is free, the stage's insert is
+written and the buffered one is dropped. An insert is dropped when any of these
+holds:
 
 * its own lookup_hit was 1,
-* its line equals that of an insert of the same port accepted in one of the
-  three previous cycles,
+* its line equals that of an invalidate of the same port accepted in one of
+  the three previous cycles (this history holds every accepted invalidate,
+  including those whose lookup hit),
 * in any cycle while it is waiting, its write cycle included, a fill in F1,
   F2, F3 or F4 carries its line,
 * the init walk or BIST is running.
@@ -205,7 +216,9 @@ Init walk
 After reset and after BIST, each cache writes zeros to rows 0 to 127, one row
 a cycle. After reset the walk writes row k at the edge ending cycle R+k (R is
 defined under Reset). While it runs, lookups miss and inserts and removals are
-dropped, and STATUS.init_busy reads 1.
+dropped, and STATUS.init_busy reads 1. A BIST started during the walk stops it
+at once, so init_busy falls in the cycle in which bist_busy rises, and the walk
+runs again in full after BIST.
 
 Must-pass window
 ----------------
@@ -218,6 +231,11 @@ the edge ending s-1. A fill presented at s+4 is the last one that the decision
 register can still see. A fill presented at s+5 or later finds the response
 already at the pins, and the agent's rule that a new line becomes readable no
 earlier than two cycles after its fill keeps that response ahead of the line.
+Such a fill also carries data that includes the invalidate's write, because a
+fill's data includes every write whose invalidate the slice decided before the
+fill was presented. The window rests on that rule (ordering rule 5 of the
+Orpine-SF interface). A fill presented at s+4 or earlier may be older than the
+invalidate.
 
 The window is built from these compares of the port's own address:
 
@@ -270,8 +288,9 @@ Stage Xn names the register contents during cycle s+n or f+n.
    * - S2
      - s+2
      - Snoop-copy row out of the macro, registered at the end of the cycle. The
-       stream unit compares its copy with all 2 x ``STREAM_REGS`` registers (16
-       with eight a set) and registers the match bits. Window compare with F1.
+       stream unit compares its copy with all 2 x ``STREAM_REGS`` registers (20
+       with ten a set) and registers the match bits. stream_on is taken in
+       this cycle too. Window compare with F1.
    * - S3
      - s+3
      - Tag compare of both ways. The stream unit ORs the port's registered
@@ -356,6 +375,27 @@ its credit pulses in s+6, and the agent can reuse it in s+7. That loop of 7
 cycles grows to about 9 with a turn of the round robin and the agent's own
 register, which leaves 3 credits spare (estimate).
 
+Protocol model results
+----------------------
+
+The order in which snoops, fills, snoop-cache writes and forwards meet was
+model-checked in Murphi before the RTL was written. One model covers the
+messages between the fabric, the slice ports, the agent and the L1. The other
+follows one port's pipeline cycle by cycle, with its snoop cache, insert
+buffer, forward queue and stream unit. They check that a filtered invalidate
+never concerns a line that the L1 holds, or will hold from a fill presented up
+to the decision, that credits are conserved and can always return, and that
+after the first wrap the stream sets cover every line in the L1.
+
+With the timing given here every model run passes. The plan's first timing,
+which inserted an invalidate when it was queued and did not compare S4 with
+the fill at the pins, fails in both models. The Orpine-SF test plan names the
+testbench run that covers each counterexample. The choices that the models
+needed are part of the rules above: the stream proof and the removal's way
+match, the removal's use of the write port, the insert buffer and the insert
+history. The models' sizes, runs and what they leave out are given in Protocol
+models.
+
 Configuration
 -------------
 
@@ -410,7 +450,10 @@ At the end, STATUS.bist_done becomes 1 and STATUS.bist_fail holds one sticky
 bit per macro (m = 2P + copy, copy 0 being the snoop copy). Both clear when the
 next BIST starts. The init walk follows at once, and STATUS.init_busy rises in
 the cycle in which bist_busy falls. BIST and its walk end within 2,048 cycles
-of the write that started them.
+of the write that started them. In the testbench run ``bist`` on the RTL,
+bist_busy rises 2 cycles after the write takes effect and stays high for 1,282
+cycles, and the 128-cycle walk follows, so both end 1,412 cycles after the
+write takes effect.
 
 Clocks, modes and clock gates
 -----------------------------
@@ -454,84 +497,105 @@ tied to 0 in the RTL.
 Units and size
 --------------
 
+The size is counted as the logic cells of the synthesized netlist, without
+buffers and ties, as the sign-off size check counts it. The measured figures
+come from the first synthesis at the slow corner (run synth-1 in the run
+records), those of the units with ``STREAM_REGS`` = 8. The units marked planned
+were not counted alone, and their figures are the plan's.
+
 .. list-table::
    :header-rows: 1
-   :widths: 36 22 10 14
+   :widths: 36 22 10 14 12
 
    * - Unit
      - Module
      - Copies
-     - Planned cells (all copies)
+     - Cells (all copies)
+     - Source
    * - Snoop input, opcode decode, credits
      - ``sf_port_in``
      - 4
      - 1,000
+     - planned
    * - Port pipeline, fill window, decision, response
      - ``sf_port_filter``
      - 4
-     - 4,400
+     - 3,340
+     - measured
    * - Range compares
      - ``sf_range``
      - 1
-     - 3,000
+     - 1,700
+     - measured
    * - Stream registers, compares, affinity
      - ``sf_stream``
      - 1
-     - 16,000
+     - 8,400
+     - measured
    * - Wrap tracker
      - ``sf_wrap``
      - 1
      - 3,500
+     - planned
    * - Snoop cache control
      - ``sf_snoop_cache``
      - 4
-     - 4,800
+     - 6,200
+     - measured
    * - Forward queues
      - ``sf_fwd_queue``
      - 4
-     - 5,200
+     - 5,680
+     - measured
    * - Forward merge and output stage
      - ``sf_fwd_merge``
      - 1
-     - 500
+     - 610
+     - measured
    * - Fill input and distribution
      - ``sf_fill_in``
      - 1
      - 300
+     - planned
    * - Configuration registers
      - ``sf_cfg``
      - 1
      - 1,500
+     - planned
    * - Memory BIST
      - ``sf_mbist``
      - 1
      - 1,500
+     - planned
    * - Wrappers
      - ``sf_sram_128x64``, ``sf_clock_gate``, ``sf_sync``
      -
      - 100
-   * - Logic cells
-     -
-     -
-     - 41,800
-   * - Buffers added by repair (estimate)
-     -
-     -
-     - 6,000
-   * - Placed design
-     -
-     -
-     - about 47,800
+     - planned
 
-About 6,600 of the cells are flip-flops (estimate). The stream unit moves the
-size most. One step of ``STREAM_REGS``, one register more in each set, costs
-about 2,000 cells.
+The stream unit moves the size most. One step of ``STREAM_REGS``, one register
+more in each set, costs about 965 cells, not about 2,000 as first planned:
 
-The size is counted as the logic cells of the synthesized netlist, without
-buffers and ties, as the sign-off size check counts it. After the first
-synthesis ``STREAM_REGS`` is set, within 6 to 10, to bring that logic count
-nearest 48,000, and the value is recorded with that run. If the count is still far off at either end, the planned size here is
-corrected. The design is neither padded nor cut to reach a size.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``STREAM_REGS``
+     - Logic cells
+     - Registers
+   * - 6
+     - 25,634
+     -
+   * - 8
+     - 27,703
+     - 7,758
+   * - 10
+     - 29,492
+     - 8,094
+
+No allowed value comes near the 48,000 cells of the Orpine-SF requirements, so
+``STREAM_REGS`` is set to 10, the nearest, and the planned size is corrected to
+about 29,500 logic cells. The design is not padded to reach a size.
 
 Memories
 --------
@@ -556,13 +620,13 @@ Floorplan
 Outline
 ~~~~~~~
 
-The planned cells take about 6,000 um\ :sup:`2` (47,800 cells at an average of
-0.125 um\ :sup:`2`, estimate). The macros take 8 x 8.36 x 33.6 = 2,247
-um\ :sup:`2`. At 54% utilization the core needs (6,000 + 2,247) / 0.54 =
-15,270 um\ :sup:`2`, which at 2:1 is about 175 x 87.5 um. The die must hold the
-east bump column at x = 175 um, so it is at least 178 x 89 um. The core follows
-from the synthesized cell area at 54% utilization, and any difference to the
-die goes into the core margin. The long edge faces north.
+The macros take 8 x 8.36 x 33.6 = 2,247 um\ :sup:`2`. The die must hold the
+east bump column at x = 175 um, so it is at least 178 x 89 um, and it is held at
+that minimum. The core follows from the placed cell area at 54% utilization.
+In the first layout run (place-1) the core is 164.9 x 82.6 um at 54%
+utilization, scan flip-flops and tap cells included, inside a die of 178 x 89
+um (measured). The core margin takes the difference, 13.1 um of the width and
+6.4 um of the height. The long edge faces north.
 
 Pins
 ~~~~
@@ -577,10 +641,10 @@ Regions
 ~~~~~~~
 
 Each region is sized from its cell area, buffers included, at a local density
-of 65%. With the planned cells that is about 0.22 um\ :sup:`2` of region for
-each logic cell. The regions below hold about 9,200 um\ :sup:`2` of the 13,060
-um\ :sup:`2` left beside the macros, and the rest is keep-out and spare room.
-They are resized from the first synthesis, and the figures here are planned.
+of 65%. The regions below hold about 9,200 um\ :sup:`2` of the 11,370
+um\ :sup:`2` of core left beside the macros, and the rest is keep-out and spare
+room. The areas here are planned. In place-1 the densest region is at 61.7%
+and the densest 10 um bin at 64.8% (measured).
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +775,7 @@ register needs a data delay of at least its clock insertion delay plus hold
 time, so hold buffers on the 254 input bits are expected.
 
 The inner paths with the least room are the affinity loop (scores in F2,
-choice and update in F3), the 64 stream compares in S2 and the fill-window
+choice and update in F3), the 80 stream compares in S2 and the fill-window
 compares. The snoop-copy read path is short: 240 ps of derated clock-to-output
 leaves about 700 ps to the S2 register.
 
