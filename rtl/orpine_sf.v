@@ -1,7 +1,7 @@
 // Orpine-SF snoop filter slice
 
 module orpine_sf #(
-  parameter STREAM_REGS = 8
+  parameter STREAM_REGS = 10
 ) (
   input  wire        clk,
   input  wire        rst_n,

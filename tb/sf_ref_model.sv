@@ -5,7 +5,7 @@
 package sf_ref_pkg;
 
   localparam int PORTS = 4;
-  localparam int STREAM_REGS = 8;
+  localparam int STREAM_REGS = 10;
   localparam int CREDITS = 12;
   localparam int ROWS = 128;
   localparam int SLOTS = 1024;
