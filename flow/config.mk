@@ -57,12 +57,14 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/hooks/post_global_place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL        = $(DESIGN_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL       = $(DESIGN_DIR)/hooks/post_cts.tcl
-export HOLD_SLACK_MARGIN  = 10
+
+# Hold keeps 15 ps in hand, since the slack seen at the top level reads 4 to 6 ps worse than the block's own.
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
-# Signals may use M1 to M7. Routing starts at M2, because a router wire on M1 between the cell pins broke the M1
-# corner spacing beside an AOI221x1 twice, and M1 carried only 0.1% of the wire.
+# Signals may use M1 to M7. Routing starts at M2, because router wires on M1 at an AOI221x1 pin broke the M1 corner
+# spacing in two runs, while M1 carried only 0.1% of the wire.
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export MIN_CLK_ROUTING_LAYER = M4

@@ -41,9 +41,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the macros' M4 supply pins with M5 straps across each macro
-# Keep the straps 2.16 um off the pin edge, so that the pins have free M5 tracks above them. A macro grid takes the
-# instance's own halo, which clears the core grid's straps from the strip beside the pin edge too.
+# Keep the straps 2.16 um off the pin edge, so that the pins have free M5 tracks above them. The macro grids' halo
+# clears the core grid's straps from the rowless strip beside each pin edge too. Above the macros it stays under the
+# 2 um row halo, so that the first rail above still gets its vias.
 set pin_margin 2.16
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set side_halo [expr {double([[$inst getHalo] xMin]) / $dbu}]
+    break
+  }
+}
+set grid_halo [list $side_halo 0 $side_halo 1.08]
 set strap_pitch 2.7
 set strap_pair [expr {0.12 + 0.072 + 0.12}]
 set macro_master [[ord::get_db] findMaster fakeregfile_128x64]
@@ -52,13 +60,15 @@ set west_offset $pin_margin
 set east_offset [expr {$macro_width - $pin_margin - $strap_pair - 2 * $strap_pitch}]
 
 # Grid macros with pins on the west edge
-define_pdn_grid -name macros_west -macro -cells fakeregfile_128x64 -orient {R0 MX} -voltage_domains CORE
+define_pdn_grid -name macros_west -macro -cells fakeregfile_128x64 -orient {R0 MX} -halo $grid_halo \
+  -voltage_domains CORE
 add_pdn_stripe -grid macros_west -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $west_offset
 add_pdn_connect -grid macros_west -layers {M4 M5}
 add_pdn_connect -grid macros_west -layers {M5 M6}
 
 # Grid macros with pins on the east edge
-define_pdn_grid -name macros_east -macro -cells fakeregfile_128x64 -orient {MY R180} -voltage_domains CORE
+define_pdn_grid -name macros_east -macro -cells fakeregfile_128x64 -orient {MY R180} -halo $grid_halo \
+  -voltage_domains CORE
 add_pdn_stripe -grid macros_east -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $east_offset
 add_pdn_connect -grid macros_east -layers {M4 M5}
 add_pdn_connect -grid macros_east -layers {M5 M6}

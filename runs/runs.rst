@@ -1,0 +1,110 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow on the synthesized netlist. Setup and hold are the flow's worst slacks over
+the slow and fast corners, on extracted wires for runs that reached the GDS and at global route for the others.
+Sign-off's own figures are in the records, which are in this folder under the run's number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 14 10 8 6 6 7 7 12 25
+
+   * - Run
+     - Date
+     - State
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2), util.
+     - Note
+   * - 01
+     - 2026-12-20
+     - a61a67d and first flow scripts
+     - detailed route
+     - +45.7
+     - 0
+     - +10
+     - 0
+     - 463
+     - 7,878, 58%
+     - Violations at the fill copies' pin edges; final report stopped on 73 touching nets
+   * - 02
+     - 2026-12-20
+     - 1.62 um pin strip, macro straps 2.1 um in
+     - detailed route
+     - +39.4
+     - 0
+     - +10.2
+     - 0
+     - 479
+     - 7,844, 58%
+     - Straps off the pin edges change nothing: cause is at the pins
+   * - 03
+     - 2026-12-20
+     - V4 and M5 blocked over the pin columns
+     - GDS, extracted
+     - +26.5
+     - 0
+     - +8.0
+     - 0
+     - 1
+     - 7,838, 58%
+     - Macro edges clean; one M1 corner spacing in the logic
+   * - 04
+     - 2026-12-20
+     - macro read clocks on register leaves, M5 clock wires
+     - detailed route
+     - +16.1
+     - 0
+     - +10
+     - 0
+     - 1
+     - 7,860, 58%
+     - 1,695 and 894 hold buffers, no fewer; same M1 marker as run 03
+   * - 05
+     - 2026-12-20
+     - all macro clocks on register leaves, routing from M2
+     - GDS, extracted
+     - +20.2
+     - 0
+     - -1.3
+     - 0
+     - 0
+     - 7,910, 58%
+     - 2,484 and 914 hold buffers; hold missed, macro clocks go back
+   * - 06
+     - 2026-12-20
+     - macro tree as built, M5 clock wires, routing from M2
+     - GDS, extracted
+     - +36.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,855, 58%
+     - Zero router violations; GDS written
+   * - 07
+     - 2026-12-20
+     - macro grid halo 1.08 um on top
+     - GDS, sign-off checks
+     - +48.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,830, 57%
+     - No rail without vias; sign-off hold only +3.2 ps
+   * - 08
+     - 2026-12-20
+     - hold margin 15 ps
+     - GDS, sign-off checks
+     - +40.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 7,942, 58%
+     - Sign-off hold +5.5 ps for 1,400 more hold buffers; current layout
