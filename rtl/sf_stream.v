@@ -21,13 +21,13 @@ module sf_stream #(
     localparam PAIRS = STREAM_REGS * (STREAM_REGS - 1) / 2;
 
     genvar port;
-    genvar set;
     genvar r;
     genvar i;
     genvar j;
     genvar g;
 
-    // Entry k holds register k % STREAM_REGS of set k / STREAM_REGS
+    // Place the active set in entries 0 to STREAM_REGS-1 and the history set above it
+    // A swap moves the active set into the history entries and empties the active ones, so the fill path needs no set select.
     reg  [ENTRIES-1:0]    entry_valid;
     wire [ENTRIES-1:0]    valid_next;
     wire [ENTRIES*38-1:0] entry_base;
@@ -94,20 +94,16 @@ module sf_stream #(
         end
     end
 
-    // Select the active set
+    // Compare the fill with the active set
     wire [STREAM_REGS-1:0]    active_valid;
     wire [STREAM_REGS*38-1:0] active_base;
     wire [STREAM_REGS*38-1:0] active_mask;
     wire [STREAM_REGS*38-1:0] active_xor;
 
-    generate
-        for (r = 0; r < STREAM_REGS; r = r + 1) begin : active
-            assign active_valid[r] = active_set ? entry_valid[STREAM_REGS + r] : entry_valid[r];
-            assign active_base[r*38 +: 38] = active_set ? entry_base[(STREAM_REGS + r)*38 +: 38] : entry_base[r*38 +: 38];
-            assign active_mask[r*38 +: 38] = active_set ? entry_mask[(STREAM_REGS + r)*38 +: 38] : entry_mask[r*38 +: 38];
-            assign active_xor[r*38 +: 38] = fill_addr_f2 ^ active_base[r*38 +: 38];
-        end
-    endgenerate
+    assign active_valid = entry_valid[0 +: STREAM_REGS];
+    assign active_base = entry_base[0 +: STREAM_REGS*38];
+    assign active_mask = entry_mask[0 +: STREAM_REGS*38];
+    assign active_xor = {STREAM_REGS{fill_addr_f2}} ^ active_base;
 
     // Score every active register
     // The leading score is kept as 38 minus the zero run, so the lowest score wins in both modes.
@@ -280,61 +276,77 @@ module sf_stream #(
     assign take = {STREAM_REGS{f3_valid & worse_all}} & lowest_invalid;
     assign extend = {STREAM_REGS{f3_valid & ~(worse_all & any_invalid)}} & best;
 
-    // Form the new masks
+    // Form the new base and mask of each active register
+    wire [STREAM_REGS*38-1:0] base_next;
     wire [STREAM_REGS*38-1:0] mask_next;
 
     generate
         for (r = 0; r < STREAM_REGS; r = r + 1) begin : narrow
-            assign mask_next[r*38 +: 38] = (active_mask[r*38 +: 38] & ~active_xor[r*38 +: 38]) | {38{take[r]}};
+            assign base_next[r*38 +: 38] = take[r] ? fill_addr_f2 : active_base[r*38 +: 38];
+            assign mask_next[r*38 +: 38] = (active_mask[r*38 +: 38] & ~(active_xor[r*38 +: 38] & {38{extend[r]}})) | {38{take[r]}};
         end
     endgenerate
 
-    // Write the registers of the active set
+    // Write the active registers
     generate
-        for (set = 0; set < 2; set = set + 1) begin : stream_set
-            wire selected;
+        for (r = 0; r < STREAM_REGS; r = r + 1) begin : active_entry
+            wire       base_clk;
+            wire       mask_clk;
+            reg [37:0] base;
+            reg [37:0] mask;
 
-            if (set == 0) begin : first
-                assign selected = ~active_set;
-            end else begin : second
-                assign selected = active_set;
+            sf_clock_gate base_gate (
+                .clk       (clk),
+                .enable    (rst | take[r]),
+                .scan_en   (scan_en),
+                .gated_clk (base_clk)
+            );
+
+            sf_clock_gate mask_gate (
+                .clk       (clk),
+                .enable    (rst | take[r] | extend[r]),
+                .scan_en   (scan_en),
+                .gated_clk (mask_clk)
+            );
+
+            always @(posedge base_clk) begin
+                base <= fill_addr_f2;
             end
 
-            for (r = 0; r < STREAM_REGS; r = r + 1) begin : entry
-                localparam integer K = set * STREAM_REGS + r;
-                wire       base_clk;
-                wire       mask_clk;
-                reg [37:0] base;
-                reg [37:0] mask;
-
-                sf_clock_gate base_gate (
-                    .clk       (clk),
-                    .enable    (rst | (selected & take[r])),
-                    .scan_en   (scan_en),
-                    .gated_clk (base_clk)
-                );
-
-                sf_clock_gate mask_gate (
-                    .clk       (clk),
-                    .enable    (rst | (selected & (take[r] | extend[r]))),
-                    .scan_en   (scan_en),
-                    .gated_clk (mask_clk)
-                );
-
-                always @(posedge base_clk) begin
-                    base <= fill_addr_f2;
-                end
-
-                always @(posedge mask_clk) begin
-                    mask <= mask_next[r*38 +: 38];
-                end
-
-                assign entry_base[K*38 +: 38] = base;
-                assign entry_mask[K*38 +: 38] = mask;
-
-                // Clear the history set on a swap
-                assign valid_next[K] = selected ? (entry_valid[K] | take[r]) : (entry_valid[K] & ~wrap_complete_f3);
+            always @(posedge mask_clk) begin
+                mask <= mask_next[r*38 +: 38];
             end
+
+            assign entry_base[r*38 +: 38] = base;
+            assign entry_mask[r*38 +: 38] = mask;
+
+            // Empty the active set on a swap
+            assign valid_next[r] = ~wrap_complete_f3 & (entry_valid[r] | take[r]);
+        end
+    endgenerate
+
+    // Move the updated active set into the history set on a swap
+    generate
+        for (r = 0; r < STREAM_REGS; r = r + 1) begin : history_entry
+            wire       history_clk;
+            reg [37:0] base;
+            reg [37:0] mask;
+
+            sf_clock_gate history_gate (
+                .clk       (clk),
+                .enable    (rst | wrap_complete_f3),
+                .scan_en   (scan_en),
+                .gated_clk (history_clk)
+            );
+
+            always @(posedge history_clk) begin
+                base <= base_next[r*38 +: 38];
+                mask <= mask_next[r*38 +: 38];
+            end
+
+            assign entry_base[(STREAM_REGS + r)*38 +: 38] = base;
+            assign entry_mask[(STREAM_REGS + r)*38 +: 38] = mask;
+            assign valid_next[STREAM_REGS + r] = wrap_complete_f3 ? (entry_valid[r] | take[r]) : entry_valid[STREAM_REGS + r];
         end
     endgenerate
 
@@ -346,7 +358,7 @@ module sf_stream #(
         end
     end
 
-    // Swap sets when the wrap completes
+    // Swap set indices when the wrap completes
     always @(posedge clk) begin
         if (rst) begin
             active_set <= 1'b0;

@@ -14,10 +14,12 @@ module sf_wrap (
     genvar set;
     genvar way;
 
-    // Fill slot copy
-    reg       f2_valid;
-    reg [6:0] f2_set;
-    reg [2:0] f2_way;
+    // Decode the fill slot into its copy
+    // Set and way are held one-hot, so no address bit drives the whole tracker.
+    reg        f2_valid;
+    reg [7:0]  f2_set_high;
+    reg [15:0] f2_set_low;
+    reg [7:0]  f2_way;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -28,24 +30,44 @@ module sf_wrap (
     end
 
     always @(posedge clk) begin
-        f2_set <= f1_set;
-        f2_way <= f1_way;
+        f2_set_high <= 8'd1 << f1_set[6:4];
+        f2_set_low <= 16'd1 << f1_set[3:0];
+        f2_way <= 8'd1 << f1_way;
     end
 
     // Read the slot bit
     wire [1023:0] tracker_bits;
+    wire [127:0]  row_read;
+    wire [7:0]    way_seen;
     wire          slot_seen;
     wire          count_full;
     wire          slot_new;
 
-    assign slot_seen = tracker_bits[{f2_set, f2_way}];
+    generate
+        for (set = 0; set < 128; set = set + 1) begin : read_row
+            assign row_read[set] = f2_set_high[set / 16] & f2_set_low[set % 16];
+        end
+
+        for (way = 0; way < 8; way = way + 1) begin : read_way
+            wire [127:0] column;
+
+            for (set = 0; set < 128; set = set + 1) begin : read_bit
+                assign column[set] = tracker_bits[set*8 + way];
+            end
+
+            assign way_seen[way] = |(column & row_read);
+        end
+    endgenerate
+
+    assign slot_seen = |(way_seen & f2_way);
     assign count_full = &tracker_count;
     assign slot_new = f2_valid & ~slot_seen;
 
     // Register the slot write and the wrap
-    reg       write_f3;
-    reg [6:0] f3_set;
-    reg [2:0] f3_way;
+    reg        write_f3;
+    reg [7:0]  f3_set_high;
+    reg [15:0] f3_set_low;
+    reg [7:0]  f3_way;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -58,24 +80,22 @@ module sf_wrap (
     end
 
     always @(posedge clk) begin
-        f3_set <= f2_set;
+        f3_set_high <= f2_set_high;
+        f3_set_low <= f2_set_low;
         f3_way <= f2_way;
     end
 
-    // Decode the slot
+    // Select the row to write
     wire         clear;
     wire [127:0] set_select;
     wire [7:0]   way_select;
 
     assign clear = rst | wrap_complete_f3;
+    assign way_select = {8{~clear}} & f3_way;
 
     generate
-        for (set = 0; set < 128; set = set + 1) begin : set_decode
-            assign set_select[set] = write_f3 & (f3_set == set);
-        end
-
-        for (way = 0; way < 8; way = way + 1) begin : way_decode
-            assign way_select[way] = ~clear & (f3_way == way);
+        for (set = 0; set < 128; set = set + 1) begin : write_row
+            assign set_select[set] = write_f3 & f3_set_high[set / 16] & f3_set_low[set % 16];
         end
     endgenerate
 
