@@ -3,6 +3,7 @@
   "files": [
     "rtl/sf_clock_gate.v",
     "rtl/sf_sync.v",
+    "rtl/sf_reset_select.v",
     "rtl/sf_sram_128x64.v",
     "rtl/sf_port_in.v",
     "rtl/sf_port_filter.v",
@@ -47,8 +48,10 @@
       "+test=reset",
       "+test=bist",
       "+test=bist_fault +sram_fault=slice[2].u_snoop_cache +fault_macros=30",
+      "+test=bist_fault +sram_stuck0=slice[0].u_snoop_cache.u_fill_copy +sram_coupling=slice[3].u_snoop_cache.u_snoop_copy +fault_macros=42",
       "+test=config",
       "+test=wrap",
+      "+test=stream",
       "+test=directed"
     ]
   },

@@ -149,7 +149,12 @@ module orpine_sf #(
     .data_out (rst_n_synced)
   );
 
-  assign rst = test_mode ? ~rst_n : ~rst_n_synced;
+  sf_reset_select u_reset_select (
+    .test_mode    (test_mode),
+    .rst_n_pin    (rst_n),
+    .rst_n_synced (rst_n_synced),
+    .rst          (rst)
+  );
 
   // gather the channels
   assign snoop_valid = {snp3_valid, snp2_valid, snp1_valid, snp0_valid};
