@@ -5,7 +5,8 @@ SIM_BUILD ?= $(SIM_ROOT)/build/tb/sim
 SIM_JOBS ?= 2
 SIM_PERIOD ?= 1.0
 FLOW_HOME ?= /opt/orfs/flow
-SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+             $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 
 SIM_SOURCES = $(SIM_ROOT)/tb/sf_ref_model.sv \
               $(SIM_ROOT)/tb/orpine_sf_tb.sv \
@@ -19,8 +20,10 @@ SIM_RUNS = test=workload \
            test=reset \
            test=bist \
            test=bist_fault,sram_fault=slice[2].u_snoop_cache,fault_macros=30 \
+           test=bist_fault,sram_stuck0=slice[0].u_snoop_cache.u_fill_copy,sram_coupling=slice[3].u_snoop_cache.u_snoop_copy,fault_macros=42 \
            test=config \
            test=wrap \
+           test=stream \
            test=directed
 
 SIM_OPTIONS = --binary --timing -j $(SIM_JOBS) --build-jobs $(SIM_JOBS) \
@@ -31,7 +34,7 @@ SIM_OPTIONS = --binary --timing -j $(SIM_JOBS) --build-jobs $(SIM_JOBS) \
 # build the bench once
 $(SIM_BUILD)/orpine_sf_tb: $(SIM_SOURCES)
 	mkdir -p $(SIM_BUILD)
-	poppy verilate $(SIM_OPTIONS) -Mdir $(SIM_BUILD) -o orpine_sf_tb $(SIM_SOURCES) -v $(SIM_CELLS) > $(SIM_BUILD)/build.log 2>&1 \
+	poppy verilate $(SIM_OPTIONS) -Mdir $(SIM_BUILD) -o orpine_sf_tb $(SIM_SOURCES) $(addprefix -v ,$(SIM_CELLS)) > $(SIM_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(SIM_BUILD)/build.log; exit 1; }
 
 sim-build: $(SIM_BUILD)/orpine_sf_tb
@@ -55,7 +58,7 @@ sim: $(SIM_BUILD)/orpine_sf_tb
 # one run in four states, where an unknown control output fails
 sim-four-state:
 	mkdir -p $(SIM_BUILD)
-	cd $(SIM_ROOT) && poppy sim $(SIM_SOURCES) -v $(SIM_CELLS) --top orpine_sf_tb \
+	cd $(SIM_ROOT) && poppy sim $(SIM_SOURCES) $(addprefix -v ,$(SIM_CELLS)) --top orpine_sf_tb \
 	  +test=reset +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/four_state.log 2>&1; \
 	  status=$$?; tail -3 $(SIM_BUILD)/four_state.log; \
 	  [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_BUILD)/four_state.log | tail -1)" = "BENCH PASS" ]
