@@ -8,10 +8,12 @@ ordering rules of the Orpine-SF interface. The L1 model removes a replaced line
 when its fill is presented (rule 1) and applies each forward when it is taken,
 to the line of every fill presented before that cycle (rules 3 and 4). The
 testbench is written from the Orpine-SF specification and the Orpine-SF
-interface and is self-checking. It has nine runs: ``workload``, ``random``
-with seeds 1 and 2, ``reset``, ``bist``, ``bist_fault``, ``config``, ``wrap``
-and ``directed``. Each run works on the RTL and on the final netlist, and ends
-with a pass or fail line.
+interface and is self-checking. It has eleven runs: ``workload``, ``random``
+with seeds 1 and 2, ``reset``, ``bist``, ``bist_fault`` with two sets of
+macro faults, ``config``, ``wrap``, ``stream`` and ``directed``. Each run works
+on the RTL and on the final netlist, and ends with a pass or fail line. While
+a valid input is low, the testbench drives random values on the fields that
+it qualifies.
 
 Checks in every run
 -------------------
@@ -89,18 +91,24 @@ Runs
        during the walk stops it in the cycle in which bist_busy rises, and the
        walk runs again in full. The caches are empty afterwards and fill
        again. The run prints the BIST length it measured.
-   * - ``bist_fault``
-     - Two BIST runs after reset, the second with STATUS read during it, with
-       bit 5 of both macros of port 2 (macros 4 and 5) read stuck at 1 by the
-       macro model.
-     - STATUS.bist_fail reads exactly 0x30 after each BIST.
+   * - ``bist_fault``, two runs
+     - Two BIST runs after reset, the second with STATUS read during it. In the
+       first run the macro model reads bit 5 of both macros of port 2 (macros 4
+       and 5) stuck at 1. In the second it reads bit 5 of the fill copy of
+       port 0 (macro 1) stuck at 0, and in the snoop copy of port 3 (macro 6)
+       a write that raises bit 5 of row a+1 clears bit 5 of row a. Only the
+       reads of 1 in March C- see the stuck-at-0 fault, and only its upward
+       elements, which read row a after row a+1 was written, see the coupling.
+     - STATUS.bist_fail reads exactly 0x30 after each BIST of the first run
+       and exactly 0x42 after each BIST of the second.
    * - ``config``
      - Reads of every index after reset. Writes and reads back of every index
        with all ones, all zeros and random data, STATUS clears, slice packets
        on channels 1 to 3 and opcodes 10 to 15 on channel 0. Invalidates at
        base - 1, base, base + 1, limit - 1, limit and limit + 1 of each range,
        and with bit 32 flipped, under several range enables, a base above its
-       limit, and filter_en at 0. Then random ranges.
+       limit, and filter_en at 0. Between the enables every probed line is
+       filled, so that no snoop cache decides it. Then random ranges.
      - Reset values, unmapped indices and unused bits read 0 and ignore
        writes. A write answers 0 and a read one cycle later sees it. A dropped
        packet gets no answer, sets its error bit and returns its credit. An
@@ -116,6 +124,23 @@ Runs
        1,024th, and the active set and stream_on change exactly then. Every
        line the L1 model holds passes after each swap, the completing fill's
        line included. The stream registers filter some invalidates.
+   * - ``stream``
+     - A first wrap turns the stream filter on. Then, with leading-bit
+       affinity at threshold 12 and twice with Hamming affinity at thresholds
+       4 and 5, each after wraps that empty the history set, fills take every
+       register of the active set, with fills at the threshold between, and
+       then join the registers one or two bits at a time, with fills that two
+       registers score within one of each other. Each fill is alone in its
+       four cycles and is chosen from the reference model's state. Invalidates
+       on every channel probe recent fills and lines just inside and just
+       outside each register, including, for every register, a line that
+       differs from its base in one bit of the fill's difference. After each
+       swap, lines inside every register that it retired are probed. Protocol
+       model case 2 follows the first two phases.
+     - The outcomes of the reference model, and recent fills pass. Every
+       register is joined in at least 30 of the 38 bit positions over the
+       run, and each register wins a close call under Hamming affinity. Case
+       2 passes for fill offsets -6 to +4 and is filtered at +5 and +6.
    * - ``directed``
      - The review cases, on every port. R1 and C1: an invalidate of X in cycle
        s and a fill of X at every offset d = f - s from -6 to +6, with X
@@ -126,12 +151,17 @@ Runs
        cycle apart, a fill of X and another invalidate of X, and a line held
        in both ways by the victim pointer. C2: an invalidate of X held in its
        queue by ``fwd_ready`` low, a second invalidate of X on the same port,
-       and one more after the first is taken.
+       and one more after the first is taken. Protocol model cases 4 and 5,
+       with the first forward taken at once and after ``fwd_ready`` was low.
      - The outcomes in the table below. R3: every credit returns exactly once.
        R4: 300 forwards in 300 cycles and no cycle without a credit. R7: the
        invalidate after the fill of X passes. C2: the second invalidate
        passes, and the one after the forward was taken is checked against
-       the reference model and the L1 model.
+       the reference model and the L1 model. Case 4: the invalidate one cycle
+       after the fill passes, one sampled in the cycle after its forward was
+       taken and one later are filtered, and one after a new fill of X
+       passes. Case 5: the invalidate sampled in the acceptance cycle passes
+       and the one sampled a cycle later is filtered.
 
 Expected outcomes of the fill offsets in ``directed`` (P passed, F filtered):
 
@@ -167,7 +197,7 @@ Review rows and their runs
    * - R1, C1
      - ``directed``, fill offsets
    * - R2
-     - ``wrap``, and the L1 model's rules 1 and 3 in every run
+     - ``wrap`` and ``stream``, and the L1 model's rules 1 and 3 in every run
    * - R3, R4, R7, C2
      - ``directed``, with the credit check of every run and, for R4, the
        figures of ``workload``
@@ -199,17 +229,13 @@ cases.
    * - 1, invalidate behind an unsent first
      - ``directed``, the C2 case
    * - 2, fill at the pins, stream proof
-     - ``wrap``, where an invalidate and a fill of its line meet while the
-       stream filter is on
+     - ``stream``, fill offsets -6 to +6 around an invalidate just outside the
+       stream registers, with both affinity modes
    * - 3, fill at the pins, snoop-cache proof
      - ``directed``, fill offsets -6 to +6 around a snoop-cache hit
    * - 4, forward taken while its line's fill is pending (rule 3)
-     - ``random``, seeds 1 and 2, where fills and invalidates of the line pool
-       meet, with the L1 model's rule 3 in every run
+     - ``directed``, protocol case 4, and ``random``, seeds 1 and 2, with the
+       L1 model's rule 3 in every run
    * - 5, taken forward applied before a filtered response (rule 4)
-     - ``directed``, the C2 case, and ``random``, seeds 1 and 2
-
-Cases 2, 4 and 5 have no directed case of their own with the exact cycles of
-the model. The runs named meet them only where their traffic makes a snoop and
-a fill or forward of one line coincide, and every such meeting is checked
-against the reference model and the L1 model.
+     - ``directed``, protocol case 5 and the C2 case, and ``random``, seeds 1
+       and 2

@@ -139,6 +139,23 @@ module orpine_sf_tb;
     localparam logic [5:0] RANGE_REGION = 6'h2a;
     logic [37:0] pool [$];
 
+    // stream test goals and state
+    localparam int STREAM_NEW = 0;
+    localparam int STREAM_EDGE = 1;
+    localparam int STREAM_TIE = 2;
+    localparam int STREAM_JOIN = 3;
+    logic [37:0] probe_queue [$];
+    logic [37:0] recent_fills [$];
+    int home_slots [16];
+    int joins [STREAM_REGS];
+    logic [37:0] joined_bits [STREAM_REGS];
+    logic [37:0] ever_joined [STREAM_REGS];
+    int close_calls [STREAM_REGS];
+    int takes;
+    int kept_bits;
+    int probes_sent;
+    int missed_goals [4];
+
     // ---------------------------------------------------------------
     // reporting
 
@@ -239,15 +256,18 @@ module orpine_sf_tb;
     // ---------------------------------------------------------------
     // agent
 
+    // Drop every request and put random data on the idle fields
     function void clear_inputs();
         in.snp_valid = 4'h0;
-      in.snp_addr = '0;
-      in.snp_opcode = '0;
-      in.snp_rid = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        in.snp_addr[p] = random_line();
+        in.snp_opcode[p] = 4'($urandom);
+        in.snp_rid[p] = 8'($urandom);
+      end
       in.fill_valid = 1'b0;
-      in.fill_addr = '0;
-      in.fill_set = '0;
-      in.fill_way = '0;
+      in.fill_addr = random_line();
+      in.fill_set = 7'($urandom);
+      in.fill_way = 3'($urandom);
     endfunction
 
     function bit in_reset_now();
@@ -1161,6 +1181,7 @@ module orpine_sf_tb;
     task automatic run_config();
         logic [37:0] base [4];
       logic [37:0] limit [4];
+      logic [37:0] edges [$];
 
       apply_reset(5, 1'b0);
 
@@ -1231,17 +1252,30 @@ module orpine_sf_tb;
       for (int r = 0; r < 4; r++) begin
         set_range(r, base[r], limit[r]);
       end
+      for (int r = 0; r < 4; r++) begin
+        edges.push_back(base[r] - 38'd1);
+        edges.push_back(base[r]);
+        edges.push_back(base[r] + 38'd1);
+        edges.push_back(limit[r] - 38'd1);
+        edges.push_back(limit[r]);
+        edges.push_back(limit[r] + 38'd1);
+        edges.push_back(base[r] ^ 38'h1_0000_0000);
+      end
       for (int enables = 0; enables < 16; enables += 5) begin
         write_register(REG_CTRL, ctrl_value(1'b1, 1'b0, 4'(enables), 6'd32));
-        for (int r = 0; r < 4; r++) begin
-          range_probe(base[r] - 38'd1);
-          range_probe(base[r]);
-          range_probe(base[r] + 38'd1);
-          range_probe(limit[r] - 38'd1);
-          range_probe(limit[r]);
-          range_probe(limit[r] + 38'd1);
-          range_probe(base[r] ^ 38'h1_0000_0000);
+        foreach (edges[k]) begin
+          range_probe(edges[k]);
         end
+
+        // Fill every probed line to take it out of the snoop caches, so that the next enables decide by range alone
+        drain();
+        foreach (edges[k]) begin
+          while (!fill(edges[k], random_range(0, SLOTS - 1))) begin
+            tick();
+          end
+          tick();
+        end
+        idle(8);
       end
 
       // filter off passes everything, other opcodes always pass
@@ -1403,6 +1437,508 @@ module orpine_sf_tb;
       if (stream_filtered == 0) begin
         fail("the stream registers never filtered");
       end
+    endtask
+
+    // ---------------------------------------------------------------
+    // stream registers joined in every bit, probed at their edges
+
+    // Return some bits of a mask, each with the given chance
+    function logic [37:0] some_bits(logic [37:0] mask, int percent);
+        logic [37:0] bits;
+      bits = '0;
+      for (int b = 0; b < 38; b++) begin
+        if (mask[b] && chance(percent)) begin
+          bits[b] = 1'b1;
+        end
+      end
+      return bits;
+    endfunction
+
+    // Return one random bit of a mask, or none for an empty mask
+    function logic [37:0] one_bit(logic [37:0] mask);
+        int pick;
+      if (mask == '0) begin
+        return '0;
+      end
+      pick = random_range(0, $countones(mask) - 1);
+      for (int b = 0; b < 38; b++) begin
+        if (mask[b]) begin
+          if (pick == 0) begin
+            return 38'h1 << b;
+          end
+          pick--;
+        end
+      end
+      return '0;
+    endfunction
+
+    // Return 1 when some port's snoop cache holds the line
+    function bit cached(logic [37:0] line);
+        for (int p = 0; p < PORTS; p++) begin
+        if (model.way_match(model.cache_row[p][int'(line[6:0])], line) != 2'b00) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function int active_count();
+        int count;
+      count = 0;
+      for (int r = 0; r < STREAM_REGS; r++) begin
+        count += int'(model.stream_valid[model.active_set][r]);
+      end
+      return count;
+    endfunction
+
+    // Return a random valid register of the active set, or -1
+    function int random_active();
+        int valid [$];
+      for (int r = 0; r < STREAM_REGS; r++) begin
+        if (model.stream_valid[model.active_set][r]) begin
+          valid.push_back(r);
+        end
+      end
+      if (valid.size() == 0) begin
+        return -1;
+      end
+      return valid[random_range(0, valid.size() - 1)];
+    endfunction
+
+    // Return the best score and the best score of the others than one register
+    function void best_scores(logic [37:0] line, int excluded, output int best, output int others);
+        int score;
+      best = -1;
+      others = -1;
+      for (int r = 0; r < STREAM_REGS; r++) begin
+        if (model.stream_valid[model.active_set][r]) begin
+          score = model.stream_score(r, line);
+          if (best < 0 || (model.hamming ? score < best : score > best)) begin
+            best = score;
+          end
+          if (r != excluded && (others < 0 || (model.hamming ? score < others : score > others))) begin
+            others = score;
+          end
+        end
+      end
+    endfunction
+
+    // Propose a fill line for a goal around a target register
+    function logic [37:0] stream_candidate(int goal, int target);
+        int set;
+      int other;
+      int edge_score;
+      logic [37:0] base;
+      logic [37:0] mask;
+      logic [37:0] fresh;
+      logic [37:0] line;
+      set = model.active_set;
+      base = model.stream_base[set][target];
+      mask = model.stream_mask[set][target];
+      case (goal)
+
+        // a line far from every register
+        STREAM_NEW: begin
+          if (model.hamming && model.stream_valid[set][target]) begin
+            line = base ^ some_bits(FULL_MASK, 25);
+          end
+          else begin
+            line = random_line();
+          end
+        end
+
+        // a line at the threshold of the target
+        STREAM_EDGE: begin
+          edge_score = int'(model.threshold) + random_range(0, 1);
+          if (model.hamming) begin
+            line = base;
+            while ($countones((line ^ base) & mask) < edge_score && ((line ^ base) & mask) != mask) begin
+              line = line ^ one_bit(mask & ~(line ^ base));
+            end
+          end
+          else begin
+            edge_score = int'(model.threshold) - random_range(0, 1);
+            line = base ^ some_bits((38'h1 << (37 - edge_score)) - 38'h1, 30);
+            if (edge_score >= 0 && edge_score <= 37) begin
+              line[37 - edge_score] = !base[37 - edge_score];
+            end
+          end
+        end
+
+        // a line that two registers score within one
+        STREAM_TIE: begin
+          other = random_active();
+          line = base ^ some_bits(base ^ model.stream_base[set][other], 50);
+          if (chance(50)) begin
+            line = line ^ one_bit(mask & model.stream_mask[set][other] & ~(base ^ model.stream_base[set][other]));
+          end
+        end
+
+        // a line that clears one bit of the target, one not cleared in any phase before if there is one
+        default: begin
+          fresh = (mask & ~ever_joined[target]) != '0 ? mask & ~ever_joined[target] : mask;
+          line = base ^ one_bit(fresh);
+          if (chance(25)) begin
+            line = line ^ one_bit(fresh & ~(line ^ base));
+          end
+        end
+      endcase
+      return line;
+    endfunction
+
+    // Return 1 when the model makes the candidate do what the goal wants
+    function bit stream_goal_met(logic [37:0] line, int goal, int target);
+        int set;
+      logic [37:0] mask;
+      int chosen;
+      bit take;
+      int best;
+      int others;
+      int score;
+      model.stream_choice(line, chosen, take);
+      best_scores(line, target, best, others);
+      score = model.stream_score(target, line);
+
+      // keep every register narrow enough for probes outside it, and two bits away from every other base
+      if (!take) begin
+        set = model.active_set;
+        mask = model.stream_mask[set][chosen] & ~(line ^ model.stream_base[set][chosen]);
+        if ($countones(mask) < kept_bits) begin
+          return 1'b0;
+        end
+        for (int r = 0; r < STREAM_REGS; r++) begin
+          if (r != chosen && model.stream_valid[set][r] &&
+              $countones((model.stream_base[set][r] ^ model.stream_base[set][chosen]) & mask) < 2) begin
+            return 1'b0;
+          end
+        end
+      end
+      case (goal)
+        STREAM_NEW: return take;
+        STREAM_EDGE: return model.hamming ? (best == int'(model.threshold) || best == int'(model.threshold) + 1) :
+                                            (best == int'(model.threshold) || best == int'(model.threshold) - 1);
+        STREAM_TIE: return others >= 0 && (score == best || others == best) && (score - others <= 1 && others - score <= 1);
+        default: return !take && chosen == target;
+      endcase
+    endfunction
+
+    // Queue probes that tell whether each active register takes the fill
+    function void queue_fill_probes(logic [37:0] line);
+        int set;
+      logic [37:0] difference;
+      set = model.active_set;
+      for (int r = 0; r < STREAM_REGS; r++) begin
+        if (model.stream_valid[set][r]) begin
+          difference = (line ^ model.stream_base[set][r]) & model.stream_mask[set][r];
+          if (difference != '0) begin
+            probe_queue.push_back(model.stream_base[set][r] ^ one_bit(difference) ^ some_bits(~model.stream_mask[set][r], 50));
+          end
+        end
+      end
+      probe_queue.push_back(line ^ one_bit(FULL_MASK));
+    endfunction
+
+    // Return a line just inside or just outside a register of either set
+    function logic [37:0] edge_probe();
+        int set;
+      int r;
+      logic [37:0] line;
+      set = random_range(0, 1);
+      r = random_range(0, STREAM_REGS - 1);
+      if (!model.stream_valid[set][r]) begin
+        return recent_fills.size() > 0 ? recent_fills[random_range(0, recent_fills.size() - 1)] : random_line();
+      end
+      line = model.stream_base[set][r] ^ some_bits(~model.stream_mask[set][r], 50);
+      if (chance(60)) begin
+        line = line ^ one_bit(model.stream_mask[set][r]);
+      end
+      return line;
+    endfunction
+
+    // Send queued probes on every channel with a credit
+    function void send_probes();
+        logic [37:0] line;
+      for (int p = 0; p < PORTS; p++) begin
+        if (can_send(p)) begin
+          if (probe_queue.size() > 0) begin
+            line = probe_queue.pop_front();
+          end
+          else if (recent_fills.size() > 0 && chance(30)) begin
+            line = recent_fills[random_range(0, recent_fills.size() - 1)];
+          end
+          else begin
+            line = edge_probe();
+          end
+          void'(send(p, line, 4'd0, 8'($urandom)));
+          probes_sent++;
+        end
+      end
+    endfunction
+
+    // Return a slot of the tracker already set, so refills do not move the wrap
+    function int counted_slot();
+        for (int k = 0; k < 16; k++) begin
+        if (!model.tracker[home_slots[k]]) begin
+          return home_slots[k];
+        end
+      end
+      return home_slots[random_range(0, 15)];
+    endfunction
+
+    // Probe, then step one cycle
+    task automatic stream_tick();
+        send_probes();
+      tick();
+    endtask
+
+    // Present a fill that meets a goal, alone in its four cycles, and probe its effect
+    task automatic guided_fill(int goal, int target);
+        logic [37:0] line;
+      logic [37:0] difference;
+      int chosen;
+      bit take;
+      bit met;
+      int best;
+      int others;
+      while (now - last_fill < 4 || !fill_allowed()) begin
+        stream_tick();
+      end
+
+      // search for a line that meets the goal in the model's current state
+      met = 1'b0;
+      for (int attempt = 0; attempt < 300 && !met; attempt++) begin
+        line = stream_candidate(goal, target);
+        met = stream_goal_met(line, goal, target);
+      end
+      if (!met) begin
+        missed_goals[goal]++;
+        return;
+      end
+      model.stream_choice(line, chosen, take);
+      best_scores(line, chosen, best, others);
+      if (take) begin
+        takes++;
+      end
+      else begin
+        difference = (line ^ model.stream_base[model.active_set][chosen]) & model.stream_mask[model.active_set][chosen];
+        joins[chosen]++;
+        joined_bits[chosen] |= difference;
+        ever_joined[chosen] |= difference;
+        if (others >= 0 && best - others <= 1 && others - best <= 1) begin
+          close_calls[chosen]++;
+        end
+      end
+      queue_fill_probes(line);
+      void'(fill(line, counted_slot()));
+      recent_fills.push_back(line);
+      if (recent_fills.size() > 16) begin
+        void'(recent_fills.pop_front());
+      end
+      stream_tick();
+    endtask
+
+    // Fill every slot the tracker lacks with a line that changes no register, until the sets swap
+    task automatic finish_wrap(logic [37:0] line);
+        int swaps_before;
+      int slot;
+      logic [37:0] retired_base [$];
+      logic [37:0] retired_mask [$];
+      for (int r = 0; r < STREAM_REGS; r++) begin
+        if (model.stream_valid[!model.active_set][r]) begin
+          retired_base.push_back(model.stream_base[!model.active_set][r]);
+          retired_mask.push_back(model.stream_mask[!model.active_set][r]);
+        end
+      end
+      swaps_before = model.swaps;
+      slot = 0;
+      while (model.swaps == swaps_before) begin
+        while (slot < SLOTS && model.tracker[slot]) begin
+          slot++;
+        end
+        if (slot < SLOTS && fill_allowed()) begin
+          void'(fill(line, slot));
+          slot++;
+        end
+        stream_tick();
+        if (now > max_cycles - 100) begin
+          fail("stream: the sets did not swap");
+          break;
+        end
+      end
+      idle(8);
+
+      // probe fresh lines inside every register that the swap retired
+      foreach (retired_base[k]) begin
+        for (int n = 0; n < 3; n++) begin
+          probe_queue.push_back(retired_base[k] ^ some_bits(~retired_mask[k], 50));
+        end
+      end
+    endtask
+
+    // Fill the active set, then join each register bit by bit while it keeps enough mask bits
+    task automatic stream_phase(int fills, int keep, int least_bits, bit every_close);
+        int target;
+      int close_total;
+      for (int r = 0; r < STREAM_REGS; r++) begin
+        joins[r] = 0;
+        joined_bits[r] = '0;
+        close_calls[r] = 0;
+      end
+      takes = 0;
+      kept_bits = keep;
+
+      // take the registers, with fills at the threshold between
+      guided_fill(STREAM_NEW, 0);
+      for (int k = 0; k < 60 && active_count() < STREAM_REGS; k++) begin
+        guided_fill(k % 2 == 0 ? STREAM_EDGE : STREAM_NEW, random_active());
+      end
+      if (active_count() != STREAM_REGS) begin
+        fail($sformatf("stream: only %0d registers of the active set were taken", active_count()));
+      end
+
+      // join the registers in turn, with close calls between them
+      target = 0;
+      for (int k = 0; k < fills; k++) begin
+        for (int step = 0; step < STREAM_REGS; step++) begin
+          if ($countones(model.stream_mask[model.active_set][target]) > kept_bits) begin
+            break;
+          end
+          target = (target + 1) % STREAM_REGS;
+        end
+        if ($countones(model.stream_mask[model.active_set][target]) <= kept_bits) begin
+          break;
+        end
+        guided_fill(k % 3 == 2 ? STREAM_TIE : STREAM_JOIN, target);
+        target = (target + 1) % STREAM_REGS;
+      end
+      for (int k = 0; k < 12; k++) begin
+        stream_tick();
+      end
+
+      // report and check what the phase reached
+      close_total = 0;
+      for (int r = 0; r < STREAM_REGS; r++) begin
+        progress($sformatf("register %0d: %0d joins in %0d bit positions, %0d close calls, %0d mask bits left", r, joins[r],
+                           $countones(joined_bits[r]), close_calls[r], $countones(model.stream_mask[model.active_set][r])));
+        close_total += close_calls[r];
+        if ($countones(joined_bits[r]) < least_bits || (every_close && close_calls[r] == 0)) begin
+          fail($sformatf("stream: register %0d joined in %0d bit positions with %0d close calls", r,
+                         $countones(joined_bits[r]), close_calls[r]));
+        end
+      end
+      if (close_total < 10) begin
+        fail($sformatf("stream: only %0d close calls between registers", close_total));
+      end
+      progress($sformatf("%0d registers taken, %0d probes, %0d filtered by the stream registers, goals missed %0d %0d %0d %0d",
+                         takes, probes_sent, stream_filtered, missed_goals[0], missed_goals[1], missed_goals[2], missed_goals[3]));
+    endtask
+
+    // Protocol case 2: a stream-proven invalidate and a fill of its line at every offset
+    task automatic case_stream_offsets();
+        logic [37:0] line;
+      int attempts;
+      int start;
+      int r;
+      bit expect_pass;
+      in.fwd_ready = 1'b1;
+      for (int offset = -6; offset <= 6; offset++) begin
+        drain();
+        idle(4);
+
+        // pick a line just outside a register that nothing holds
+        attempts = 0;
+        do begin
+          r = random_active();
+          line = model.stream_base[model.active_set][r] ^ some_bits(~model.stream_mask[model.active_set][r], 50) ^
+                 one_bit(model.stream_mask[model.active_set][r]);
+          attempts++;
+        end while ((model.stream_check(line) || cached(line) || line_slot.exists(line)) && attempts < 1000);
+        if (attempts >= 1000) begin
+          fail("stream: no line outside the stream registers for case 2");
+          break;
+        end
+
+        // the invalidate at s on every port, the fill at s + offset
+        start = now + 7;
+        while (now < start + 7) begin
+          if (now == start) begin
+            for (int p = 0; p < PORTS; p++) begin
+              if (!send(p, line, 4'd0, 8'(16 * p + offset + 6))) begin
+                fail("bench: case 2 snoop not sent");
+              end
+            end
+          end
+          if (now == start + offset) begin
+            if (!fill(line, counted_slot())) begin
+              fail("bench: case 2 fill not sent");
+            end
+          end
+          tick();
+          if (now == start + 5) begin
+            expect_pass = offset <= 4;
+            for (int p = 0; p < PORTS; p++) begin
+              if (vif.rsp_valid[p] !== 1'b1 || vif.rsp_forwarded[p] !== expect_pass) begin
+                fail($sformatf("case 2 port %0d fill at offset %0d: forwarded %b, expected %b", p, offset,
+                               vif.rsp_forwarded[p], expect_pass));
+              end
+            end
+          end
+        end
+      end
+      drain();
+    endtask
+
+    task automatic run_stream();
+        apply_reset(5, 1'b0);
+      write_register(REG_CTRL, ctrl_value(1'b1, 1'b0, 4'b0000, 6'd12));
+      wait_walk();
+      in.fwd_ready = 1'b1;
+      for (int k = 0; k < 16; k++) begin
+        home_slots[k] = random_range(0, SLOTS - 1);
+      end
+      for (int r = 0; r < STREAM_REGS; r++) begin
+        ever_joined[r] = '0;
+      end
+
+      // turn the filter on with one line in the history set
+      progress("first wrap, one line");
+      finish_wrap(random_line());
+      if (!model.stream_on) begin
+        fail("stream: filter not on after the first wrap");
+      end
+
+      // leading-bits affinity
+      progress("leading-bits affinity, threshold 12");
+      stream_phase(150, 20, 4, 1'b0);
+      progress("case 2 with leading-bits affinity: a fill at offsets -6 to +6, every port");
+      case_stream_offsets();
+
+      // empty the history set with two more wraps
+      progress("second and third wraps");
+      finish_wrap(model.stream_base[model.active_set][0]);
+      finish_wrap(random_line());
+
+      // Hamming affinity, twice, so that every register loses every bit once
+      progress("Hamming affinity, threshold 4");
+      write_register(REG_CTRL, ctrl_value(1'b1, 1'b1, 4'b0000, 6'd4));
+      stream_phase(300, 19, 8, 1'b1);
+      progress("case 2 with Hamming affinity");
+      case_stream_offsets();
+      progress("fourth wrap, Hamming affinity, threshold 5");
+      finish_wrap(model.stream_base[model.active_set][0]);
+      write_register(REG_CTRL, ctrl_value(1'b1, 1'b1, 4'b0000, 6'd5));
+      stream_phase(150, 17, 0, 1'b0);
+
+      // check that every register lost most of its bits in some join
+      for (int r = 0; r < STREAM_REGS; r++) begin
+        progress($sformatf("register %0d never joined in bits 0x%010x", r, ~ever_joined[r]));
+        if ($countones(ever_joined[r]) < 30) begin
+          fail($sformatf("stream: register %0d joined in only %0d bit positions", r, $countones(ever_joined[r])));
+        end
+      end
+      read_register(REG_STREAM);
+      read_register(REG_STATUS);
+      drain();
     endtask
 
     // ---------------------------------------------------------------
@@ -1585,6 +2121,114 @@ module orpine_sf_tb;
       end
     endtask
 
+    // Protocol case 4: an invalidate taken after a fill of its line was presented (rule 3)
+    task automatic case_forward_after_fill();
+        logic [37:0] line;
+      int start;
+      int taken_at;
+      int wait_low;
+      for (int p = 0; p < PORTS; p++) begin
+        line = shared_line();
+        wait_low = 3 * p;
+        in.fwd_ready = 1'b1;
+        idle(4);
+
+        // the fill at f, the invalidate at f+1, its forward held for a while
+        void'(fill(line, random_range(0, SLOTS - 1)));
+        tick();
+        start = now;
+        void'(send(p, line, 4'd0, 8'($urandom)));
+        in.fwd_ready = wait_low == 0;
+        taken_at = -1;
+        while (taken_at < 0 && now < start + 40) begin
+          if (now == start + 5 + wait_low) begin
+            in.fwd_ready = 1'b1;
+          end
+          if (vif.fwd_valid === 1'b1 && vif.fwd_addr === line && in.fwd_ready) begin
+            taken_at = now;
+          end
+          tick();
+          if (now == start + 5 && (vif.rsp_valid[p] !== 1'b1 || vif.rsp_forwarded[p] !== 1'b1)) begin
+            fail($sformatf("case 4 port %0d: invalidate one cycle after its line's fill not forwarded", p));
+          end
+        end
+        if (taken_at < 0) begin
+          fail($sformatf("case 4 port %0d: forward never taken", p));
+          continue;
+        end
+
+        // a second invalidate right after the insert, a third one later
+        in.fwd_ready = 1'b1;
+        void'(send(p, line, 4'd0, 8'($urandom)));
+        idle(5);
+        if (vif.rsp_valid[p] !== 1'b1 || vif.rsp_forwarded[p] !== 1'b0) begin
+          fail($sformatf("case 4 port %0d: invalidate after the insert forwarded %b, expected 0", p, vif.rsp_forwarded[p]));
+        end
+        idle(10);
+        void'(send(p, line, 4'd0, 8'($urandom)));
+        idle(5);
+        if (vif.rsp_forwarded[p] !== 1'b0) begin
+          fail($sformatf("case 4 port %0d: later invalidate forwarded, expected a snoop-cache hit", p));
+        end
+
+        // a new fill removes the line, so the next invalidate passes
+        void'(fill(line, random_range(0, SLOTS - 1)));
+        idle(8);
+        void'(send(p, line, 4'd0, 8'($urandom)));
+        idle(5);
+        if (vif.rsp_forwarded[p] !== 1'b1) begin
+          fail($sformatf("case 4 port %0d: invalidate after a refill filtered", p));
+        end
+        idle(10);
+      end
+    endtask
+
+    // Protocol case 5: invalidates sampled in the acceptance cycle of a first one and in the cycle after
+    task automatic case_insert_timing();
+        logic [37:0] line;
+      int start;
+      int taken_at;
+      for (int p = 0; p < PORTS; p++) begin
+        line = shared_line();
+        in.fwd_ready = 1'b1;
+        void'(fill(line, random_range(0, SLOTS - 1)));
+        idle(8);
+
+        // send the second invalidate in the cycle that fwd_* takes the first
+        start = now;
+        void'(send(p, line, 4'd0, 8'($urandom)));
+        in.fwd_ready = p % 2 == 0;
+        taken_at = -1;
+        while (taken_at < 0 && now < start + 40) begin
+          tick();
+          if (now == start + 8) begin
+            in.fwd_ready = 1'b1;
+          end
+          if (vif.fwd_valid === 1'b1 && vif.fwd_addr === line && in.fwd_ready) begin
+            taken_at = now;
+          end
+        end
+        if (taken_at < 0) begin
+          fail($sformatf("case 5 port %0d: forward never taken", p));
+          continue;
+        end
+        void'(send(p, line, 4'd0, 8'($urandom)));
+        tick();
+        void'(send(p, line, 4'd0, 8'($urandom)));
+        idle(4);
+        if (vif.rsp_valid[p] !== 1'b1 || vif.rsp_forwarded[p] !== 1'b1) begin
+          fail($sformatf("case 5 port %0d: invalidate sampled in the acceptance cycle forwarded %b, expected 1",
+                         p, vif.rsp_forwarded[p]));
+        end
+        tick();
+        if (vif.rsp_valid[p] !== 1'b1 || vif.rsp_forwarded[p] !== 1'b0) begin
+          fail($sformatf("case 5 port %0d: invalidate sampled one cycle after acceptance forwarded %b, expected 0",
+                         p, vif.rsp_forwarded[p]));
+        end
+        idle(16);
+      end
+    endtask
+
     task automatic run_directed();
         apply_reset(5, 1'b0);
       set_range(0, {RANGE_REGION, 32'h0}, {RANGE_REGION, 32'hffff_ffff});
@@ -1602,6 +2246,10 @@ module orpine_sf_tb;
       case_back_to_back();
       progress("C2: invalidate behind a queued invalidate of its line");
       case_queued_invalidate();
+      progress("protocol case 4: invalidate taken after a fill of its line was presented");
+      case_forward_after_fill();
+      progress("protocol case 5: invalidates in the acceptance cycle and the cycle after");
+      case_insert_timing();
       drain();
       progress($sformatf("%0d must-pass saves, %0d snoop-cache filters, %0d inserts written, %0d dropped",
                          must_pass_saves, cache_filtered, model.inserts_written, model.inserts_dropped));
@@ -1654,6 +2302,7 @@ module orpine_sf_tb;
         "bist_fault": run_bist_fault();
         "config": run_config();
         "wrap": run_wrap();
+        "stream": run_stream();
         "directed": run_directed();
         default: fail($sformatf("unknown test %s", test_name));
       endcase

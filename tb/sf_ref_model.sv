@@ -267,7 +267,7 @@ package sf_ref_pkg;
       return 1'b0;
     endfunction
 
-    // Return 1 when a valid stream register of either set match_count
+    // Return 1 when a valid stream register of either set matches
     function bit stream_check(logic [37:0] addr);
       for (int set = 0; set < 2; set++) begin
         for (int r = 0; r < STREAM_REGS; r++) begin
@@ -508,27 +508,28 @@ package sf_ref_pkg;
       end
     endfunction
 
-    // Apply one fill to the stream registers and the wrap tracker
-    function void stream_fill(sf_fill fill);
-      int set;
+    // Return the affinity score of an active register for a line
+    function int stream_score(int r, logic [37:0] addr);
+      logic [37:0] difference;
+      difference = (addr ^ stream_base[active_set][r]) & stream_mask[active_set][r];
+      return hamming ? $countones(difference) : leading_zeros(difference);
+    endfunction
+
+    // Choose the active register that a fill updates, and whether it starts afresh
+    function void stream_choice(logic [37:0] addr, output int chosen, output bit take);
       int best;
       int best_score;
       int score;
       int first_invalid;
       bit worse;
-      int slot;
-      bit complete;
-      logic [37:0] difference;
-      set = active_set;
       best = -1;
       best_score = 0;
       first_invalid = -1;
 
       // find the best valid register
       for (int r = 0; r < STREAM_REGS; r++) begin
-        if (stream_valid[set][r]) begin
-          difference = (fill.addr ^ stream_base[set][r]) & stream_mask[set][r];
-          score = hamming ? $countones(difference) : leading_zeros(difference);
+        if (stream_valid[active_set][r]) begin
+          score = stream_score(r, addr);
           if (best < 0 || (hamming ? score < best_score : score > best_score)) begin
             best = r;
             best_score = score;
@@ -539,20 +540,40 @@ package sf_ref_pkg;
         end
       end
 
-      // update one register
+      // apply the threshold
       worse = hamming ? (best_score > int'(threshold)) : (best_score < int'(threshold));
       if (best < 0) begin
-        stream_valid[set][0] = 1'b1;
-        stream_base[set][0] = fill.addr;
-        stream_mask[set][0] = FULL_MASK;
+        chosen = 0;
+        take = 1'b1;
       end
       else if (worse && first_invalid >= 0) begin
-        stream_valid[set][first_invalid] = 1'b1;
-        stream_base[set][first_invalid] = fill.addr;
-        stream_mask[set][first_invalid] = FULL_MASK;
+        chosen = first_invalid;
+        take = 1'b1;
       end
       else begin
-        stream_mask[set][best] = stream_mask[set][best] & ~(fill.addr ^ stream_base[set][best]);
+        chosen = best;
+        take = 1'b0;
+      end
+    endfunction
+
+    // Apply one fill to the stream registers and the wrap tracker
+    function void stream_fill(sf_fill fill);
+      int set;
+      int chosen;
+      bit take;
+      int slot;
+      bit complete;
+      set = active_set;
+
+      // update one register
+      stream_choice(fill.addr, chosen, take);
+      if (take) begin
+        stream_valid[set][chosen] = 1'b1;
+        stream_base[set][chosen] = fill.addr;
+        stream_mask[set][chosen] = FULL_MASK;
+      end
+      else begin
+        stream_mask[set][chosen] = stream_mask[set][chosen] & ~(fill.addr ^ stream_base[set][chosen]);
       end
 
       // mark the slot and swap on a completed wrap

@@ -13,40 +13,61 @@ module fakeregfile_128x64 (
 );
 
   reg [63:0] rows [0:127];
-  reg [63:0] stuck_mask;
-  string     pattern;
+  reg [63:0] stuck_one;
+  reg [63:0] stuck_zero;
+  reg        coupled;
   string     path;
-  integer    start;
+  string     pattern;
 
-  // arm the bit 5 fault on matching instances
+  // Return 1 when the text is a part of this instance's path
+  function automatic bit selected(string text);
+    if (text.len() == 0 || text.len() > path.len()) begin
+      return 1'b0;
+    end
+    for (int start = 0; start + text.len() <= path.len(); start++) begin
+      if (path.substr(start, start + text.len() - 1) == text) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // arm the faults on matching instances
   initial begin
-    stuck_mask = 64'd0;
     path = $sformatf("%m");
-    if ($value$plusargs("sram_fault=%s", pattern)) begin
-      if (pattern.len() > 0 && pattern.len() <= path.len()) begin
-        for (start = 0; start + pattern.len() <= path.len(); start = start + 1) begin
-          if (path.substr(start, start + pattern.len() - 1) == pattern) begin
-            stuck_mask = 64'd1 << 5;
-          end
-        end
-      end
-      if (stuck_mask != 64'd0) begin
-        $display("%m: read bit 5 stuck at 1");
-      end
+    stuck_one = 64'd0;
+    stuck_zero = 64'd0;
+    coupled = 1'b0;
+    if ($value$plusargs("sram_fault=%s", pattern) && selected(pattern)) begin
+      stuck_one = 64'd1 << 5;
+      $display("%m: read bit 5 stuck at 1");
+    end
+    if ($value$plusargs("sram_stuck0=%s", pattern) && selected(pattern)) begin
+      stuck_zero = 64'd1 << 5;
+      $display("%m: read bit 5 stuck at 0");
+    end
+    if ($value$plusargs("sram_coupling=%s", pattern) && selected(pattern)) begin
+      coupled = 1'b1;
+      $display("%m: bit 5 rising in row a+1 clears bit 5 of row a");
     end
   end
 
   // read old row on a same-edge write
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= rows[raddr_in] | stuck_mask;
+      rdata_out <= (rows[raddr_in] | stuck_one) & ~stuck_zero;
     end
   end
 
   // write under mask
+  // A coupled instance also clears bit 5 of row a when bit 5 of row a+1 rises, which only a March that reads row a
+  // after its upper neighbour was written, as the upward elements of March C- do, can see.
   always @(posedge wclk) begin
     if (wen_in) begin
       rows[waddr_in] <= (rows[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (coupled && waddr_in != 7'd0 && wmask_in[5] && wdata_in[5] && !rows[waddr_in][5]) begin
+        rows[waddr_in - 7'd1][5] <= 1'b0;
+      end
     end
   end
 
