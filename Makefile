@@ -11,7 +11,7 @@ include tools/eq.mk
 include tools/pnr.mk
 include tools/sim.mk
 
-.PHONY: help model signoff-ci early ci placed-equivalence signoff signoff-timing handoff
+.PHONY: help views model signoff-ci early ci placed-equivalence signoff signoff-timing handoff
 
 help:
 	@echo "make ci                  checks run on every landing"
@@ -24,16 +24,22 @@ help:
 	@echo "make signoff             full sign-off run on the routed layout"
 	@echo "make handoff             hand-off views in $(HANDOFF)"
 
+# Macro view for sign-off, without the kit's placeholder energies
+views: build/views/fakeregfile_128x64.lib
+
+build/views/fakeregfile_128x64.lib: scripts/macro_view.tcl
+	tclsh scripts/macro_view.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
 # Protocol models
 model:
 	bash model/check.sh
 
 # Sign-off groups that need only the sources
-signoff-ci:
+signoff-ci: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
 
 # Constraints and taps on the placed design
-early: placed-def
+early: views placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(R)/3_place.def --out build/signoff/early -j 8
 
 # Placed netlist against the RTL
@@ -45,9 +51,9 @@ ci: signoff-ci sim-four-state synth cells place layout-check placed-equivalence 
 	@echo "ci: all checks passed"
 
 # Full sign-off on the routed layout
-signoff: gds
+signoff: views gds
 	signoff run $(SIGNOFF_CONFIG)
 
 # Slack and electrical checks between layouts
-signoff-timing: gds
+signoff-timing: views gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/timing

@@ -3,10 +3,15 @@
 include = "signoff/orpine_sf.limits.toml"
 design = "design.json"
 
+# build folders, which a trial layout may replace with -D
+[vars]
+synth = "synth"
+flow = "flow"
+
 [files]
-synth = "build/synth/orpine_sf.synth.v"
-def = "build/flow/results/asap7/orpine_sf/base/6_final.def"
-gds = "build/flow/results/asap7/orpine_sf/base/6_final.gds"
+synth = "build/$synth/orpine_sf.synth.v"
+def = "build/$flow/results/asap7/orpine_sf/base/6_final.def"
+gds = "build/$flow/results/asap7/orpine_sf/base/6_final.gds"
 
 # functional mode first
 [[mode]]
@@ -76,6 +81,8 @@ output_ns = [0.0, 0.4]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+# the kit's view without its placeholder energies, written by make views; the specification counts 2 mW a macro
+lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 # scan chains
 [[inserted]]
