@@ -9,9 +9,10 @@ HANDOFF := build/handoff
 include tools/synth.mk
 include tools/eq.mk
 include tools/pnr.mk
+include tools/handoff.mk
 include tools/sim.mk
 
-.PHONY: help views model signoff-ci early ci placed-equivalence signoff signoff-timing handoff
+.PHONY: help views model signoff-ci early ci placed-equivalence signoff signoff-timing
 
 help:
 	@echo "make ci                  checks run on every landing"

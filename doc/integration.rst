@@ -11,8 +11,9 @@ interface, and the design is in the Orpine-SF specification.
 Hand-off views
 --------------
 
-Each view is built from the checkout by its own make target and lands in
-``build/handoff/``.
+Each view is built from the routed layout by its own make target and lands in
+``build/handoff/``. ``make handoff`` builds them all and then checks each one
+against the routed layout, and it fails if a view is missing or does not match.
 
 .. list-table::
    :header-rows: 1
@@ -23,19 +24,20 @@ Each view is built from the checkout by its own make target and lands in
      - Files in ``build/handoff/``
      - Notes
    * - Layout
-     - ``make gds``
+     - ``make handoff``
      - ``orpine_sf.gds``
-     - the routed block with its cells merged
+     - the routed block with its cells merged, copied from ``make gds``
    * - Abstract
      - ``make lef``
      - ``orpine_sf.lef``
-     - outline, pins, routing obstructions on M1 to M7, VDD and VSS on the M9
-       straps under the bump columns
+     - outline, signal pins, VDD and VSS pins on the M9 straps, and every
+       layer that the block uses blocked over the whole die
    * - Timing
      - ``make liberty``
      - ``orpine_sf_slow.lib``, ``orpine_sf_typical.lib``,
        ``orpine_sf_fast.lib``
-     - one per corner, each written alone from the func constraints
+     - one per corner, each written in a session with only that corner's
+       libraries, from the func constraints
    * - Netlist
      - ``make netlist``
      - ``orpine_sf.v``
@@ -44,17 +46,22 @@ Each view is built from the checkout by its own make target and lands in
      - ``make spef``
      - ``orpine_sf_slow.spef``, ``orpine_sf_typical.spef``,
        ``orpine_sf_fast.spef``
-     - extracted from the final layout, one per corner
+     - extracted from the final layout, one per corner, with the kit's
+       single set of extraction rules, so the three files are equal
    * - Constraints
      - ``make sdc``
      - ``orpine_sf_func.sdc``, ``orpine_sf_shift.sdc``,
        ``orpine_sf_capture.sdc``
-     - one per mode, in ps and fF
+     - one per mode, in ps and fF, with each port delay counted from a
+       register clock pin of the routed tree
 
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and
 0 C, and the typical corner TT. The Liberty views carry the block's clock
-insertion delay in their port arcs. The macros have a typical view only, so
-every figure that passes through them is an estimate. The IR map of each rail
+insertion delay in their port arcs. They are written without the port drivers
+and the global 5% derates of the constraints, so that your own driver and
+derates apply to the block once, as to any other cell. The macros have a
+typical view only, so every figure that passes through them is an estimate,
+and the views keep the 10% derate on them. The IR map of each rail
 at 1.25 times peak power comes from the full sign-off run and is kept with its
 run record.
 
