@@ -11,6 +11,7 @@ include tools/eq.mk
 include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
+include scripts/checks.mk
 
 .PHONY: help views model signoff-ci early ci placed-equivalence signoff signoff-timing
 
@@ -24,6 +25,7 @@ help:
 	@echo "make gds                 layout to GDS"
 	@echo "make signoff             full sign-off run on the routed layout"
 	@echo "make handoff             hand-off views in $(HANDOFF)"
+	@echo "make layout-checks       scan shift, clock skew and IR map on the routed layout"
 
 # Macro view for sign-off, without the kit's placeholder energies
 views: build/views/fakeregfile_128x64.lib

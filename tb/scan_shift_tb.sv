@@ -104,6 +104,9 @@ module scan_shift_tb;
     int mismatches = 0;
     int first_mismatch = -1;
     bit idle = chain_inverts[k];
+    string polarity = "true";
+
+    if (chain_inverts[k]) polarity = "inverted";
 
     // Find where the walking one leaves the chain
     for (int cycle = flush; cycle < cycles; cycle++) begin
@@ -123,12 +126,11 @@ module scan_shift_tb;
     end
 
     if (mismatches == 0 && delay == chain_length[k]) begin
-      $display("chain %0d: length %0d, delay %0d, output %s, PASS", k, chain_length[k], delay,
-               chain_inverts[k] ? "inverted" : "true");
+      $display("chain %0d: length %0d, delay %0d, output %s, PASS", k, chain_length[k], delay, polarity);
       return 1'b1;
     end
     $display("chain %0d: length %0d, delay %0d, output %s, %0d of %0d bits wrong (first at bit %0d), FAIL", k,
-             chain_length[k], delay, chain_inverts[k] ? "inverted" : "true", mismatches, PATTERN, first_mismatch);
+             chain_length[k], delay, polarity, mismatches, PATTERN, first_mismatch);
     return 1'b0;
   endfunction
 

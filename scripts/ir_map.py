@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+# Static IR drop maps at 1.25 times peak
+
+import argparse
+import csv
+import math
+import pathlib
+import re
+import struct
+import sys
+import zlib
+
+import numpy
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+BUMPS = {
+    "VDD": [(x, y) for x in (25.0, 125.0) for y in (25.0, 75.0)],
+    "VSS": [(x, y) for x in (75.0, 175.0) for y in (25.0, 75.0)],
+}
+COLUMNS = ("Instance", "X location", "Y location", "Voltage")
+PIXELS_PER_UM = 5
+BIN_UM = 1.0
+
+# 5x7 glyphs for the labels
+GLYPHS = {
+    " ": ["00000"] * 7,
+    "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
+    "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
+    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
+    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
+    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
+    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
+    "8": ["01110", "10001", "10001", "01110", "10001", "10001", "01110"],
+    "9": ["01110", "10001", "10001", "01111", "00001", "00010", "01100"],
+    ".": ["00000", "00000", "00000", "00000", "00000", "01100", "01100"],
+    "%": ["11000", "11001", "00010", "00100", "01000", "10011", "00011"],
+    "(": ["00010", "00100", "01000", "01000", "01000", "00100", "00010"],
+    ")": ["01000", "00100", "00010", "00010", "00010", "00100", "01000"],
+    "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
+    "D": ["11110", "10001", "10001", "10001", "10001", "10001", "11110"],
+    "S": ["01111", "10000", "10000", "01110", "00001", "00001", "11110"],
+    "a": ["00000", "00000", "01110", "00001", "01111", "10001", "01111"],
+    "b": ["10000", "10000", "10110", "11001", "10001", "10001", "11110"],
+    "d": ["00001", "00001", "01101", "10011", "10001", "10001", "01111"],
+    "e": ["00000", "00000", "01110", "10001", "11111", "10000", "01110"],
+    "i": ["00100", "00000", "01100", "00100", "00100", "00100", "01110"],
+    "k": ["10000", "10000", "10010", "10100", "11000", "10100", "10010"],
+    "l": ["01100", "00100", "00100", "00100", "00100", "00100", "01110"],
+    "m": ["00000", "00000", "11010", "10101", "10101", "10001", "10001"],
+    "o": ["00000", "00000", "01110", "10001", "10001", "10001", "01110"],
+    "p": ["00000", "00000", "11110", "10001", "11110", "10000", "10000"],
+    "r": ["00000", "00000", "10110", "11001", "10000", "10000", "10000"],
+    "s": ["00000", "00000", "01110", "10000", "01110", "00001", "11110"],
+    "t": ["01000", "01000", "11100", "01000", "01000", "01001", "00110"],
+    "u": ["00000", "00000", "10001", "10001", "10001", "10011", "01101"],
+    "w": ["00000", "00000", "10001", "10001", "10101", "10101", "01010"],
+    "x": ["00000", "00000", "10001", "01010", "00100", "01010", "10001"],
+}
+
+# Colour ramp from low to high drop
+RAMP = numpy.array([
+    [48, 18, 59], [65, 105, 225], [32, 190, 160], [170, 220, 50], [250, 180, 40], [200, 30, 20],
+], dtype=float)
+
+
+class InputError(Exception):
+    pass
+
+
+def read_voltages(path):
+    if not path.is_file():
+        raise InputError(f"missing voltage file {path}")
+    points = []
+    names = []
+    with path.open(newline="") as stream:
+        reader = csv.DictReader(stream)
+        if reader.fieldnames is None or any(column not in reader.fieldnames for column in COLUMNS):
+            raise InputError(f"{path} lacks the columns {', '.join(COLUMNS)}")
+        for line, row in enumerate(reader, start=2):
+            try:
+                x = float(row["X location"])
+                y = float(row["Y location"])
+                volts = float(row["Voltage"])
+            except (TypeError, ValueError):
+                raise InputError(f"{path} line {line} is not a number: {row}")
+            if not all(math.isfinite(value) for value in (x, y, volts)):
+                raise InputError(f"{path} line {line} holds a value that is not finite")
+            points.append((x, y, volts))
+            names.append(row["Instance"])
+    if not points:
+        raise InputError(f"{path} holds no voltages")
+    return numpy.array(points), names
+
+
+def die_size(def_path, points):
+    if def_path and def_path.is_file():
+        with def_path.open() as stream:
+            units = None
+            for line in stream:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match and units:
+                    x0, y0, x1, y1 = (int(value) / units for value in match.groups())
+                    return x1 - x0, y1 - y0, str(def_path)
+                if line.startswith("COMPONENTS"):
+                    break
+    return math.ceil(points[:, 0].max()), math.ceil(points[:, 1].max()), "the extent of the voltage points"
+
+
+def drop_grid(points, drops, width, height):
+    columns = int(math.ceil(width / BIN_UM))
+    rows = int(math.ceil(height / BIN_UM))
+    grid = numpy.full((rows, columns), numpy.nan)
+    xs = numpy.clip((points[:, 0] / BIN_UM).astype(int), 0, columns - 1)
+    ys = numpy.clip((points[:, 1] / BIN_UM).astype(int), 0, rows - 1)
+    order = numpy.argsort(drops)
+    grid[ys[order], xs[order]] = drops[order]
+
+    # Fill empty bins from their neighbours
+    # Macros and the die margin have few pins, so their bins take the mean of the filled bins around them.
+    for _ in range(max(rows, columns)):
+        empty = numpy.isnan(grid)
+        if not empty.any():
+            break
+        padded = numpy.pad(grid, 1, constant_values=numpy.nan)
+        neighbours = numpy.stack([padded[1 + dy:1 + dy + rows, 1 + dx:1 + dx + columns]
+                                  for dy in (-1, 0, 1) for dx in (-1, 0, 1) if dy or dx])
+        counts = numpy.sum(~numpy.isnan(neighbours), axis=0)
+        sums = numpy.nansum(neighbours, axis=0)
+        fill = empty & (counts > 0)
+        grid[fill] = sums[fill] / counts[fill]
+    return grid
+
+
+def colours(values, top):
+    position = numpy.clip(values / top, 0.0, 1.0) * (len(RAMP) - 1)
+    low = numpy.floor(position).astype(int).clip(0, len(RAMP) - 2)
+    fraction = (position - low)[..., None]
+    return (RAMP[low] * (1 - fraction) + RAMP[low + 1] * fraction).astype(numpy.uint8)
+
+
+def draw_text(image, text, x, y, colour=(0, 0, 0), scale=2):
+    for character in text:
+        glyph = GLYPHS.get(character, GLYPHS[" "])
+        for row, bits in enumerate(glyph):
+            for column, bit in enumerate(bits):
+                if bit == "1":
+                    top = y + row * scale
+                    left = x + column * scale
+                    image[top:top + scale, left:left + scale] = colour
+        x += 6 * scale
+
+
+def draw_ring(image, centre_x, centre_y, radius, colour, thickness):
+    rows, columns = numpy.ogrid[:image.shape[0], :image.shape[1]]
+    distance = numpy.sqrt((columns - centre_x) ** 2 + (rows - centre_y) ** 2)
+    image[(distance <= radius) & (distance >= radius - thickness)] = colour
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
+                     + chunk(b"IEND", b""))
+
+
+def draw_map(path, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_pct):
+    margin = 40
+    legend = 190
+    map_width = int(round(width * PIXELS_PER_UM))
+    map_height = int(round(height * PIXELS_PER_UM))
+    image = numpy.full((map_height + 2 * margin + 30, map_width + legend + 2 * margin, 3), 255, dtype=numpy.uint8)
+
+    # Paint the drop, north up
+    scaled = numpy.kron(grid, numpy.ones((int(PIXELS_PER_UM * BIN_UM),) * 2))[:map_height, :map_width]
+    picture = colours(numpy.nan_to_num(scaled[::-1], nan=0.0), top_mv)
+    image[margin + 30:margin + 30 + picture.shape[0], margin:margin + picture.shape[1]] = picture
+    image[margin + 29, margin - 1:margin + map_width + 1] = 0
+    image[margin + 30 + map_height, margin - 1:margin + map_width + 1] = 0
+    image[margin + 29:margin + 31 + map_height, margin - 1] = 0
+    image[margin + 29:margin + 31 + map_height, margin + map_width] = 0
+
+    # Mark the bumps
+    for bump_x, bump_y in BUMPS[rail]:
+        centre_x = margin + bump_x * PIXELS_PER_UM
+        centre_y = margin + 30 + (height - bump_y) * PIXELS_PER_UM
+        draw_ring(image, centre_x, centre_y, 11, (0, 0, 0), 5)
+        draw_ring(image, centre_x, centre_y, 9, (255, 255, 255), 2)
+
+    # Title
+    draw_text(image, f"{rail} drop at 1.25x peak  worst {worst_mv:.1f} mV ({worst_pct:.2f}%)", margin, 12)
+
+    # Scale bar with the limit
+    bar_left = margin + map_width + 30
+    bar_top = margin + 30
+    steps = numpy.linspace(top_mv, 0.0, map_height)[:, None]
+    image[bar_top:bar_top + map_height, bar_left:bar_left + 24] = colours(numpy.repeat(steps, 24, axis=1), top_mv)
+    for tick in range(6):
+        value = top_mv * tick / 5
+        row = bar_top + int(round((1 - tick / 5) * (map_height - 1)))
+        image[row, bar_left + 24:bar_left + 30] = 0
+        draw_text(image, f"{value:.0f}", bar_left + 34, max(row - 7, 0), scale=2)
+    draw_text(image, "mV", bar_left, bar_top - 22)
+    if limit_mv <= top_mv:
+        row = bar_top + int(round((1 - limit_mv / top_mv) * (map_height - 1)))
+        image[row - 1:row + 2, bar_left - 6:bar_left + 30] = 0
+        image[row, bar_left + 30:bar_left + 96] = 0
+        draw_text(image, "limit", bar_left + 100, row - 7)
+
+    # Bump key
+    key_y = margin + 30 + map_height + 22
+    draw_ring(image, margin + 11, key_y, 11, (0, 0, 0), 5)
+    draw_ring(image, margin + 11, key_y, 9, (255, 255, 255), 2)
+    draw_text(image, f"{rail} bump", margin + 30, key_y - 7)
+    draw_text(image, f"die {width:.0f} x {height:.0f} um", margin + 200, key_y - 7)
+    write_png(path, image)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Draw the static IR drop of each rail at 1.25 times peak power.")
+    parser.add_argument("--ir", type=pathlib.Path, default=ROOT / "build/signoff/orpine_sf/ir",
+                        help="folder with NET.voltage.csv from the sign-off")
+    parser.add_argument("--def", dest="def_path", type=pathlib.Path,
+                        default=ROOT / "build/flow/results/asap7/orpine_sf/base/6_final.def",
+                        help="layout for the die size")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build/checks/ir_map")
+    parser.add_argument("--supply", type=float, default=0.70, help="supply in volts")
+    parser.add_argument("--scale", type=float, default=1.25, help="load over the peak workload's")
+    parser.add_argument("--limit-pct", type=float, default=3.0, help="the specification's limit, drawn on the scale")
+    arguments = parser.parse_args()
+
+    # Read both rails
+    rails = {}
+    try:
+        for rail in ("VDD", "VSS"):
+            path = arguments.ir / f"{rail}.voltage.csv"
+            points, names = read_voltages(path)
+            volts = points[:, 2]
+            drops = (arguments.supply - volts if rail == "VDD" else volts) * 1000.0 * arguments.scale
+            if drops.min() < -0.05 * arguments.supply * 1000.0:
+                raise InputError(f"{path} holds voltages beyond the {rail} supply; check --supply")
+            rails[rail] = (points, drops, names)
+            print(f"{rail}: read {len(points)} pins from {path}")
+    except InputError as error:
+        print(f"ERROR: {error}")
+        print("IR MAP FAIL")
+        return 1
+
+    # Draw each rail on a common scale
+    width, height, source = die_size(arguments.def_path, next(iter(rails.values()))[0])
+    print(f"Die {width:.1f} x {height:.1f} um, from {source}")
+    limit_mv = arguments.limit_pct / 100.0 * arguments.supply * 1000.0
+    top_mv = 5.0 * math.ceil(max(max(drops.max() for _, drops, _ in rails.values()), limit_mv) / 5.0)
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    print(f"| rail | worst drop at {arguments.scale}x peak | of {arguments.supply:.2f} V | at | map |")
+    for rail, (points, drops, names) in rails.items():
+        worst = int(numpy.argmax(drops))
+        worst_mv = float(drops[worst])
+        worst_pct = worst_mv / (arguments.supply * 1000.0) * 100.0
+        grid = drop_grid(points, drops, width, height)
+        png = arguments.out / f"{rail}.png"
+        draw_map(png, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_pct)
+        print(f"| {rail} | {worst_mv:.1f} mV | {worst_pct:.2f}% | {names[worst]} ({points[worst, 0]:.1f}, {points[worst, 1]:.1f}) | {png} |")
+    print(f"The specification's limit is {arguments.limit_pct:.1f}% ({limit_mv:.1f} mV) at {arguments.scale}x peak.")
+    print("IR MAP DONE")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
