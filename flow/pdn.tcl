@@ -1,8 +1,10 @@
 # Orpine-SF power grid
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
 
 # Connect supply pins
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -10,35 +12,21 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the core grid up to the bump layer
-define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+# Build the core grid from the rails to M7
+# M7 straps repeat every 5.4 um for each net, so that M8 reaches the M6 straps above each macro within 2.7 um.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0 -extend_to_boundary
-
-# Run wide M9 straps under the bump columns
-# VDD bumps sit at x = 25 and 125 um, VSS bumps at x = 75 and 175 um. Offsets count from the core's left edge.
-set bump_strap 3.0
-add_pdn_stripe -grid core -layer M9 -width $bump_strap -pitch 100 -nets VDD -extend_to_boundary \
-  -offset [expr {25 - $bump_strap / 2 - $core_left}]
-add_pdn_stripe -grid core -layer M9 -width $bump_strap -pitch 100 -nets VSS -extend_to_boundary \
-  -offset [expr {75 - $bump_strap / 2 - $core_left}]
-
-# Add narrower M9 pairs midway between the bump columns
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 50 -number_of_straps 3 -extend_to_boundary \
-  -offset [expr {50 - 1.6 - 1.0 - $core_left}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 
 # Join the layers
-# Cuts of the wide vias stand apart by the pitch that the deck's via spacing needs, above M6 and between M8 and M9.
+# Cuts between M6 and M7 stand 78 nm apart, which the deck's via spacing needs.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the macros' M4 supply pins with M5 straps across each macro
 # Keep the straps 2.16 um off the pin edge, so that the pins have free M5 tracks above them. The macro grids' halo
@@ -72,3 +60,103 @@ define_pdn_grid -name macros_east -macro -cells fakeregfile_128x64 -orient {MY R
 add_pdn_stripe -grid macros_east -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $east_offset
 add_pdn_connect -grid macros_east -layers {M4 M5}
 add_pdn_connect -grid macros_east -layers {M5 M6}
+
+# Build the grid up to M7
+# M8 and M9 are drawn as shapes and joined in a second pass, because the grid builder drops the straps of a second
+# strap command on a layer that come within 2 um of those already drawn.
+pdngen
+
+# Find the bump columns
+# Bumps stand on a 50 um grid offset 25 um from the lower-left corner, VDD and VSS alternating by column.
+set bump_pitch 50.0
+set columns {}
+for {set x 25.0} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+  lappend columns $x [expr {[llength $columns] % 4 == 0 ? "VDD" : "VSS"}]
+}
+foreach {x net} $columns {
+  if {$net eq "VSS"} {
+    set first_ground $x
+    break
+  }
+}
+
+# Draw a supply strap
+proc draw_strap {net layer x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set swire [lindex [[[ord::get_db_block] findNet $net] getSWires] 0]
+  set metal [[ord::get_db_tech] findLayer $layer]
+  odb::dbSBox_create $swire $metal [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+    [expr {round($y1 * $dbu)}] STRIPE
+}
+
+# Draw the M9 straps
+# Straps 3.8 um wide repeat every 5 um from the bump columns, since the deck flags M9 wider than 4 um. The three under
+# each pad take the pad's net. The others alternate, starting with the other net next to a pad, which spreads the bump
+# current along the columns and gives every M8 strap vias on both nets.
+set m9_width 3.8
+set m9_pitch 5.0
+set pads {}
+for {set x [expr {fmod(25.0, $m9_pitch)}]} {$x + $m9_width / 2 <= $die_width} {set x [expr {$x + $m9_pitch}]} {
+  if {$x < $m9_width / 2} {
+    continue
+  }
+
+  # Take the net from the last column west of the strap, or from the first column
+  lassign [lrange $columns 0 1] column column_net
+  foreach {next next_net} $columns {
+    if {$next <= $x + $m9_pitch + 0.01} {
+      lassign [list $next $next_net] column column_net
+    }
+  }
+  set steps [expr {round(abs($x - $column) / $m9_pitch)}]
+  set net $column_net
+  if {$steps > 1 && $steps % 2 == 0} {
+    set net [expr {$column_net eq "VDD" ? "VSS" : "VDD"}]
+  }
+  set left [expr {$x - $m9_width / 2}]
+  set right [expr {$x + $m9_width / 2}]
+  draw_strap $net M9 $left 0 $right $die_height
+  if {$steps <= 1} {
+    lappend pads $net $left $right
+  }
+}
+
+# Draw the M8 straps
+# M8 carries the current across the die, and M8 straps may be at most 2 um wide. West of the first VSS column the VSS
+# current flows from one side only and feeds five of the eight macros, so there two straps in three are VSS.
+set m8_width 2.0
+set m8_pitch 3.04
+set m8_gap 1.0
+for {set track 0} {($track + 1) * $m8_pitch <= $die_height} {incr track} {
+  set bottom [expr {($track + 0.5) * $m8_pitch - $m8_width / 2}]
+  set top [expr {$bottom + $m8_width}]
+  set west [expr {$track % 3 == 2 ? "VDD" : "VSS"}]
+  set east [expr {$track % 2 == 1 ? "VDD" : "VSS"}]
+  if {$west eq $east} {
+    draw_strap $west M8 0 $bottom $die_width $top
+  } else {
+    draw_strap $west M8 0 $bottom [expr {$first_ground - $m8_gap / 2}] $top
+    draw_strap $east M8 [expr {$first_ground + $m8_gap / 2}] $bottom $die_width $top
+  }
+}
+
+# Make the pad straps the supply pins
+foreach {net left right} $pads {
+  set port [lindex [[$block findNet $net] getBTerms] 0]
+  if {$port eq ""} {
+    set port [odb::dbBTerm_create [$block findNet $net] $net]
+    $port setSigType [[$block findNet $net] getSigType]
+    $port setIoType INOUT
+  }
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin [$tech findLayer M9] [expr {round($left * $dbu)}] 0 [expr {round($right * $dbu)}] \
+    [expr {round($die_height * $dbu)}]
+  $pin setPlacementStatus FIRM
+}
+
+# Join M7, M8 and M9 over the drawn straps
+# Cuts between M8 and M9 stand 114 nm apart, or the GDS check of the wires fails.
+pdngen -reset
+define_pdn_grid -existing
+add_pdn_connect -layers {M7 M8}
+add_pdn_connect -layers {M8 M9} -cut_pitch 0.114

@@ -108,3 +108,14 @@ Sign-off's own figures are in the records, which are in this folder under the ru
      - 0
      - 7,942, 58%
      - Sign-off hold +5.5 ps for 1,400 more hold buffers; current layout
+   * - 11
+     - 2026-12-20
+     - grid from the bumps, M7 to M9
+     - GDS, sign-off checks
+     - +29.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 8,294, 58%
+     - Sign-off drop 1.45% on VDD and 1.50% on VSS at 31.7 mW
