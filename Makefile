@@ -39,7 +39,7 @@ model:
 
 # Sign-off groups that need only the sources
 signoff-ci: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
 # Constraints and taps on the placed design
 early: views placed-def

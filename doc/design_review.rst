@@ -91,12 +91,12 @@ the synthesis and layout runs (synth-1, place-1) in the run records.
        31 mA each at 55 mW and the drop in the south-west corner nears 19 mV
        against 16.8 mV allowed at peak.
      - serious
-     - M9 across the whole die, more VSS straps on M8 in the west, bumps as
-       points along the straps, macro pairs placed with the bump columns in
-       view, grid checked on a uniform current map before placement.
+     - M9 across the whole die, two VSS straps in three on M8 west of the
+       x = 75 um column, bumps as points along the straps. The uniform-map
+       check before placement was replaced by a check on the placed design.
      - static drop of the routed layout on the workload activity, IR map at
        1.25 times peak
-     - open until the routed IR run
+     - fixed; 1.45% VDD and 1.50% VSS against 2.4% in layout run 11
    * - R9
      - At 54% utilization the core is about 175 x 87.5 um. With 7% fewer
        cells the die is under 175 um wide, the VSS column at x = 175 um is

@@ -709,20 +709,25 @@ Columns alternate by net and are the only feed points.
      - 75, 175
      - 25, 75
 
-That gives four bumps per rail. M9 straps run north to south across the whole
-die, widest under the bump columns, and the bumps are given to sign-off as
-points along the straps under each pad. Wide M8 straps run east to west. M7, M6
-and M5 carry the current down to the M1 and M2 rails, and M5 straps cross every
-macro to reach its M4 supply pins.
+That gives four bumps per rail. M9 straps of 3.8 um run north to south every
+5 um across the whole die, three of them under each pad on the pad's net and the
+rest alternating, and the bumps are given to sign-off as points along the middle
+strap under each pad. M8 straps of 2 um run east to west every 3.04 um, which is
+two thirds of the layer, the most that the width and spacing rules allow. M7,
+M6 and M5 carry the current down to the M1 and M2 rails, and M5 straps cross
+every macro to reach its M4 supply pins.
 
 The rails are not loaded alike. The VSS column at x = 75 um is the nearest one
 for everything from the west edge to about x = 125 um, which holds the macros,
 the port slices and most of the stream unit. Taking power in proportion to
 region area with 2 mW for each macro, at 55 mW that column carries about 28 mA
 a bump against about 11 mA on each bump at x = 175 um (estimate). M8 therefore
-has more VSS straps west of x = 75 um. The bump currents are recomputed from the
-placed design's power, and the grid is first checked against a uniform current
-map at the estimated peak before placement.
+gives two straps in three to VSS west of x = 75 um, and alternates east of it.
+Most of the drop builds up sideways on M8, so its share of copper sets the drop.
+Sign-off measured 31.7 mW at the peak workload, with a drop of 1.45% on VDD and
+1.50% on VSS (layout run 11). An early check of the grid on the placed design
+is kept with that run record. A check against a uniform current map before
+placement was not made.
 
 The peak workload is four random snoops every cycle, a fill every second cycle,
 and the forward channel busy every cycle. The first estimate at that load is 50

@@ -14,8 +14,12 @@ if {[info exists ::env(LAYOUT_HEAT_MAP)] && $::env(LAYOUT_HEAT_MAP) ne ""} {
   lappend options -display_option [list "Heat Maps/$::env(LAYOUT_HEAT_MAP)" true]
 }
 
-# Save a picture about 1,000 pixels wide
+# Save a picture about 1,000 pixels wide, or as wide as LAYOUT_PIXELS asks
+set pixels 1000
+if {[info exists ::env(LAYOUT_PIXELS)]} {
+  set pixels $::env(LAYOUT_PIXELS)
+}
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / 1000.0}] {*}$options $::env(LAYOUT_PNG)
+save_image -resolution [expr {$width / double($pixels)}] {*}$options $::env(LAYOUT_PNG)
 puts "Picture: $::env(LAYOUT_PNG)"
