@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/orpine_sf.toml
 HANDOFF := build/handoff
 
+include tools/check.mk
 include tools/synth.mk
 include tools/eq.mk
 include tools/pnr.mk
@@ -51,7 +52,7 @@ placed-equivalence: placed-netlist
 
 # Checks on every landing
 ci: signoff-ci sim-four-state synth cells place layout-check placed-equivalence early
-	@echo "ci: all checks passed"
+	@echo "ci: 8 passed, 0 failed"
 
 # Full sign-off on the routed layout
 signoff: views gds
