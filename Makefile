@@ -44,11 +44,11 @@ signoff-ci: views
 
 # Constraints and taps on the placed design
 early: views placed-def
-	signoff run $(SIGNOFF_CONFIG) --early $(R)/3_place.def --out build/signoff/early -j 8
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out build/signoff/early -j 8
 
 # Placed netlist against the RTL
 placed-equivalence: placed-netlist
-	$(MAKE) --no-print-directory equivalence NETLIST=$(R)/3_place.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(LAYOUT_RESULTS)/3_place.v
 
 # Checks on every landing
 ci: signoff-ci sim-four-state synth cells place layout-check placed-equivalence early
