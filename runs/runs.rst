@@ -1,5 +1,36 @@
-Layout runs
-===========
+Runs
+====
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 14 12 34
+
+   * - Run
+     - Date
+     - State
+     - Logic cells
+     - Registers
+     - Note
+   * - synth-1
+     - 2026-12-20
+     - RTL of 94dd7ba
+     - 25,634 to 29,492
+     - 7,422 to 8,094
+     - STREAM_REGS 6 to 10, record synth_01; ten chosen
+   * - synth-2
+     - 2026-12-20
+     - aa826ec
+     - 29,874
+     - 8,138
+     - netlist of layout run 12 and of the signed-off run
+
+Layout
+------
+
+Run place-1 was the first placement on the designed floorplan (record place_01); the rows below follow it.
 
 Each row is one run of the layout flow on the synthesized netlist. Setup and hold are the flow's worst slacks over
 the slow and fast corners, on extracted wires for runs that reached the GDS and at global route for the others.
@@ -119,3 +150,34 @@ Sign-off's own figures are in the records, which are in this folder under the ru
      - 0
      - 8,294, 58%
      - Sign-off drop 1.45% on VDD and 1.50% on VSS at 31.7 mW
+   * - 12
+     - 2026-12-20
+     - aa826ec, clean build
+     - GDS, whole sign-off
+     - +41.5
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 5,978, 58.5%
+     - SIGNOFF PASS (record signoff_02); figures are sign-off's
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 56
+
+   * - Run
+     - Layout
+     - Verdict
+     - Note
+   * - signoff-1
+     - run 09, 6aefe08
+     - FAIL
+     - crossings, gatesim, ir and record failed (record signoff_01)
+   * - signoff-2
+     - run 12, aa826ec
+     - PASS
+     - 28 checks passed, five not applicable (record signoff_02)
