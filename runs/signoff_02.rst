@@ -68,3 +68,37 @@ estimate of 2 mW each, with no power model. The two surviving mutants are a
 bit of register 9's leading-zero tree, which only a long shared base prefix
 with a threshold above 17 reaches, and the F4 term of a buffered insert's fill
 match, which fills two cycles apart cannot reach.
+
+The project's own checks on the same layout
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Check
+     - Result
+     - Command
+   * - Scan shift, final netlist
+     - all eight chains pass; lengths 1,018 (six chains), 1,019 and 1,011;
+       2,232 cycles at 10 ns
+     - ``make scan-shift``
+   * - Clock skew
+     - port registers 14.8 ps spread at SS and 11.2 ps at FF; worst 9.6 ps
+       from the mean against 50 ps; all registers 20.8 ps at SS
+     - ``make clock-skew``
+   * - IR map at 1.25 times peak
+     - VDD 12.7 mV (1.82%), VSS 13.1 mV (1.87%) against 3%
+     - ``make ir-map``
+   * - SLVT share, final netlist
+     - 941 of 37,730 cells, 2.49%
+     - ``scripts/cell_count.py``
+   * - Floorplan and scan targets
+     - passed; utilization 55.5% placed, eight chains hold all 8,138 flops
+     - ``make layout-check``
+   * - Four-state reset run
+     - passed, no control output unknown after reset
+     - ``make sim-four-state``
+
+CI (``.ci/run`` on a clean clone of commit 0b4cc89) passed in 8 minutes 18
+seconds.
