@@ -91,7 +91,7 @@ The project's own checks on the same layout
      - VDD 12.7 mV (1.82%), VSS 13.1 mV (1.87%) against 3%
      - ``make ir-map``
    * - SLVT share, final netlist
-     - 941 of 37,730 cells, 2.49%
+     - 834 of 37,412 cells, 2.23%
      - ``scripts/cell_count.py``
    * - Floorplan and scan targets
      - passed; utilization 55.5% placed, eight chains hold all 8,138 flops

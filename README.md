@@ -27,7 +27,7 @@ its typical-only view with a 10% derate.
 | Static drop at 1.25 times peak | at most 3% a rail | 1.82% VDD, 1.87% VSS | signoff-2 ir, `make ir-map` |
 | Static drop at peak (sign-off bar) | at most 2.4% | 1.45% VDD, 1.50% VSS | signoff-2 ir |
 | Power at the peak workload | none (planned 50 to 60 mW) | 31.7 mW, of which macros 17.0 mW | signoff-2 power |
-| SLVT share | at most 28% of cells | 2.49% | `scripts/cell_count.py`, run 12 |
+| SLVT share | at most 28% of cells | 2.23% | `scripts/cell_count.py`, run 12 |
 | Utilization | 54% | 55.5% placed, 58.5% final | floorplan check, signoff-2 placement |
 | Outline | 2:1, long edge north | 178 x 89 um die | signoff-2 placement |
 | Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 power only | signoff-2 routing |
