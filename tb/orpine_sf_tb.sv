@@ -174,7 +174,7 @@ module orpine_sf_tb;
     endfunction
 
     // ---------------------------------------------------------------
-    // random helpers
+    // random values
 
     function int random_range(int low, int high);
         return low + int'($urandom % (high - low + 1));
