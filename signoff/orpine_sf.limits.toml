@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 48,000 cells; this ceiling is twice that
-cells = 96000
+# the size check allows 1.5 times this setting, which keeps the synthesized
+# netlist under 96,000 cells, twice the first planned size of about 48,000
+cells = 64000
 
 [limits]
 # 3% of the supply at 1.25 times peak power; static drop scales with
@@ -77,5 +78,11 @@ min = 1.0
 
 # cycles from a snoop's sampling edge to its response, worst over all runs
 [[goal]]
-figure = "bench_max_response_latency"
+figure = "bench_response_latency"
 max = 6
+
+# outline at RTL freeze: 178 x 89 um, 2:1 with the long edge north, from 54%
+# utilization of the core and the bump columns at x = 25 to 175 um
+[[goal]]
+figure = "die_area_um2"
+max = 15842
