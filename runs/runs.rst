@@ -32,17 +32,30 @@ Layout
 
 Run place-1 was the first placement on the designed floorplan (record place_01); the rows below follow it.
 
-Each row is one run of the layout flow on the synthesized netlist. Setup and hold are the flow's worst slacks over
-the slow and fast corners, on extracted wires for runs that reached the GDS and at global route for the others.
-Sign-off's own figures are in the records, which are in this folder under the run's number.
+Each row is one run of the layout flow on the synthesized netlist, and names the commit whose scripts it ran. Runs 01
+to 05 ran on scripts that were first committed in 6b3f8c8, as they stood for run 05, and runs 06 to 08 on scripts
+first committed in 987df97, as they stood for run 08. An earlier run of either group is given as those scripts
+before the changes of the later runs. Setup and hold are the flow's worst slacks over the slow and fast corners, on
+extracted wires for runs that reached the GDS and at global route for the others. A figure marked sign-off is
+sign-off's own. The records in this folder, under each run's number, give sign-off's figures. Run 10 has no
+record.
+
+Area is the standard-cell area of the final database in um2, without fill, decap and tap cells, as sign-off's
+placement check gives it. Utilization is the share of the core taken by cells, taps and macros, which is what both
+the flow and sign-off report. The flow's own area figure counts cells, taps and macros. Runs 06, 07 and 08 have
+both figures, and they differ by 2,315 um2 in each run. The eight macros take 2,247 um2 (8.36 x 33.6 um each) and
+the taps the rest. Run 12 gives the same difference, since 58.47% of its 14,184 um2 core is 8,293 um2 against
+5,978 um2 of cells. Where a run has only the flow's figure, the table gives that figure less 2,315 um2, followed by
+the flow's figure in parentheses. Such a conversion holds to a few um2, because the number of taps follows the
+floorplan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 10 14 10 8 6 6 7 7 12 25
+   :widths: 5 8 18 10 8 6 6 7 7 12 21
 
    * - Run
      - Date
-     - State
+     - Commit and change
      - Stage reached
      - WNS (ps)
      - TNS (ps)
@@ -53,114 +66,139 @@ Sign-off's own figures are in the records, which are in this folder under the ru
      - Note
    * - 01
      - 2026-12-20
-     - a61a67d and first flow scripts
+     - first scripts on a61a67d, never committed in this form; 6b3f8c8 holds them with the changes of runs 02
+       to 05
      - detailed route
      - +45.7
      - 0
      - +10
      - 0
      - 463
-     - 7,878, 58%
-     - Violations at the fill copies' pin edges; final report stopped on 73 touching nets
+     - 5,563 (flow 7,878), 58%
+     - Violations at the fill copies' pin edges; final report stopped on 73 touching nets. Setup at global route
+       is +45.7 ps in records 02 and 06 but +18 ps in record 01.
    * - 02
      - 2026-12-20
-     - 1.62 um pin strip, macro straps 2.1 um in
+     - scripts of 6b3f8c8 before the changes of runs 03 to 05: 1.62 um pin strip, macro straps 2.1 um in
      - detailed route
      - +39.4
      - 0
      - +10.2
      - 0
      - 479
-     - 7,844, 58%
+     - 5,529 (flow 7,844), 58%
      - Straps off the pin edges change nothing: cause is at the pins
    * - 03
      - 2026-12-20
-     - V4 and M5 blocked over the pin columns
+     - scripts of 6b3f8c8 before the changes of runs 04 and 05: V4 and M5 blocked over the pin columns
      - GDS, extracted
      - +26.5
      - 0
      - +8.0
      - 0
      - 1
-     - 7,838, 58%
+     - 5,523 (flow 7,838), 58%
      - Macro edges clean; one M1 corner spacing in the logic
    * - 04
      - 2026-12-20
-     - macro read clocks on register leaves, M5 clock wires
+     - scripts of 6b3f8c8 before the changes of run 05: macro read clocks on register leaves, M5 clock wires
      - detailed route
      - +16.1
      - 0
      - +10
      - 0
      - 1
-     - 7,860, 58%
+     - 5,545 (flow 7,860), 58%
      - 1,695 and 894 hold buffers, no fewer; same M1 marker as run 03
    * - 05
      - 2026-12-20
-     - all macro clocks on register leaves, routing from M2
+     - scripts of 6b3f8c8: all macro clocks on register leaves, routing from M2
      - GDS, extracted
      - +20.2
      - 0
      - -1.3
      - 0
      - 0
-     - 7,910, 58%
+     - 5,595 (flow 7,910), 58%
      - 2,484 and 914 hold buffers; hold missed, macro clocks go back
    * - 06
      - 2026-12-20
-     - macro tree as built, M5 clock wires, routing from M2
+     - scripts of 987df97 before the changes of runs 07 and 08: macro tree as built, M5 clock wires, routing from
+       M2
      - GDS, extracted
      - +36.8
      - 0
      - +9.0
      - 0
      - 0
-     - 7,855, 58%
+     - 5,540, 58%
      - Zero router violations; GDS written
    * - 07
      - 2026-12-20
-     - macro grid halo 1.08 um on top
+     - scripts of 987df97 before the change of run 08: macro grid halo 1.08 um on top
      - GDS, sign-off checks
      - +48.4
      - 0
      - +5.1
      - 0
      - 0
-     - 7,830, 57%
+     - 5,515, 57%
      - No rail without vias; sign-off hold only +3.2 ps
    * - 08
      - 2026-12-20
-     - hold margin 15 ps
+     - scripts of 987df97: hold margin 15 ps
      - GDS, sign-off checks
      - +40.0
      - 0
      - +8.3
      - 0
      - 0
-     - 7,942, 58%
-     - Sign-off hold +5.5 ps for 1,400 more hold buffers; current layout
+     - 5,627, 58%
+     - Sign-off hold +5.5 ps for 1,400 more hold buffers; its flow was used for run 09
+   * - 09
+     - 2026-12-20
+     - 6aefe08: flow of run 08 on the RTL with shorter stream and wrap tracker paths
+     - GDS, whole sign-off
+     - +31.8 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0
+     - 5,972, util. not recorded
+     - SIGNOFF FAIL (record signoff_01); the flow's own slacks were not recorded
+   * - 10
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - No commit, record or message mentions this run; its number lies between run 09 (6aefe08) and run 11
    * - 11
      - 2026-12-20
-     - grid from the bumps, M7 to M9
+     - scripts of aa826ec: grid from the bumps, M7 to M9
      - GDS, sign-off checks
      - +29.5
      - 0
      - +9.0
      - 0
      - 0
-     - 8,294, 58%
+     - 5,979 (flow 8,294), 58%
      - Sign-off drop 1.45% on VDD and 1.50% on VSS at 31.7 mW
    * - 12
      - 2026-12-20
      - aa826ec, clean build
      - GDS, whole sign-off
-     - +41.5
+     - +41.5 (sign-off)
      - 0
-     - +11.1
+     - +11.1 (sign-off)
      - 0
      - 0
      - 5,978, 58.5%
-     - SIGNOFF PASS (record signoff_02); figures are sign-off's
+     - SIGNOFF PASS (record signoff_02); the flow's own slacks were not recorded
 
 Sign-off
 --------
@@ -180,4 +218,4 @@ Sign-off
    * - signoff-2
      - run 12, aa826ec
      - PASS
-     - 28 checks passed, five not applicable (record signoff_02)
+     - 28 checks passed, five not applicable (record signoff_02); the response latency was not judged
