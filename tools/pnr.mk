@@ -24,8 +24,8 @@ define layout_def
 	  > $(LAYOUT_LOGS)/$(notdir $(2)).log 2>&1
 endef
 
-.PHONY: floorplan place placed-def placed-netlist cts grt route gds final-netlist layout-check layout-picture layout-density \
-  layout-timing layout-clean
+.PHONY: floorplan place placed-def placed-netlist cts grt route eco-demo gds final-netlist layout-check layout-picture \
+  layout-density layout-timing layout-clean
 
 # Netlist and constraints
 # Each stage runs again when its input database or its own scripts change, and the stages after it follow.
@@ -98,14 +98,55 @@ cts: $(LAYOUT_RESULTS)/4_cts.def
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ECO on the routed layout
+# The finish stage reads 5_route.odb and 5_route.sdc, so the ECO's output is copied to that name, and the final
+# reports, netlist and GDS are made from it. The constraints are unchanged by the ECO.
+# The flow's run target pipes its log through tee and so never fails: the output is removed first and must be
+# written again.
+$(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_SDC)
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(LAYOUT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco POST_CTS_SDC_FILE=$(LAYOUT_SDC) \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb
+	@test -s $@ || { echo "ECO stage wrote no database, see $(LAYOUT_LOGS)/5_4_eco.log"; exit 1; }
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_4_eco.odb
+	cp $< $@
+	$(ORFS) do-5_route.sdc
 
 $(LAYOUT_RESULTS)/5_route.def: $(LAYOUT_RESULTS)/5_route.odb
 	$(call layout_def,$<,$@)
 
 grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 route: $(LAYOUT_RESULTS)/5_route.def
+
+# ECO on copies of the routed layout, outside CI
+# The unchanged copy must come through byte for byte, the planted faults must be repaired, and the repaired copy
+# must then need nothing more. The source is not built from here: run make route first.
+ECO_DEMO_SOURCE ?= $(LAYOUT_RESULTS)/5_route.odb
+ECO_DEMO_WORK    = $(LAYOUT_ROOT)/build/eco_demo
+ECO_DEMO_RESULTS = $(ECO_DEMO_WORK)/results/asap7/orpine_sf/base
+ECO_DEMO         = $(ORFS) WORK_HOME=$(ECO_DEMO_WORK) POST_CTS_SDC_FILE=$(LAYOUT_SDC) run
+
+eco-demo:
+	mkdir -p $(ECO_DEMO_RESULTS)
+	cp $(ECO_DEMO_SOURCE) $(ECO_DEMO_RESULTS)/routed.odb
+	@echo "eco-demo: ECO on the unchanged copy"
+	$(ECO_DEMO) RUN_SCRIPT=$(LAYOUT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_routed ECO_INPUT=routed.odb ECO_OUTPUT=routed_eco.odb
+	cmp $(ECO_DEMO_RESULTS)/routed.odb $(ECO_DEMO_RESULTS)/routed_eco.odb
+	@echo "eco-demo: planting a setup and a hold fault"
+	$(ECO_DEMO) RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/eco_plant.tcl RUN_LOG_NAME_STEM=eco_plant ECO_INPUT=routed.odb \
+	  ECO_OUTPUT=planted.odb
+	@echo "eco-demo: ECO on the planted copy"
+	$(ECO_DEMO) RUN_SCRIPT=$(LAYOUT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_planted ECO_INPUT=planted.odb ECO_OUTPUT=repaired.odb
+	! cmp -s $(ECO_DEMO_RESULTS)/planted.odb $(ECO_DEMO_RESULTS)/repaired.odb
+	@echo "eco-demo: ECO on the repaired copy"
+	$(ECO_DEMO) RUN_SCRIPT=$(LAYOUT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_repaired ECO_INPUT=repaired.odb \
+	  ECO_OUTPUT=repaired_eco.odb
+	cmp $(ECO_DEMO_RESULTS)/repaired.odb $(ECO_DEMO_RESULTS)/repaired_eco.odb
+	@echo "eco-demo: passed"
 
 # Final reports and GDS
 $(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_FLOW)/hooks/pre_final_report.tcl
