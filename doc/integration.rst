@@ -12,48 +12,62 @@ Hand-off views
 --------------
 
 Each view is built from the routed layout by its own make target and lands in
-``build/handoff/``. ``make handoff`` builds them all and then checks each one
-against the routed layout, and it fails if a view is missing or does not match.
+``build/handoff/``. ``make handoff`` builds them all, checks each one against
+the routed layout, and then writes ``manifest.txt``. It fails if a view is
+missing or does not match. The manifest lists every view with its generator,
+its size and SHA-256, the routed database and sign-off run that it came from,
+and the commit of the scripts that wrote it. Name the layout run with
+``make handoff HANDOFF_RUN=...`` so that the manifest carries its name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 38 30
+   :widths: 14 18 34 34
 
    * - View
      - Target
      - Files in ``build/handoff/``
-     - Notes
+     - How it is made
    * - Layout
      - ``make handoff``
      - ``orpine_sf.gds``
      - the routed block with its cells merged, copied from ``make gds``
    * - Abstract
      - ``make lef``
-     - ``orpine_sf.lef``
+     - ``orpine_sf.lef`` (committed)
      - outline, signal pins, VDD and VSS pins on the M9 straps, and every
        layer that the block uses blocked over the whole die
+   * - Pin order
+     - ``make pin-order``
+     - ``orpine_sf_pins.csv`` (committed)
+     - every signal pin read from the routed database, checked against the
+       Orpine-SF interface
    * - Timing
      - ``make liberty``
      - ``orpine_sf_slow.lib``, ``orpine_sf_typical.lib``,
        ``orpine_sf_fast.lib``
      - one per corner, each written in a session with only that corner's
-       libraries, from the func constraints
+       libraries, from the func constraints and the one SPEF
    * - Netlist
      - ``make netlist``
      - ``orpine_sf.v``
-     - final routed netlist with the scan chains stitched
+     - final routed netlist without taps and fill, with the scan chains
+       stitched
    * - Parasitics
      - ``make spef``
-     - ``orpine_sf_slow.spef``, ``orpine_sf_typical.spef``,
-       ``orpine_sf_fast.spef``
-     - extracted from the final layout, one per corner, with the kit's
-       single set of extraction rules, so the three files are equal
+     - ``orpine_sf.spef``
+     - extracted from the final layout once, for every corner
    * - Constraints
      - ``make sdc``
      - ``orpine_sf_func.sdc``, ``orpine_sf_shift.sdc``,
-       ``orpine_sf_capture.sdc``
+       ``orpine_sf_capture.sdc`` (committed)
      - one per mode, in ps and fF, with each port delay counted from a
        register clock pin of the routed tree
+   * - IR map
+     - ``make ir-map-handoff``
+     - ``ir_map/VDD.png``, ``ir_map/VSS.png``, ``ir_map/drop.txt``,
+       ``ir_map/regions.csv``
+     - drop of each rail at 1.25 times peak power, from the IR output of a
+       sign-off run on the same layout
 
 The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and
 0 C, and the typical corner TT. The Liberty views carry the block's clock
@@ -61,9 +75,56 @@ insertion delay in their port arcs. They are written without the port drivers
 and the global 5% derates of the constraints, so that your own driver and
 derates apply to the block once, as to any other cell. The macros have a
 typical view only, so every figure that passes through them is an estimate,
-and the views keep the 10% derate on them. The IR map of each rail
-at 1.25 times peak power comes from the full sign-off run and is kept with its
-run record.
+and the views keep the 10% derate on them.
+
+The kit has a single set of extraction rules with one model, so the slow,
+typical and fast corners extract alike. Only one SPEF is handed off, and you
+use it at every corner. The timing views and constraints of all three corners
+are made from it too.
+
+Committed views
+~~~~~~~~~~~~~~~
+
+The views marked committed are small text files, and a copy of each stands in
+``handoff/`` in the repository. Each names its generator on its first line. The
+sign-off compares every copy with the view just built, so ``make signoff``
+builds them first (``make handoff-text``). After a change to the layout, run
+``make handoff-refresh`` to copy the new views into ``handoff/`` and commit
+them. The Liberty views are about 1.1 MB each and the GDS, netlist and SPEF
+are larger, so they stay build outputs, named with their checksums in the
+manifest.
+
+Pin order view
+~~~~~~~~~~~~~~
+
+``orpine_sf_pins.csv`` has one line for each signal pin: its edge, its
+position counted from 0 at the west end of that edge, its name and direction,
+its layer, and the centre of its shape in um. ``make pin-order`` reads the pins
+from the routed database and holds them to the table in the Pin order section
+of the Orpine-SF interface. It fails if a pin lies on another edge or at
+another position than the table gives, if a pin is missing on either side, if
+two pins share a place, or if a pin is outside M1 to M7. It also fails if the
+section's rule table and full table disagree, or if a row cannot be read.
+``make pin-order-case`` swaps the pins of ``snp1_valid`` and ``snp2_valid`` in
+a copy of the layout (``tests/cases/pin_order_swapped.tcl``) and passes only
+when the check refuses exactly those two pins.
+
+IR map
+~~~~~~
+
+``scripts/ir_map.py`` reads ``VDD.voltage.csv`` and ``VSS.voltage.csv`` from
+the sign-off's IR output, ``build/signoff/orpine_sf/ir`` by default
+(``HANDOFF_SIGNOFF`` names the output folder of another run). The sign-off
+computes the static drop at the peak workload. Static drop scales with
+current, so the map multiplies that drop by 1.25 and holds it to the
+specification's 3% of the 0.70 V supply. Each picture shows the drop of one
+rail with its bumps, the regions of the table and a cross at the worst point.
+``drop.txt`` gives each rail's worst point with its position, region and pin,
+and the worst drop of each region in a grid of 8 by 4 regions of 22.25 um
+square, north row at the top. ``regions.csv`` holds the same regions with
+their mean drop and pin count. The map fails when a rail is above 3%, and the
+manifest refuses an IR output from a run that read another version of the
+layout's DEF.
 
 Placement and pins
 ------------------
@@ -172,3 +233,28 @@ lengths come with the netlist). ``scan_en`` also drives
 the test enable of every clock gate. The macros are not on the chains and are
 tested by the memory BIST, which you start with a register write and read back
 from STATUS.
+
+Later ECOs
+----------
+
+The layout flow ends with an ECO stage on the routed layout. It extracts the
+routed wires and times both corners against the block's constraints. If a
+setup, hold, slew, capacitance or fanout check fails, it sizes and buffers the
+failing paths, places only the new and resized cells, routes their nets again
+and fills the rows. If nothing fails, the routed layout passes through
+unchanged. The final reports, netlist and GDS are made from its output.
+``make eco-demo`` runs the stage on planted faults (run eco-1 in the run
+records).
+
+If you need a change after the design is frozen, make it as an ECO of its own.
+The frozen RTL and scripts stay as they are, so that make still rebuilds the
+frozen database. The ECO is a script on that database. Any RTL or test change
+that it needs, as for a functional or metal-only fix, is kept as a patch in
+``eco/``, which make applies to a copy of the sources. Each ECO has its own
+sign-off configuration with the same limits and a ``[frozen]`` table. Its start
+is the frozen database, and its ``keep`` list names what the ECO must not
+change, such as ``logic`` for a timing fix or ``base_layers`` for a metal-only
+fix. Cells that the ECO adds or removes on purpose go under ``except``, with a
+reason.
+
+Release 1.0 needs no such ECO.

@@ -233,79 +233,83 @@ The 389 north pins run west to east in this order, each bus LSB first:
    * - 357 + i
      - ``cfg_data[i]``, i = 0 to 31
 
-Written out in full, with the position of the first pin on each line:
+The table below lists every pin in order, the 389 north and the 20 south pins,
+six to a row. The position is that of the first pin in the row, counted from 0
+at the west end of its edge.
 
-::
-
-     0  snp0_valid         snp0_addr[0]       snp0_addr[1]       snp0_addr[2]       snp0_addr[3]       snp0_addr[4]
-     6  snp0_addr[5]       snp0_addr[6]       snp0_addr[7]       snp0_addr[8]       snp0_addr[9]       snp0_addr[10]
-    12  snp0_addr[11]      snp0_addr[12]      snp0_addr[13]      snp0_addr[14]      snp0_addr[15]      snp0_addr[16]
-    18  snp0_addr[17]      snp0_addr[18]      snp0_addr[19]      snp0_addr[20]      snp0_addr[21]      snp0_addr[22]
-    24  snp0_addr[23]      snp0_addr[24]      snp0_addr[25]      snp0_addr[26]      snp0_addr[27]      snp0_addr[28]
-    30  snp0_addr[29]      snp0_addr[30]      snp0_addr[31]      snp0_addr[32]      snp0_addr[33]      snp0_addr[34]
-    36  snp0_addr[35]      snp0_addr[36]      snp0_addr[37]      snp0_opcode[0]     snp0_opcode[1]     snp0_opcode[2]
-    42  snp0_opcode[3]     snp0_rid[0]        snp0_rid[1]        snp0_rid[2]        snp0_rid[3]        snp0_rid[4]
-    48  snp0_rid[5]        snp0_rid[6]        snp0_rid[7]        snp0_credit        rsp0_valid         rsp0_rid[0]
-    54  rsp0_rid[1]        rsp0_rid[2]        rsp0_rid[3]        rsp0_rid[4]        rsp0_rid[5]        rsp0_rid[6]
-    60  rsp0_rid[7]        rsp0_forwarded     snp1_valid         snp1_addr[0]       snp1_addr[1]       snp1_addr[2]
-    66  snp1_addr[3]       snp1_addr[4]       snp1_addr[5]       snp1_addr[6]       snp1_addr[7]       snp1_addr[8]
-    72  snp1_addr[9]       snp1_addr[10]      snp1_addr[11]      snp1_addr[12]      snp1_addr[13]      snp1_addr[14]
-    78  snp1_addr[15]      snp1_addr[16]      snp1_addr[17]      snp1_addr[18]      snp1_addr[19]      snp1_addr[20]
-    84  snp1_addr[21]      snp1_addr[22]      snp1_addr[23]      snp1_addr[24]      snp1_addr[25]      snp1_addr[26]
-    90  snp1_addr[27]      snp1_addr[28]      snp1_addr[29]      snp1_addr[30]      snp1_addr[31]      snp1_addr[32]
-    96  snp1_addr[33]      snp1_addr[34]      snp1_addr[35]      snp1_addr[36]      snp1_addr[37]      snp1_opcode[0]
-   102  snp1_opcode[1]     snp1_opcode[2]     snp1_opcode[3]     snp1_rid[0]        snp1_rid[1]        snp1_rid[2]
-   108  snp1_rid[3]        snp1_rid[4]        snp1_rid[5]        snp1_rid[6]        snp1_rid[7]        snp1_credit
-   114  rsp1_valid         rsp1_rid[0]        rsp1_rid[1]        rsp1_rid[2]        rsp1_rid[3]        rsp1_rid[4]
-   120  rsp1_rid[5]        rsp1_rid[6]        rsp1_rid[7]        rsp1_forwarded     snp2_valid         snp2_addr[0]
-   126  snp2_addr[1]       snp2_addr[2]       snp2_addr[3]       snp2_addr[4]       snp2_addr[5]       snp2_addr[6]
-   132  snp2_addr[7]       snp2_addr[8]       snp2_addr[9]       snp2_addr[10]      snp2_addr[11]      snp2_addr[12]
-   138  snp2_addr[13]      snp2_addr[14]      snp2_addr[15]      snp2_addr[16]      snp2_addr[17]      snp2_addr[18]
-   144  snp2_addr[19]      snp2_addr[20]      snp2_addr[21]      snp2_addr[22]      snp2_addr[23]      snp2_addr[24]
-   150  snp2_addr[25]      snp2_addr[26]      snp2_addr[27]      snp2_addr[28]      snp2_addr[29]      snp2_addr[30]
-   156  snp2_addr[31]      snp2_addr[32]      snp2_addr[33]      snp2_addr[34]      snp2_addr[35]      snp2_addr[36]
-   162  snp2_addr[37]      snp2_opcode[0]     snp2_opcode[1]     snp2_opcode[2]     snp2_opcode[3]     snp2_rid[0]
-   168  snp2_rid[1]        snp2_rid[2]        snp2_rid[3]        snp2_rid[4]        snp2_rid[5]        snp2_rid[6]
-   174  snp2_rid[7]        snp2_credit        rsp2_valid         rsp2_rid[0]        rsp2_rid[1]        rsp2_rid[2]
-   180  rsp2_rid[3]        rsp2_rid[4]        rsp2_rid[5]        rsp2_rid[6]        rsp2_rid[7]        rsp2_forwarded
-   186  snp3_valid         snp3_addr[0]       snp3_addr[1]       snp3_addr[2]       snp3_addr[3]       snp3_addr[4]
-   192  snp3_addr[5]       snp3_addr[6]       snp3_addr[7]       snp3_addr[8]       snp3_addr[9]       snp3_addr[10]
-   198  snp3_addr[11]      snp3_addr[12]      snp3_addr[13]      snp3_addr[14]      snp3_addr[15]      snp3_addr[16]
-   204  snp3_addr[17]      snp3_addr[18]      snp3_addr[19]      snp3_addr[20]      snp3_addr[21]      snp3_addr[22]
-   210  snp3_addr[23]      snp3_addr[24]      snp3_addr[25]      snp3_addr[26]      snp3_addr[27]      snp3_addr[28]
-   216  snp3_addr[29]      snp3_addr[30]      snp3_addr[31]      snp3_addr[32]      snp3_addr[33]      snp3_addr[34]
-   222  snp3_addr[35]      snp3_addr[36]      snp3_addr[37]      snp3_opcode[0]     snp3_opcode[1]     snp3_opcode[2]
-   228  snp3_opcode[3]     snp3_rid[0]        snp3_rid[1]        snp3_rid[2]        snp3_rid[3]        snp3_rid[4]
-   234  snp3_rid[5]        snp3_rid[6]        snp3_rid[7]        snp3_credit        rsp3_valid         rsp3_rid[0]
-   240  rsp3_rid[1]        rsp3_rid[2]        rsp3_rid[3]        rsp3_rid[4]        rsp3_rid[5]        rsp3_rid[6]
-   246  rsp3_rid[7]        rsp3_forwarded     fwd_valid          fwd_addr[0]        fwd_addr[1]        fwd_addr[2]
-   252  fwd_addr[3]        fwd_addr[4]        fwd_addr[5]        fwd_addr[6]        fwd_addr[7]        fwd_addr[8]
-   258  fwd_addr[9]        fwd_addr[10]       fwd_addr[11]       fwd_addr[12]       fwd_addr[13]       fwd_addr[14]
-   264  fwd_addr[15]       fwd_addr[16]       fwd_addr[17]       fwd_addr[18]       fwd_addr[19]       fwd_addr[20]
-   270  fwd_addr[21]       fwd_addr[22]       fwd_addr[23]       fwd_addr[24]       fwd_addr[25]       fwd_addr[26]
-   276  fwd_addr[27]       fwd_addr[28]       fwd_addr[29]       fwd_addr[30]       fwd_addr[31]       fwd_addr[32]
-   282  fwd_addr[33]       fwd_addr[34]       fwd_addr[35]       fwd_addr[36]       fwd_addr[37]       fwd_opcode[0]
-   288  fwd_opcode[1]      fwd_opcode[2]      fwd_rid[0]         fwd_rid[1]         fwd_rid[2]         fwd_rid[3]
-   294  fwd_rid[4]         fwd_rid[5]         fwd_rid[6]         fwd_rid[7]         fwd_ready          fill_valid
-   300  fill_addr[0]       fill_addr[1]       fill_addr[2]       fill_addr[3]       fill_addr[4]       fill_addr[5]
-   306  fill_addr[6]       fill_addr[7]       fill_addr[8]       fill_addr[9]       fill_addr[10]      fill_addr[11]
-   312  fill_addr[12]      fill_addr[13]      fill_addr[14]      fill_addr[15]      fill_addr[16]      fill_addr[17]
-   318  fill_addr[18]      fill_addr[19]      fill_addr[20]      fill_addr[21]      fill_addr[22]      fill_addr[23]
-   324  fill_addr[24]      fill_addr[25]      fill_addr[26]      fill_addr[27]      fill_addr[28]      fill_addr[29]
-   330  fill_addr[30]      fill_addr[31]      fill_addr[32]      fill_addr[33]      fill_addr[34]      fill_addr[35]
-   336  fill_addr[36]      fill_addr[37]      fill_set[0]        fill_set[1]        fill_set[2]        fill_set[3]
-   342  fill_set[4]        fill_set[5]        fill_set[6]        fill_way[0]        fill_way[1]        fill_way[2]
-   348  cfg_valid          cfg_rid[0]         cfg_rid[1]         cfg_rid[2]         cfg_rid[3]         cfg_rid[4]
-   354  cfg_rid[5]         cfg_rid[6]         cfg_rid[7]         cfg_data[0]        cfg_data[1]        cfg_data[2]
-   360  cfg_data[3]        cfg_data[4]        cfg_data[5]        cfg_data[6]        cfg_data[7]        cfg_data[8]
-   366  cfg_data[9]        cfg_data[10]       cfg_data[11]       cfg_data[12]       cfg_data[13]       cfg_data[14]
-   372  cfg_data[15]       cfg_data[16]       cfg_data[17]       cfg_data[18]       cfg_data[19]       cfg_data[20]
-   378  cfg_data[21]       cfg_data[22]       cfg_data[23]       cfg_data[24]       cfg_data[25]       cfg_data[26]
-   384  cfg_data[27]       cfg_data[28]       cfg_data[29]       cfg_data[30]       cfg_data[31]
-
-The 20 south pins run west to east: ``clk``, ``rst_n``, ``scan_en``,
-``test_mode``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
-``scan_out[7]``.
+=====  ========  ==============================================================================================================
+Edge   Position  Pins, west to east
+=====  ========  ==============================================================================================================
+north         0  snp0_valid         snp0_addr[0]       snp0_addr[1]       snp0_addr[2]       snp0_addr[3]       snp0_addr[4]
+north         6  snp0_addr[5]       snp0_addr[6]       snp0_addr[7]       snp0_addr[8]       snp0_addr[9]       snp0_addr[10]
+north        12  snp0_addr[11]      snp0_addr[12]      snp0_addr[13]      snp0_addr[14]      snp0_addr[15]      snp0_addr[16]
+north        18  snp0_addr[17]      snp0_addr[18]      snp0_addr[19]      snp0_addr[20]      snp0_addr[21]      snp0_addr[22]
+north        24  snp0_addr[23]      snp0_addr[24]      snp0_addr[25]      snp0_addr[26]      snp0_addr[27]      snp0_addr[28]
+north        30  snp0_addr[29]      snp0_addr[30]      snp0_addr[31]      snp0_addr[32]      snp0_addr[33]      snp0_addr[34]
+north        36  snp0_addr[35]      snp0_addr[36]      snp0_addr[37]      snp0_opcode[0]     snp0_opcode[1]     snp0_opcode[2]
+north        42  snp0_opcode[3]     snp0_rid[0]        snp0_rid[1]        snp0_rid[2]        snp0_rid[3]        snp0_rid[4]
+north        48  snp0_rid[5]        snp0_rid[6]        snp0_rid[7]        snp0_credit        rsp0_valid         rsp0_rid[0]
+north        54  rsp0_rid[1]        rsp0_rid[2]        rsp0_rid[3]        rsp0_rid[4]        rsp0_rid[5]        rsp0_rid[6]
+north        60  rsp0_rid[7]        rsp0_forwarded     snp1_valid         snp1_addr[0]       snp1_addr[1]       snp1_addr[2]
+north        66  snp1_addr[3]       snp1_addr[4]       snp1_addr[5]       snp1_addr[6]       snp1_addr[7]       snp1_addr[8]
+north        72  snp1_addr[9]       snp1_addr[10]      snp1_addr[11]      snp1_addr[12]      snp1_addr[13]      snp1_addr[14]
+north        78  snp1_addr[15]      snp1_addr[16]      snp1_addr[17]      snp1_addr[18]      snp1_addr[19]      snp1_addr[20]
+north        84  snp1_addr[21]      snp1_addr[22]      snp1_addr[23]      snp1_addr[24]      snp1_addr[25]      snp1_addr[26]
+north        90  snp1_addr[27]      snp1_addr[28]      snp1_addr[29]      snp1_addr[30]      snp1_addr[31]      snp1_addr[32]
+north        96  snp1_addr[33]      snp1_addr[34]      snp1_addr[35]      snp1_addr[36]      snp1_addr[37]      snp1_opcode[0]
+north       102  snp1_opcode[1]     snp1_opcode[2]     snp1_opcode[3]     snp1_rid[0]        snp1_rid[1]        snp1_rid[2]
+north       108  snp1_rid[3]        snp1_rid[4]        snp1_rid[5]        snp1_rid[6]        snp1_rid[7]        snp1_credit
+north       114  rsp1_valid         rsp1_rid[0]        rsp1_rid[1]        rsp1_rid[2]        rsp1_rid[3]        rsp1_rid[4]
+north       120  rsp1_rid[5]        rsp1_rid[6]        rsp1_rid[7]        rsp1_forwarded     snp2_valid         snp2_addr[0]
+north       126  snp2_addr[1]       snp2_addr[2]       snp2_addr[3]       snp2_addr[4]       snp2_addr[5]       snp2_addr[6]
+north       132  snp2_addr[7]       snp2_addr[8]       snp2_addr[9]       snp2_addr[10]      snp2_addr[11]      snp2_addr[12]
+north       138  snp2_addr[13]      snp2_addr[14]      snp2_addr[15]      snp2_addr[16]      snp2_addr[17]      snp2_addr[18]
+north       144  snp2_addr[19]      snp2_addr[20]      snp2_addr[21]      snp2_addr[22]      snp2_addr[23]      snp2_addr[24]
+north       150  snp2_addr[25]      snp2_addr[26]      snp2_addr[27]      snp2_addr[28]      snp2_addr[29]      snp2_addr[30]
+north       156  snp2_addr[31]      snp2_addr[32]      snp2_addr[33]      snp2_addr[34]      snp2_addr[35]      snp2_addr[36]
+north       162  snp2_addr[37]      snp2_opcode[0]     snp2_opcode[1]     snp2_opcode[2]     snp2_opcode[3]     snp2_rid[0]
+north       168  snp2_rid[1]        snp2_rid[2]        snp2_rid[3]        snp2_rid[4]        snp2_rid[5]        snp2_rid[6]
+north       174  snp2_rid[7]        snp2_credit        rsp2_valid         rsp2_rid[0]        rsp2_rid[1]        rsp2_rid[2]
+north       180  rsp2_rid[3]        rsp2_rid[4]        rsp2_rid[5]        rsp2_rid[6]        rsp2_rid[7]        rsp2_forwarded
+north       186  snp3_valid         snp3_addr[0]       snp3_addr[1]       snp3_addr[2]       snp3_addr[3]       snp3_addr[4]
+north       192  snp3_addr[5]       snp3_addr[6]       snp3_addr[7]       snp3_addr[8]       snp3_addr[9]       snp3_addr[10]
+north       198  snp3_addr[11]      snp3_addr[12]      snp3_addr[13]      snp3_addr[14]      snp3_addr[15]      snp3_addr[16]
+north       204  snp3_addr[17]      snp3_addr[18]      snp3_addr[19]      snp3_addr[20]      snp3_addr[21]      snp3_addr[22]
+north       210  snp3_addr[23]      snp3_addr[24]      snp3_addr[25]      snp3_addr[26]      snp3_addr[27]      snp3_addr[28]
+north       216  snp3_addr[29]      snp3_addr[30]      snp3_addr[31]      snp3_addr[32]      snp3_addr[33]      snp3_addr[34]
+north       222  snp3_addr[35]      snp3_addr[36]      snp3_addr[37]      snp3_opcode[0]     snp3_opcode[1]     snp3_opcode[2]
+north       228  snp3_opcode[3]     snp3_rid[0]        snp3_rid[1]        snp3_rid[2]        snp3_rid[3]        snp3_rid[4]
+north       234  snp3_rid[5]        snp3_rid[6]        snp3_rid[7]        snp3_credit        rsp3_valid         rsp3_rid[0]
+north       240  rsp3_rid[1]        rsp3_rid[2]        rsp3_rid[3]        rsp3_rid[4]        rsp3_rid[5]        rsp3_rid[6]
+north       246  rsp3_rid[7]        rsp3_forwarded     fwd_valid          fwd_addr[0]        fwd_addr[1]        fwd_addr[2]
+north       252  fwd_addr[3]        fwd_addr[4]        fwd_addr[5]        fwd_addr[6]        fwd_addr[7]        fwd_addr[8]
+north       258  fwd_addr[9]        fwd_addr[10]       fwd_addr[11]       fwd_addr[12]       fwd_addr[13]       fwd_addr[14]
+north       264  fwd_addr[15]       fwd_addr[16]       fwd_addr[17]       fwd_addr[18]       fwd_addr[19]       fwd_addr[20]
+north       270  fwd_addr[21]       fwd_addr[22]       fwd_addr[23]       fwd_addr[24]       fwd_addr[25]       fwd_addr[26]
+north       276  fwd_addr[27]       fwd_addr[28]       fwd_addr[29]       fwd_addr[30]       fwd_addr[31]       fwd_addr[32]
+north       282  fwd_addr[33]       fwd_addr[34]       fwd_addr[35]       fwd_addr[36]       fwd_addr[37]       fwd_opcode[0]
+north       288  fwd_opcode[1]      fwd_opcode[2]      fwd_rid[0]         fwd_rid[1]         fwd_rid[2]         fwd_rid[3]
+north       294  fwd_rid[4]         fwd_rid[5]         fwd_rid[6]         fwd_rid[7]         fwd_ready          fill_valid
+north       300  fill_addr[0]       fill_addr[1]       fill_addr[2]       fill_addr[3]       fill_addr[4]       fill_addr[5]
+north       306  fill_addr[6]       fill_addr[7]       fill_addr[8]       fill_addr[9]       fill_addr[10]      fill_addr[11]
+north       312  fill_addr[12]      fill_addr[13]      fill_addr[14]      fill_addr[15]      fill_addr[16]      fill_addr[17]
+north       318  fill_addr[18]      fill_addr[19]      fill_addr[20]      fill_addr[21]      fill_addr[22]      fill_addr[23]
+north       324  fill_addr[24]      fill_addr[25]      fill_addr[26]      fill_addr[27]      fill_addr[28]      fill_addr[29]
+north       330  fill_addr[30]      fill_addr[31]      fill_addr[32]      fill_addr[33]      fill_addr[34]      fill_addr[35]
+north       336  fill_addr[36]      fill_addr[37]      fill_set[0]        fill_set[1]        fill_set[2]        fill_set[3]
+north       342  fill_set[4]        fill_set[5]        fill_set[6]        fill_way[0]        fill_way[1]        fill_way[2]
+north       348  cfg_valid          cfg_rid[0]         cfg_rid[1]         cfg_rid[2]         cfg_rid[3]         cfg_rid[4]
+north       354  cfg_rid[5]         cfg_rid[6]         cfg_rid[7]         cfg_data[0]        cfg_data[1]        cfg_data[2]
+north       360  cfg_data[3]        cfg_data[4]        cfg_data[5]        cfg_data[6]        cfg_data[7]        cfg_data[8]
+north       366  cfg_data[9]        cfg_data[10]       cfg_data[11]       cfg_data[12]       cfg_data[13]       cfg_data[14]
+north       372  cfg_data[15]       cfg_data[16]       cfg_data[17]       cfg_data[18]       cfg_data[19]       cfg_data[20]
+north       378  cfg_data[21]       cfg_data[22]       cfg_data[23]       cfg_data[24]       cfg_data[25]       cfg_data[26]
+north       384  cfg_data[27]       cfg_data[28]       cfg_data[29]       cfg_data[30]       cfg_data[31]
+south         0  clk                rst_n              scan_en            test_mode          scan_in[0]         scan_in[1]
+south         6  scan_in[2]         scan_in[3]         scan_in[4]         scan_in[5]         scan_in[6]         scan_in[7]
+south        12  scan_out[0]        scan_out[1]        scan_out[2]        scan_out[3]        scan_out[4]        scan_out[5]
+south        18  scan_out[6]        scan_out[7]
+=====  ========  ==============================================================================================================
 
 Snoops and responses
 --------------------

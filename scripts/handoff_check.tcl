@@ -172,12 +172,12 @@ if {[file exists $::env(HANDOFF_FLOW_SPEF)]} {
   }
   close $handle
 }
-foreach corner $corners {
-  set spef $view_dir/orpine_sf_$corner.spef
-  if {![file exists $spef]} {
-    verdict parasitics $spef 0 "missing"
-    continue
-  }
+
+# Read the one SPEF, which serves every corner because the kit's rules extract them alike
+set spef $view_dir/orpine_sf.spef
+if {![file exists $spef]} {
+  verdict parasitics $spef 0 "missing"
+} else {
   set handle [open $spef r]
   set names {}
   set extracted {}
@@ -327,6 +327,63 @@ foreach side {late early} {
   }
   verdict corners $view_dir/orpine_sf_fast.lib [expr {$compared > 0 && ![llength $slower]}] $note
 }
+
+# Check the pin order against the layout's ports
+set pins $view_dir/orpine_sf_pins.csv
+if {![file exists $pins]} {
+  verdict "pin order" $pins 0 "missing"
+} else {
+  set handle [open $pins r]
+  set title [gets $handle]
+  set header [gets $handle]
+  set listed {}
+  set edges {}
+  while {[gets $handle line] >= 0} {
+    lassign [split $line ,] edge position name
+    dict set listed $name 1
+    dict incr edges $edge
+  }
+  close $handle
+  set passed [expr {[string match "# Pin order of orpine_sf, written by *" $title] \
+    && $header eq "edge,position,pin,direction,layer,x_um,y_um" && [lsort [dict keys $listed]] eq [lsort [dict keys $ports]]}]
+  verdict "pin order" $pins $passed "[dict size $listed] pins, [join [lmap {edge count} $edges {string cat $count " " $edge}] {, }]"
+}
+
+# Check that each committed view names its generator on its first line
+set titled [list abstract orpine_sf.lef "# Abstract of orpine_sf, written by *"]
+foreach mode $modes {
+  lappend titled constraints orpine_sf_$mode.sdc "# Constraints of orpine_sf in the $mode mode, written by *"
+}
+foreach {view file pattern} $titled {
+  set title ""
+  if {[file exists $view_dir/$file]} {
+    set handle [open $view_dir/$file r]
+    set title [gets $handle]
+    close $handle
+  }
+  verdict title $view_dir/$file [string match $pattern $title] "first line: $title"
+}
+
+# Check that the IR map has both rails
+set ir_map $view_dir/ir_map
+set drawn {}
+foreach file {drop.txt regions.csv VDD.png VSS.png} {
+  if {[file exists $ir_map/$file]} {
+    lappend drawn $file
+  }
+}
+set worst {}
+if {[file exists $ir_map/drop.txt]} {
+  set handle [open $ir_map/drop.txt r]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(VDD|VSS): worst (\S+ mV \(\S+\))} $line -> rail figure]} {
+      lappend worst "$rail $figure"
+    }
+  }
+  close $handle
+}
+verdict "IR map" $ir_map/drop.txt [expr {[llength $drawn] == 4 && [llength $worst] == 2}] \
+  "[join $drawn { }]; worst at 1.25 times peak: [join $worst {, }]"
 
 # Summarise
 puts ""

@@ -1,7 +1,8 @@
 # Constraints of one mode
 
-# Load every corner with its parasitics
+# Load every corner with the parasitics
 # The port budgets count from the mean clock arrival, so the constraints need the routed clock tree at each corner.
+# The kit's rules extract every corner alike, so one SPEF serves them all.
 set corners $::env(HANDOFF_CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
@@ -11,7 +12,7 @@ foreach corner $corners {
 }
 read_db $::env(HANDOFF_ODB)
 foreach corner $corners {
-  read_spef -corner $corner $::env(HANDOFF_SPEF_$corner)
+  read_spef -corner $corner $::env(HANDOFF_SPEF)
 }
 
 # Evaluate the project constraints in the mode

@@ -38,8 +38,15 @@ GLYPHS = {
     "%": ["11000", "11001", "00010", "00100", "01000", "10011", "00011"],
     "(": ["00010", "00100", "01000", "01000", "01000", "00100", "00010"],
     ")": ["01000", "00100", "00010", "00010", "00010", "00100", "01000"],
-    "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
+    "A": ["01110", "10001", "10001", "11111", "10001", "10001", "10001"],
+    "B": ["11110", "10001", "10001", "11110", "10001", "10001", "11110"],
+    "C": ["01110", "10001", "10000", "10000", "10000", "10001", "01110"],
     "D": ["11110", "10001", "10001", "10001", "10001", "10001", "11110"],
+    "E": ["11111", "10000", "10000", "11110", "10000", "10000", "11111"],
+    "F": ["11111", "10000", "10000", "11110", "10000", "10000", "10000"],
+    "G": ["01110", "10001", "10000", "10111", "10001", "10001", "01111"],
+    "H": ["10001", "10001", "10001", "11111", "10001", "10001", "10001"],
+    "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
     "S": ["01111", "10000", "10000", "01110", "00001", "00001", "11110"],
     "a": ["00000", "00000", "01110", "00001", "01111", "10001", "01111"],
     "b": ["10000", "10000", "10110", "11001", "10001", "10001", "11110"],
@@ -136,6 +143,37 @@ def drop_grid(points, drops, width, height):
     return grid
 
 
+def region_drops(points, drops, names, width, height, columns, rows):
+    table = []
+    column_of = numpy.clip((points[:, 0] / width * columns).astype(int), 0, columns - 1)
+    row_of = numpy.clip((points[:, 1] / height * rows).astype(int), 0, rows - 1)
+    for row in range(rows):
+        for column in range(columns):
+            inside = numpy.flatnonzero((column_of == column) & (row_of == row))
+            region = {
+                "name": f"{chr(ord('A') + column)}{row + 1}",
+                "x": (width * column / columns, width * (column + 1) / columns),
+                "y": (height * row / rows, height * (row + 1) / rows),
+                "pins": len(inside),
+                "worst": None,
+                "mean": None,
+                "at": None,
+            }
+            if len(inside):
+                worst = inside[numpy.argmax(drops[inside])]
+                region["worst"] = float(drops[worst])
+                region["mean"] = float(drops[inside].mean())
+                region["at"] = (names[worst], float(points[worst, 0]), float(points[worst, 1]))
+            table.append(region)
+    return table
+
+
+def region_of(x, y, width, height, columns, rows):
+    column = min(max(int(x / width * columns), 0), columns - 1)
+    row = min(max(int(y / height * rows), 0), rows - 1)
+    return f"{chr(ord('A') + column)}{row + 1}"
+
+
 def colours(values, top):
     position = numpy.clip(values / top, 0.0, 1.0) * (len(RAMP) - 1)
     low = numpy.floor(position).astype(int).clip(0, len(RAMP) - 2)
@@ -173,12 +211,12 @@ def write_png(path, image):
                      + chunk(b"IEND", b""))
 
 
-def draw_map(path, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_pct):
+def draw_map(path, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_pct, worst_xy, columns, rows):
     margin = 40
     legend = 190
     map_width = int(round(width * PIXELS_PER_UM))
     map_height = int(round(height * PIXELS_PER_UM))
-    image = numpy.full((map_height + 2 * margin + 30, map_width + legend + 2 * margin, 3), 255, dtype=numpy.uint8)
+    image = numpy.full((map_height + 2 * margin + 50, map_width + legend + 2 * margin, 3), 255, dtype=numpy.uint8)
 
     # Paint the drop, north up
     scaled = numpy.kron(grid, numpy.ones((int(PIXELS_PER_UM * BIN_UM),) * 2))[:map_height, :map_width]
@@ -189,12 +227,37 @@ def draw_map(path, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_
     image[margin + 29:margin + 31 + map_height, margin - 1] = 0
     image[margin + 29:margin + 31 + map_height, margin + map_width] = 0
 
+    # Outline the regions of the table
+    for column in range(1, columns):
+        x = margin + int(round(width * column / columns * PIXELS_PER_UM))
+        image[margin + 30:margin + 30 + map_height, x] = (150, 150, 150)
+    for row in range(1, rows):
+        y = margin + 30 + map_height - int(round(height * row / rows * PIXELS_PER_UM))
+        image[y, margin:margin + map_width] = (150, 150, 150)
+    for column in range(columns):
+        x = margin + int(round(width * (column + 0.5) / columns * PIXELS_PER_UM)) - 5
+        draw_text(image, chr(ord("A") + column), x, margin + 30 + map_height + 5, colour=(90, 90, 90))
+    for row in range(rows):
+        y = margin + 30 + map_height - int(round(height * (row + 0.5) / rows * PIXELS_PER_UM)) - 7
+        draw_text(image, str(row + 1), margin - 18, y, colour=(90, 90, 90))
+
     # Mark the bumps
     for bump_x, bump_y in BUMPS[rail]:
         centre_x = margin + bump_x * PIXELS_PER_UM
         centre_y = margin + 30 + (height - bump_y) * PIXELS_PER_UM
         draw_ring(image, centre_x, centre_y, 11, (0, 0, 0), 5)
         draw_ring(image, centre_x, centre_y, 9, (255, 255, 255), 2)
+
+    # Mark the worst point with a cross
+    centre_x = margin + worst_xy[0] * PIXELS_PER_UM
+    centre_y = margin + 30 + (height - worst_xy[1]) * PIXELS_PER_UM
+    pixel_rows, pixel_columns = numpy.ogrid[:image.shape[0], :image.shape[1]]
+    across = pixel_columns - centre_x
+    down = pixel_rows - centre_y
+    near = (numpy.abs(across) <= 10) & (numpy.abs(down) <= 10)
+    diagonal = numpy.minimum(numpy.abs(across - down), numpy.abs(across + down))
+    image[near & (diagonal <= 3)] = (255, 255, 255)
+    image[near & (diagonal <= 1.5)] = (0, 0, 0)
 
     # Title
     draw_text(image, f"{rail} drop at 1.25x peak  worst {worst_mv:.1f} mV ({worst_pct:.2f}%)", margin, 12)
@@ -217,11 +280,12 @@ def draw_map(path, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_
         draw_text(image, "limit", bar_left + 100, row - 7)
 
     # Bump key
-    key_y = margin + 30 + map_height + 22
+    key_y = margin + 30 + map_height + 40
     draw_ring(image, margin + 11, key_y, 11, (0, 0, 0), 5)
     draw_ring(image, margin + 11, key_y, 9, (255, 255, 255), 2)
     draw_text(image, f"{rail} bump", margin + 30, key_y - 7)
     draw_text(image, f"die {width:.0f} x {height:.0f} um", margin + 200, key_y - 7)
+    draw_text(image, "x worst", margin + 460, key_y - 7)
     write_png(path, image)
 
 
@@ -236,6 +300,8 @@ def main():
     parser.add_argument("--supply", type=float, default=0.70, help="supply in volts")
     parser.add_argument("--scale", type=float, default=1.25, help="load over the peak workload's")
     parser.add_argument("--limit-pct", type=float, default=3.0, help="the specification's limit, drawn on the scale")
+    parser.add_argument("--columns", type=int, default=8, help="regions across the die, west to east")
+    parser.add_argument("--rows", type=int, default=4, help="regions up the die, south to north")
     arguments = parser.parse_args()
 
     # Read both rails
@@ -258,20 +324,80 @@ def main():
     # Draw each rail on a common scale
     width, height, source = die_size(arguments.def_path, next(iter(rails.values()))[0])
     print(f"Die {width:.1f} x {height:.1f} um, from {source}")
-    limit_mv = arguments.limit_pct / 100.0 * arguments.supply * 1000.0
+    supply_mv = arguments.supply * 1000.0
+    limit_mv = arguments.limit_pct / 100.0 * supply_mv
     top_mv = 5.0 * math.ceil(max(max(drops.max() for _, drops, _ in rails.values()), limit_mv) / 5.0)
     arguments.out.mkdir(parents=True, exist_ok=True)
+    summary = []
+    tables = {}
+    over = []
     print(f"| rail | worst drop at {arguments.scale}x peak | of {arguments.supply:.2f} V | at | map |")
     for rail, (points, drops, names) in rails.items():
         worst = int(numpy.argmax(drops))
         worst_mv = float(drops[worst])
-        worst_pct = worst_mv / (arguments.supply * 1000.0) * 100.0
+        worst_pct = worst_mv / supply_mv * 100.0
+        worst_xy = (float(points[worst, 0]), float(points[worst, 1]))
         grid = drop_grid(points, drops, width, height)
         png = arguments.out / f"{rail}.png"
-        draw_map(png, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_pct)
-        print(f"| {rail} | {worst_mv:.1f} mV | {worst_pct:.2f}% | {names[worst]} ({points[worst, 0]:.1f}, {points[worst, 1]:.1f}) | {png} |")
+        draw_map(png, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_pct, worst_xy,
+                 arguments.columns, arguments.rows)
+        region = region_of(*worst_xy, width, height, arguments.columns, arguments.rows)
+        summary.append(f"{rail}: worst {worst_mv:.1f} mV ({worst_pct:.2f}%) at x = {worst_xy[0]:.2f} um, "
+                       f"y = {worst_xy[1]:.2f} um, region {region}, pin {names[worst]}")
+        tables[rail] = region_drops(points, drops, names, width, height, arguments.columns, arguments.rows)
+        if worst_pct > arguments.limit_pct:
+            over.append(f"{rail} {worst_pct:.2f}%")
+        print(f"| {rail} | {worst_mv:.1f} mV | {worst_pct:.2f}% | {names[worst]} ({worst_xy[0]:.1f}, {worst_xy[1]:.1f}) | {png} |")
+
+    # Write the drop by region, north row first
+    tile_width = width / arguments.columns
+    tile_height = height / arguments.rows
+    lines = [
+        f"# IR drop at {arguments.scale} times peak by region, written by scripts/ir_map.py",
+        f"Source: {arguments.ir}, drop at the peak workload times {arguments.scale}, of {arguments.supply:.2f} V",
+        f"Limit: {arguments.limit_pct:.1f}% of the supply ({limit_mv:.1f} mV) on each rail, the specification's",
+        f"Regions: {arguments.columns} x {arguments.rows} of {tile_width:.2f} x {tile_height:.2f} um on the "
+        f"{width:.1f} x {height:.1f} um die, columns A to {chr(ord('A') + arguments.columns - 1)} west to east, "
+        f"rows 1 to {arguments.rows} south to north",
+        "",
+        *summary,
+    ]
+    for rail, table in tables.items():
+        lines += ["", f"{rail}: worst drop in mV by region, north at the top", ""]
+        header = ["row, y um"] + [f"{chr(ord('A') + column)} {tile_width * column:.0f}-{tile_width * (column + 1):.0f}"
+                                  for column in range(arguments.columns)]
+        lines.append("| " + " | ".join(header) + " |")
+        lines.append("|" + "---|" * len(header))
+        for row in reversed(range(arguments.rows)):
+            cells = [f"{row + 1} {tile_height * row:.0f}-{tile_height * (row + 1):.0f}"]
+            for column in range(arguments.columns):
+                region = table[row * arguments.columns + column]
+                cells.append("none" if region["worst"] is None else f"{region['worst']:.1f}")
+            lines.append("| " + " | ".join(cells) + " |")
+    text = arguments.out / "drop.txt"
+    text.write_text("\n".join(lines) + "\n")
+    with (arguments.out / "regions.csv").open("w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["rail", "region", "x_min_um", "x_max_um", "y_min_um", "y_max_um", "pins", "worst_mv",
+                         "worst_pct", "mean_mv", "worst_pin", "worst_x_um", "worst_y_um"])
+        for rail, table in tables.items():
+            for region in table:
+                row = [rail, region["name"], *(f"{value:.2f}" for value in (*region["x"], *region["y"])), region["pins"]]
+                if region["worst"] is None:
+                    row += ["", "", "", "", "", ""]
+                else:
+                    name, x, y = region["at"]
+                    row += [f"{region['worst']:.2f}", f"{region['worst'] / supply_mv * 100.0:.3f}",
+                            f"{region['mean']:.2f}", name, f"{x:.2f}", f"{y:.2f}"]
+                writer.writerow(row)
+    print(f"Drop by region: {text} and {arguments.out / 'regions.csv'}")
+
+    # Judge against the limit
     print(f"The specification's limit is {arguments.limit_pct:.1f}% ({limit_mv:.1f} mV) at {arguments.scale}x peak.")
-    print("IR MAP DONE")
+    if over:
+        print(f"IR MAP FAIL: {', '.join(over)} over the limit")
+        return 1
+    print("IR MAP PASS")
     return 0
 
 

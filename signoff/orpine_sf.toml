@@ -119,3 +119,16 @@ sources.VSS = [
   ["M9", 175.0, 18.0], ["M9", 175.0, 25.0], ["M9", 175.0, 32.0],
   ["M9", 175.0, 68.0], ["M9", 175.0, 75.0], ["M9", 175.0, 82.0],
 ]
+
+# hand-off text views, committed in handoff/ by make handoff-refresh and built again by make handoff-text
+[[rebuilt]]
+committed = "handoff/orpine_sf.lef"
+built = "build/handoff/orpine_sf.lef"
+
+[[rebuilt]]
+committed = "handoff/orpine_sf_*.sdc"
+built = "build/handoff/orpine_sf_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/orpine_sf_pins.csv"
+built = "build/handoff/orpine_sf_pins.csv"
