@@ -11,6 +11,7 @@ HANDOFF_THREADS := 2
 HANDOFF_TOOL     = $(LAYOUT_TOOL) -exit -no_init -threads $(HANDOFF_THREADS)
 HANDOFF_SCRIPTS := $(HANDOFF_ROOT)/scripts
 HANDOFF_SDC_IN  := $(HANDOFF_ROOT)/constraints/orpine_sf.sdc
+HANDOFF_PIN_DOC := $(HANDOFF_ROOT)/doc/interface.rst
 HANDOFF_MODES   := func shift capture
 HANDOFF_CORNERS := slow typical fast
 
@@ -18,6 +19,11 @@ HANDOFF_CORNERS := slow typical fast
 # The DEF stands for the final database, since the same flow step writes both.
 HANDOFF_LAYOUT   = $(LAYOUT_RESULTS)/6_final.def $(wildcard $(LAYOUT_RESULTS)/6_final.odb)
 HANDOFF_ODB      = $(LAYOUT_RESULTS)/6_final.odb
+
+# Sign-off run whose IR output the map shows, and a name for the layout run in the manifest
+HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/orpine_sf
+HANDOFF_IR      ?= $(HANDOFF_SIGNOFF)/ir
+HANDOFF_RUN     ?=
 
 # Cell libraries by corner
 HANDOFF_KIT          := $(FLOW_HOME)/platforms/asap7
@@ -29,32 +35,55 @@ handoff_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(HANDOFF_KIT)/lib/NLDM/asa
   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) $(HANDOFF_MACRO_LIB)
 
-# Extraction models by corner
-# The kit's rules hold a single model, so the slow (max RC), typical and fast (min RC) corners extract alike.
-HANDOFF_RC_RULES         := $(HANDOFF_KIT)/rcx_patterns.rules
-HANDOFF_RC_MODEL_slow    := 0
-HANDOFF_RC_MODEL_typical := 0
-HANDOFF_RC_MODEL_fast    := 0
+# Extraction model, one for every corner
+# The kit's rules hold a single model, so the slow (max RC), typical and fast (min RC) corners would extract alike.
+# Only one SPEF is handed off, and every corner's timing view and constraints read it.
+HANDOFF_RC_RULES := $(HANDOFF_KIT)/rcx_patterns.rules
+HANDOFF_RC_MODEL := 0
 
-HANDOFF_GDS     := $(HANDOFF_DIR)/orpine_sf.gds
-HANDOFF_LEF     := $(HANDOFF_DIR)/orpine_sf.lef
-HANDOFF_NETLIST := $(HANDOFF_DIR)/orpine_sf.v
-HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orpine_sf_$(corner).spef)
-HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/orpine_sf_$(mode).sdc)
-HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orpine_sf_$(corner).lib)
+HANDOFF_GDS      := $(HANDOFF_DIR)/orpine_sf.gds
+HANDOFF_LEF      := $(HANDOFF_DIR)/orpine_sf.lef
+HANDOFF_NETLIST  := $(HANDOFF_DIR)/orpine_sf.v
+HANDOFF_SPEF     := $(HANDOFF_DIR)/orpine_sf.spef
+HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/orpine_sf_$(mode).sdc)
+HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orpine_sf_$(corner).lib)
+HANDOFF_PINS     := $(HANDOFF_DIR)/orpine_sf_pins.csv
+HANDOFF_IR_MAP   := $(HANDOFF_DIR)/ir_map
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 
-.PHONY: handoff handoff-views handoff-check lef netlist spef sdc liberty
+# Small text views, committed in handoff/ and compared by the sign-off with the ones built here
+HANDOFF_COMMITTED := $(HANDOFF_ROOT)/handoff
+HANDOFF_TEXT      := $(HANDOFF_LEF) $(HANDOFF_SDCS) $(HANDOFF_PINS)
 
-# Build every view, then check them
+.PHONY: handoff handoff-views handoff-text handoff-check handoff-manifest handoff-refresh lef netlist spef sdc liberty \
+  pin-order pin-order-case ir-map-handoff
+
+# Build every view, check them, then list them
 handoff: handoff-views
+	rm -f $(HANDOFF_MANIFEST)
 	$(HANDOFF_CHECK)
+	$(HANDOFF_MANIFEST_COMMAND)
 
-handoff-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+handoff-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_LIBS) \
+  $(HANDOFF_PINS) $(HANDOFF_IR_MAP)/drop.txt
+handoff-text: $(HANDOFF_TEXT)
 lef: $(HANDOFF_LEF)
 netlist: $(HANDOFF_NETLIST)
-spef: $(HANDOFF_SPEFS)
+spef: $(HANDOFF_SPEF)
 sdc: $(HANDOFF_SDCS)
 liberty: $(HANDOFF_LIBS)
+pin-order: $(HANDOFF_PINS)
+ir-map-handoff: $(HANDOFF_IR_MAP)/drop.txt
+
+# Build the committed views before a sign-off run compares them
+signoff: handoff-text
+
+# Put a title in place of the tool's first line
+# The tool's own line names its build, so the committed copies would differ from the built ones after every tool update.
+HANDOFF_TOOL_LINE := ^\# generated-by:
+handoff_title = { printf '%s\n' '$(1)'; sed '1{/$(HANDOFF_TOOL_LINE)/d}' $(2); } > $(3)
+HANDOFF_TITLE_LEF = \# Abstract of orpine_sf, written by make lef with scripts/handoff_lef.tcl
+HANDOFF_TITLE_SDC = \# Constraints of orpine_sf in the $* mode, written by make sdc with scripts/handoff_sdc.tcl
 
 # Macro view without the kit's placeholder energies
 $(HANDOFF_MACRO_LIB): $(HANDOFF_SCRIPTS)/macro_view.tcl
@@ -70,10 +99,36 @@ $(HANDOFF_GDS): $(LAYOUT_RESULTS)/6_final.gds
 # Abstract
 $(HANDOFF_LEF): $(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/handoff_lef.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
-	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$@.part \
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$(HANDOFF_WORK)/lef.raw \
 	  $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
+	$(call handoff_title,$(HANDOFF_TITLE_LEF),$(HANDOFF_WORK)/lef.raw,$@.part)
 	mv $@.part $@
+
+# Pin order, checked against the interface
+$(HANDOFF_PINS): $(HANDOFF_LAYOUT) $(HANDOFF_PIN_DOC) $(HANDOFF_SCRIPTS)/handoff_pins.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_PIN_DOC=$(HANDOFF_PIN_DOC) HANDOFF_PINS=$@.part \
+	  $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_pins.tcl > $(HANDOFF_WORK)/pins.log 2>&1; \
+	  status=$$?; grep -E '^(Interface|Layout|MISMATCH|ERROR|PIN ORDER)' $(HANDOFF_WORK)/pins.log | head -40; \
+	  [ $$status -eq 0 ] && grep -q '^PIN ORDER PASS' $(HANDOFF_WORK)/pins.log
+	mv $@.part $@
+
+# Two north pins swapped in a copy of the layout, which the pin order check must refuse
+pin-order-case: $(HANDOFF_LAYOUT)
+	mkdir -p $(HANDOFF_WORK)
+	CASE_ODB=$(HANDOFF_ODB) CASE_OUT=$(HANDOFF_WORK)/pins_swapped.odb \
+	  $(HANDOFF_TOOL) $(HANDOFF_ROOT)/tests/cases/pin_order_swapped.tcl > $(HANDOFF_WORK)/pins_swapped_case.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/pins_swapped_case.log; exit 1; }
+	grep '^Swapped' $(HANDOFF_WORK)/pins_swapped_case.log
+	HANDOFF_ODB=$(HANDOFF_WORK)/pins_swapped.odb HANDOFF_PIN_DOC=$(HANDOFF_PIN_DOC) \
+	  HANDOFF_PINS=$(HANDOFF_WORK)/pins_swapped.csv \
+	  $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_pins.tcl > $(HANDOFF_WORK)/pins_swapped.log 2>&1; \
+	  status=$$?; grep -E '^(MISMATCH|ERROR|PIN ORDER)' $(HANDOFF_WORK)/pins_swapped.log; \
+	  [ $$status -ne 0 ] && grep -q '^PIN ORDER FAIL: 2 mismatches' $(HANDOFF_WORK)/pins_swapped.log \
+	  && grep -q '^MISMATCH snp1_valid is north 124 in the layout, north 62 ' $(HANDOFF_WORK)/pins_swapped.log \
+	  && grep -q '^MISMATCH snp2_valid is north 62 in the layout, north 124 ' $(HANDOFF_WORK)/pins_swapped.log
+	@echo "pin-order-case: the check refused the swapped pins"
 
 # Netlist without taps and fill
 # The flow's run target pipes its log through tee and so never fails; the fresh file and the script's last line show
@@ -89,44 +144,52 @@ $(HANDOFF_NETLIST): $(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/write_netlist.tcl
 	cp $(LAYOUT_RESULTS)/6_final.v $@.part
 	mv $@.part $@
 
-# Parasitics, one corner a session
-define handoff_spef_rule
-$(HANDOFF_DIR)/orpine_sf_$(1).spef: $(HANDOFF_LAYOUT) $(HANDOFF_RC_RULES) $(HANDOFF_SCRIPTS)/handoff_spef.tcl
-	mkdir -p $$(@D) $(HANDOFF_WORK)
-	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$(1) HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL_$(1)) \
-	  HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_SPEF=$$@.part \
-	  $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_spef.tcl > $(HANDOFF_WORK)/spef_$(1).log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/spef_$(1).log; exit 1; }
-	mv $$@.part $$@
-endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,$(corner))))
+# Parasitics, one SPEF for every corner
+$(HANDOFF_SPEF): $(HANDOFF_LAYOUT) $(HANDOFF_RC_RULES) $(HANDOFF_SCRIPTS)/handoff_spef.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL) HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) \
+	  HANDOFF_SPEF=$@.part $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
+	mv $@.part $@
 
 # Constraints, one mode a session, with every corner loaded
-HANDOFF_SDC_ENV = HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
-  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)='$(call handoff_libs,$(HANDOFF_CASE_$(corner)))' \
-  HANDOFF_SPEF_$(corner)=$(HANDOFF_DIR)/orpine_sf_$(corner).spef)
+HANDOFF_SDC_ENV = HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_SPEF=$(HANDOFF_SPEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)='$(call handoff_libs,$(HANDOFF_CASE_$(corner)))')
 
-$(HANDOFF_DIR)/orpine_sf_%.sdc: $(HANDOFF_LAYOUT) $(HANDOFF_SPEFS) $(HANDOFF_SDC_IN) $(wildcard /opt/signoff/sdc.tcl) \
+$(HANDOFF_DIR)/orpine_sf_%.sdc: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC_IN) $(wildcard /opt/signoff/sdc.tcl) \
   $(HANDOFF_MACRO_LIB) $(HANDOFF_SCRIPTS)/handoff_sdc.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	$(HANDOFF_SDC_ENV) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$* HANDOFF_PROJECT_SDC=$(HANDOFF_SDC_IN) \
-	  HANDOFF_SDC=$@.part $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	  HANDOFF_SDC=$(HANDOFF_WORK)/sdc_$*.raw $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	$(call handoff_title,$(HANDOFF_TITLE_SDC),$(HANDOFF_WORK)/sdc_$*.raw,$@.part)
 	mv $@.part $@
 
 # Timing views, one corner a session with only its libraries, from the func constraints
 define handoff_liberty_rule
-$(HANDOFF_DIR)/orpine_sf_$(1).lib: $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/orpine_sf_func.sdc $(HANDOFF_DIR)/orpine_sf_$(1).spef \
+$(HANDOFF_DIR)/orpine_sf_$(1).lib: $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/orpine_sf_func.sdc $(HANDOFF_SPEF) \
   $(call handoff_libs,$(HANDOFF_CASE_$(1))) $(HANDOFF_SCRIPTS)/handoff_liberty.tcl
 	mkdir -p $$(@D) $(HANDOFF_WORK)
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$(1) HANDOFF_LIBS='$(call handoff_libs,$(HANDOFF_CASE_$(1)))' \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/orpine_sf_func.sdc HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/model_$(1).sdc \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/orpine_sf_$(1).spef HANDOFF_LIBERTY=$$@.part \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_LIBERTY=$$@.part \
 	  $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty_$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/liberty_$(1).log; exit 1; }
 	mv $$@.part $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(corner))))
+
+# Drop maps at 1.25 times peak, from the sign-off's IR output
+$(HANDOFF_IR)/%.voltage.csv:
+	@echo "handoff: no $@, so the IR map needs the IR output of a sign-off run (make signoff, or HANDOFF_SIGNOFF)"
+	@exit 1
+
+$(HANDOFF_IR_MAP)/drop.txt: $(HANDOFF_IR)/VDD.voltage.csv $(HANDOFF_IR)/VSS.voltage.csv $(LAYOUT_RESULTS)/6_final.def \
+  $(HANDOFF_SCRIPTS)/ir_map.py
+	mkdir -p $(HANDOFF_WORK)
+	python3 $(HANDOFF_SCRIPTS)/ir_map.py --ir $(HANDOFF_IR) --def $(LAYOUT_RESULTS)/6_final.def --out $(@D) \
+	  > $(HANDOFF_WORK)/ir_map.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_WORK)/ir_map.log; [ $$status -eq 0 ]
 
 # Check every view against the layout
 HANDOFF_CHECK_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODES='$(HANDOFF_MODES)' \
@@ -142,3 +205,27 @@ endef
 
 handoff-check:
 	$(HANDOFF_CHECK)
+
+# List each view with its generator, source run, commit and checksum
+HANDOFF_MANIFEST_COMMAND = python3 $(HANDOFF_SCRIPTS)/handoff_manifest.py --out $(HANDOFF_MANIFEST) \
+  --root $(HANDOFF_ROOT) --layout $(HANDOFF_ODB) --layout-def $(LAYOUT_RESULTS)/6_final.def --layout-run '$(HANDOFF_RUN)' --signoff $(HANDOFF_SIGNOFF) \
+  --view layout 'make handoff, a copy of the flow GDS' $(HANDOFF_GDS) $(LAYOUT_RESULTS)/6_final.gds \
+  --view abstract 'make lef, scripts/handoff_lef.tcl' $(HANDOFF_LEF) $(HANDOFF_ODB) \
+  --view netlist 'make netlist, scripts/write_netlist.tcl' $(HANDOFF_NETLIST) $(HANDOFF_ODB) \
+  --view parasitics 'make spef, scripts/handoff_spef.tcl' $(HANDOFF_SPEF) $(HANDOFF_ODB) \
+  $(foreach mode,$(HANDOFF_MODES),--view 'constraints, $(mode)' 'make sdc, scripts/handoff_sdc.tcl' \
+    $(HANDOFF_DIR)/orpine_sf_$(mode).sdc $(HANDOFF_ODB)) \
+  $(foreach corner,$(HANDOFF_CORNERS),--view 'timing, $(corner)' 'make liberty, scripts/handoff_liberty.tcl' \
+    $(HANDOFF_DIR)/orpine_sf_$(corner).lib $(HANDOFF_ODB)) \
+  --view 'pin order' 'make pin-order, scripts/handoff_pins.tcl' $(HANDOFF_PINS) $(HANDOFF_ODB) \
+  $(foreach file,drop.txt regions.csv VDD.png VSS.png,--view 'IR map' 'make ir-map-handoff, scripts/ir_map.py' \
+    $(HANDOFF_IR_MAP)/$(file) $(HANDOFF_IR))
+
+handoff-manifest:
+	$(HANDOFF_MANIFEST_COMMAND)
+
+# Copy the small text views into handoff/ for a commit
+handoff-refresh: $(HANDOFF_TEXT)
+	mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF_TEXT) $(HANDOFF_COMMITTED)/
+	ls -l $(HANDOFF_COMMITTED)
