@@ -136,11 +136,19 @@ Runs
        outside each register, including, for every register, a line that
        differs from its base in one bit of the fill's difference. After each
        swap, lines inside every register that it retired are probed. Protocol
-       model case 2 follows the first two phases.
+       model case 2 follows the first two phases. A last wrap empties the
+       active set for the long prefix case, with leading-bit affinity at
+       threshold 24: ten bases that share bits 37 to 24 take registers 0 to
+       9, and two fills then differ from register 9 in bit 19 alone and in
+       bit 20 alone (18 and 17 leading zeros), while register 0 or 1 is
+       closer.
      - The outcomes of the reference model, and recent fills pass. Every
        register is joined in at least 30 of the 38 bit positions over the
        run, and each register wins a close call under Hamming affinity. Case
-       2 passes for fill offsets -6 to +4 and is filtered at +5 and +6.
+       2 passes for fill offsets -6 to +4 and is filtered at +5 and +6. In
+       the long prefix case the reference model gives each fill the register
+       that the case intends, and an invalidate of a line that only the closer
+       register's join covers passes on every port.
    * - ``directed``
      - The review cases, on every port. R1 and C1: an invalidate of X in cycle
        s and a fill of X at every offset d = f - s from -6 to +6, with X
@@ -239,3 +247,63 @@ cases.
    * - 5, taken forward applied before a filtered response (rule 4)
      - ``directed``, protocol case 5 and the C2 case, and ``random``, seeds 1
        and 2
+
+Mutants and the formal check
+----------------------------
+
+The mutants check of the sign-off, run on this testbench with its default
+draw, catches 30 of 30 mutants over all modules and 19 of 20 in control
+logic. The long prefix case of ``stream`` catches the mutant with bit
+``any_level1[10]`` of register 9's leading-zero tree stuck at 0, which needs a
+fill whose difference from register 9 starts at bit 19 or 20. The case uses
+threshold 24, so that the bases of registers 0 and 1, which share their upper
+18 and 17 bits with register 9's base, each take a register of their own. One
+mutant survives, and no input sequence reaches it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason it survives
+   * - Port 3's snoop cache, ``f4_valid`` stuck at 0 in the term
+       ``f4_valid & (buffer_addr == f4_addr)`` of ``buffer_fill_match``
+     - An insert waits in the buffer only in the cycle after a removal. In
+       the cycle before, it was checked against the fills in F1 to F4, and
+       the fill that now stands in F4 stood in F3 then, so an insert of its
+       line was already dropped. The term therefore never decides a drop.
+       ``make formal`` proves this for any input sequence.
+
+``make formal`` checks one port's snoop cache together with the fill input
+(``sf_buffer_fill_check``). The cache's other inputs and the rows read from
+its two macros are left free, so the result holds for all four caches,
+whatever the rest of the slice does. The check starts once a reset has acted
+(Orpine-SF interface, section Reset), and it assumes the agent's fill rule
+(Orpine-SF interface, section Fills) except where the table says otherwise.
+Each task asserts that one term of the buffered insert's fill match never
+holds while the buffer holds an insert that no new insert replaces. These are
+the results of ``make formal`` on the current RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Task
+     - Term asserted never to hold
+     - Result
+   * - ``f4``
+     - F4
+     - proved by induction
+   * - ``f4_any_fills``
+     - F4, with fills allowed in consecutive cycles
+     - proved by induction
+   * - ``f3``, ``f2``
+     - F3, F2
+     - proved by induction
+   * - ``f1``
+     - F1, expected to fail
+     - counterexample 6 cycles after reset
+
+The ``f1`` task must fail, and its trace holds the F1 term 6 cycles after
+reset, which shows that the check reaches a buffered insert. A proof that does
+not close, or a time-out, fails ``make formal``.

@@ -1888,6 +1888,102 @@ module orpine_sf_tb;
       drain();
     endtask
 
+    // Present a fill at least four cycles after the last one and check the register that the model gives it
+    task automatic placed_fill(logic [37:0] line, int register, bit expect_take);
+      int chosen;
+      bit take;
+      while (now - last_fill < 4 || !fill_allowed()) begin
+        tick();
+      end
+      model.stream_choice(line, chosen, take);
+      if (chosen != register || take != expect_take) begin
+        fail($sformatf("stream: fill 0x%010x goes to register %0d (take %b), expected %0d (take %b)",
+                       line, chosen, take, register, expect_take));
+      end
+      void'(fill(line, counted_slot()));
+      tick();
+    endtask
+
+    // An invalidate of a line on every port, which must pass
+    task automatic probe_must_pass(logic [37:0] line, string name);
+      int start;
+      while (!(can_send(0) && can_send(1) && can_send(2) && can_send(3))) begin
+        tick();
+      end
+      start = now;
+      for (int p = 0; p < PORTS; p++) begin
+        void'(send(p, line, 4'd0, 8'($urandom)));
+      end
+      while (now < start + 5) begin
+        tick();
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (vif.rsp_valid[p] !== 1'b1 || vif.rsp_forwarded[p] !== 1'b1) begin
+          fail($sformatf("stream: %s port %0d: invalidate of 0x%010x forwarded %b, expected 1", name, p, line,
+                         vif.rsp_forwarded[p]));
+        end
+      end
+    endtask
+
+    // Register 9 at 18 and at 17 leading zeros, beaten by a closer register
+    // The bases share bits 37:24 and those of registers 0, 1 and 9 share bits 37:21, so each base takes a new
+    // register only with a threshold above 18. Each of the two fills then differs from register 9 in bit 19 or 20
+    // alone, and from the winner in bit 10 or 11.
+    task automatic case_long_prefix();
+      logic [37:0] prefix;
+      logic [37:0] bases [STREAM_REGS];
+      logic [37:0] lines [2];
+      logic [37:0] probes [2];
+      logic [37:0] candidate;
+      bit fresh;
+
+      // empty the active set and choose bases that differ from the prefix below bit 24
+      finish_wrap(model.stream_base[model.active_set][0]);
+      write_register(REG_CTRL, ctrl_value(1'b1, 1'b0, 4'b0000, 6'd24));
+      prefix = random_line();
+      bases[9] = prefix;
+      lines[0] = prefix ^ (38'h1 << 19);
+      lines[1] = prefix ^ (38'h1 << 20);
+      bases[0] = lines[0] ^ (38'h1 << 10);
+      bases[1] = lines[1] ^ (38'h1 << 11);
+      probes[0] = lines[0] ^ (38'h1 << 2);
+      probes[1] = lines[1] ^ (38'h1 << 3);
+      for (int r = 2; r < 9; r++) begin
+        do begin
+          candidate = prefix ^ {14'd0, 3'(random_range(1, 7)), 21'($urandom)};
+          fresh = 1'b1;
+          for (int k = 2; k < r; k++) begin
+            if ((candidate ^ bases[k]) >> 14 == '0) begin
+              fresh = 1'b0;
+            end
+          end
+        end while (!fresh);
+        bases[r] = candidate;
+      end
+
+      // take registers 0 to 9, then narrow registers 0 and 1 by one low bit each
+      for (int r = 0; r < STREAM_REGS; r++) begin
+        placed_fill(bases[r], r, 1'b1);
+      end
+      placed_fill(bases[0] ^ (38'h1 << 2), 0, 1'b0);
+      placed_fill(bases[1] ^ (38'h1 << 3), 1, 1'b0);
+      idle(6);
+
+      // each fill joins register 0 or 1, and a line that only that join covers must pass
+      for (int k = 0; k < 2; k++) begin
+        if (model.stream_score(9, lines[k]) != 18 - k || model.stream_check(probes[k])) begin
+          fail($sformatf("stream: long prefix case %0d set up wrong, register 9 scores %0d", k,
+                         model.stream_score(9, lines[k])));
+        end
+        progress($sformatf("long prefix: fill 0x%010x, register 9 at %0d leading zeros, register %0d at %0d", lines[k],
+                           model.stream_score(9, lines[k]), k, model.stream_score(k, lines[k])));
+        placed_fill(lines[k], k, 1'b0);
+        idle(6);
+        probe_must_pass(probes[k], "long prefix");
+      end
+      drain();
+    endtask
+
     task automatic run_stream();
         apply_reset(5, 1'b0);
       write_register(REG_CTRL, ctrl_value(1'b1, 1'b0, 4'b0000, 6'd12));
@@ -1936,6 +2032,10 @@ module orpine_sf_tb;
           fail($sformatf("stream: register %0d joined in only %0d bit positions", r, $countones(ever_joined[r])));
         end
       end
+
+      // long shared prefix, leading-bits affinity at threshold 24
+      progress("fifth wrap, long shared prefix at threshold 24");
+      case_long_prefix();
       read_register(REG_STREAM);
       read_register(REG_STATUS);
       drain();
