@@ -58,8 +58,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL        = $(DESIGN_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL       = $(DESIGN_DIR)/hooks/post_cts.tcl
 
-# Hold keeps 15 ps in hand, since the slack seen at the top level reads 4 to 6 ps worse than the block's own.
-export HOLD_SLACK_MARGIN  = 15
+# Hold keeps 11 ps in hand: sign-off read up to 4.6 ps less than the flow's estimate after the clock tree on
+# endpoints that repair left near the margin, and the slack seen at the top level reads 4 to 6 ps worse than the
+# block's own.
+export HOLD_SLACK_MARGIN  = 11
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

@@ -265,3 +265,188 @@ proc scan_buffer_enable {fanout} {
   }
   puts "Scan: scan_en tree had $tree_cells buffers and [llength $wide] nets over a fanout of $fanout; added $count buffers"
 }
+
+# Stitch the chains again by clock leaf once the tree is built
+# The chains from global placement follow location only, so many shift paths cross between leaf buffers and take hold
+# buffers for the skew. Here the leaves run in a serpentine of columns across the die, each leaf's flops in a
+# nearest-neighbour path, and the chains are cut from that one order in equal lengths. A cut never falls between the
+# reset synchroniser's two stages, so no chain ends on its first stage.
+proc scan_restitch_by_leaf {column_count} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set chain_file $::env(RESULTS_DIR)/scan_chains.txt
+
+  # Read the chains as stitched
+  set chains [dict create]
+  set file [open $chain_file]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line chain position name
+    dict lappend chains $chain $name
+  }
+  close $file
+  set chain_count [dict size $chains]
+
+  # Find each chain's scan input net and end cell
+  set sources {}
+  set end_cells {}
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set first [$block findInst [lindex [dict get $chains $k] 0]]
+    lappend sources [[$first findITerm SI] getNet]
+    set end_cell [$block findInst "scan_out_driver_$k"]
+    if {$end_cell eq "NULL"} {
+      utl::error FLW 923 "Chain $k has no end cell scan_out_driver_$k."
+    }
+    lappend end_cells $end_cell
+  }
+
+  # Group the flops by the clock net at their pins
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set stages [scan_synchroniser_stages $flops]
+  set second_of [dict create]
+  foreach pair $stages {
+    dict set second_of [lindex $pair 0] [lindex $pair 1]
+  }
+  set second_stages [dict values $second_of]
+  set leaves [dict create]
+  foreach flop $flops {
+    if {$flop in $second_stages} {
+      continue
+    }
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+
+  # Order the leaves in a serpentine of columns
+  set die [$block getDieArea]
+  set column_width [expr {double([$die dx]) / $column_count}]
+  set entries {}
+  dict for {leaf members} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach flop $members {
+      lassign [$flop getLocation] fx fy
+      set x [expr {$x + $fx}]
+      set y [expr {$y + $fy}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set column [expr {min($column_count - 1, int(($x - [$die xMin]) / $column_width))}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    lappend entries [list $column $key $leaf]
+  }
+  set entries [lsort -real -index 1 $entries]
+  set entries [lsort -integer -index 0 $entries]
+
+  # Walk each leaf's flops by nearest neighbour from where the last leaf ended
+  set order {}
+  set px [$die xMin]
+  set py [$die yMin]
+  foreach entry $entries {
+    set left [dict get $leaves [lindex $entry 2]]
+    while {[llength $left]} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach flop $left {
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $px) + abs($fy - $py)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order $flop
+      if {[dict exists $second_of $flop]} {
+        lappend order [dict get $second_of $flop]
+      }
+      lassign [$flop getLocation] px py
+    }
+  }
+
+  # Cut the order into chains of equal length
+  set total [llength $order]
+  set bounds {0}
+  for {set k 1} {$k < $chain_count} {incr k} {
+    set cut [expr {($k * $total) / $chain_count}]
+    if {[dict exists $second_of [lindex $order [expr {$cut - 1}]]]} {
+      incr cut
+    }
+    lappend bounds $cut
+  }
+  lappend bounds $total
+
+  # Take every scan input off its net
+  foreach flop $flops {
+    [$flop findITerm SI] disconnect
+  }
+
+  # Connect each chain and move its end cell to the last stage
+  set inverter_master [$db findMaster INVx2_ASAP7_75t_[lindex [split [[[lindex $end_cells 0] getMaster] getName] _] end]]
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_[lindex [split [[[lindex $end_cells 0] getMaster] getName] _] end]]
+  set report [open $chain_file w]
+  set same_leaf 0
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set chain [lrange $order [lindex $bounds $k] [expr {[lindex $bounds [expr {$k + 1}]] - 1}]]
+    set source [lindex $sources $k]
+    set previous ""
+    set position 0
+    foreach flop $chain {
+      [$flop findITerm SI] connect $source
+      puts $report "$k $position [$flop getName] [expr {$position % 2 ? "inverted" : "true"}]"
+      if {$previous ne "" && [[$previous findITerm CLK] getNet] eq [[$flop findITerm CLK] getNet]} {
+        incr same_leaf
+      }
+      set source [[$flop findITerm QN] getNet]
+      if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block "scan_chain_${k}_$position"]
+        [$flop findITerm QN] connect $source
+      }
+      set previous $flop
+      incr position
+    }
+    set end_cell [lindex $end_cells $k]
+    set master [expr {[llength $chain] % 2 ? $inverter_master : $buffer_master}]
+    if {[$end_cell getMaster] ne $master} {
+      $end_cell swapMaster $master
+    }
+    [$end_cell findITerm A] disconnect
+    [$end_cell findITerm A] connect $source
+    $end_cell setLocation {*}[$previous getLocation]
+    $end_cell setPlacementStatus PLACED
+    puts [format "Scan: chain %d has %d flops from %s to %s" $k [llength $chain] [[lindex $chain 0] getName] \
+      [$previous getName]]
+  }
+  close $report
+  puts [format "Scan: %d of %d shift paths stay on one clock leaf, over %d leaves" $same_leaf \
+    [expr {$total - $chain_count}] [dict size $leaves]]
+
+  # Remove buffers left driving nothing
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set again 1
+      }
+    }
+  }
+  puts "Scan: removed $removed buffers that drove nothing"
+}

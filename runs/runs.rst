@@ -199,6 +199,39 @@ floorplan.
      - 0
      - 5,978, 58.5%
      - SIGNOFF PASS (record signoff_02); the flow's own slacks were not recorded
+   * - 13
+     - 2026-12-20
+     - scripts of 8e12c9c with the chains stitched again by clock leaf after the tree
+     - clock tree
+     - +28.5
+     - 0
+     - +15.1
+     - not routed
+     - not routed
+     - not measured, 56.9%
+     - 807 hold buffers after the tree, against 3,210 (record 13)
+   * - 14
+     - 2026-12-20
+     - run 13 with the kit's RVT delay cells freed for hold repair
+     - clock tree
+     - +22.1
+     - 0
+     - +15.0
+     - not routed
+     - not routed
+     - not measured, 56.6%
+     - 426 hold buffers after the tree (record 13)
+   * - 15
+     - 2026-12-20
+     - run 14 with a hold margin of 11 ps
+     - GDS, sign-off slack, electrical and clocks
+     - +39.2 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0
+     - 5,721, 56.7%
+     - 634 hold buffers in the final netlist, against 3,765 in run 12 (record 13)
 
 Sign-off
 --------
@@ -219,3 +252,7 @@ Sign-off
      - run 12, aa826ec
      - PASS
      - 28 checks passed, five not applicable (record signoff_02); the response latency was not judged
+   * - signoff-3
+     - run 12 rebuilt, 8e12c9c
+     - PASS
+     - at the frozen limits; 29 passed, five not applicable, figures as signoff-2 (record signoff_03)
