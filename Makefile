@@ -13,6 +13,7 @@ include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
 include scripts/checks.mk
+include formal/formal.mk
 
 .PHONY: help views model signoff-ci early ci placed-equivalence signoff signoff-timing
 
@@ -24,9 +25,11 @@ help:
 	@echo "make synth cells         synthesis and cell count"
 	@echo "make place               layout through detailed placement"
 	@echo "make gds                 layout to GDS"
-	@echo "make signoff             full sign-off run on the routed layout"
+	@echo "make signoff             sign-off run and own checks on the routed layout"
 	@echo "make handoff             hand-off views in $(HANDOFF)"
-	@echo "make layout-checks       scan shift, clock skew and IR map on the routed layout"
+	@echo "make layout-checks       scan shift, clock skew, IR map, floorplan and SLVT share on the routed layout"
+	@echo "make formal              proofs of the snoop cache's insert buffer"
+	@echo "make eco-demo            ECO stage on copies of the routed layout with planted faults"
 
 # Macro view for sign-off, without the kit's placeholder energies
 views: build/views/fakeregfile_128x64.lib
@@ -51,12 +54,15 @@ placed-equivalence: placed-netlist
 	$(MAKE) --no-print-directory equivalence NETLIST=$(LAYOUT_RESULTS)/3_place.v
 
 # Checks on every landing
-ci: signoff-ci sim-four-state synth cells place layout-check placed-equivalence early
-	@echo "ci: 8 passed, 0 failed"
+ci: signoff-ci sim-four-state formal synth cells place layout-check placed-equivalence early
+	@echo "ci: 9 passed, 0 failed"
 
-# Full sign-off on the routed layout
-signoff: views gds
-	signoff run $(SIGNOFF_CONFIG)
+# Full sign-off on the routed layout, then the project's own checks on the same layout
+# SIGNOFF_ARGS passes options such as --release or --record to the command.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
+signoff: views gds final-netlist placed-def
+	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) bash scripts/sign_off.sh -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Slack and electrical checks between layouts
 signoff-timing: views gds

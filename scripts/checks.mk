@@ -7,7 +7,7 @@ CHECK_IR      ?= $(CHECK_ROOT)/build/signoff/orpine_sf/ir
 CHECK_THREADS ?= 2
 FLOW_HOME     ?= /opt/orfs/flow
 
-.PHONY: scan-shift clock-skew ir-map layout-checks
+.PHONY: scan-shift clock-skew ir-map floorplan-final slvt-share layout-checks
 
 # Shift through every scan chain of the final netlist
 scan-shift:
@@ -29,4 +29,13 @@ ir-map:
 	python3 $(CHECK_ROOT)/scripts/ir_map.py --ir $(CHECK_IR) --def $(CHECK_RESULTS)/6_final.def \
 	  --out $(CHECK_WORK)/ir_map
 
-layout-checks: scan-shift clock-skew ir-map
+# Floorplan and scan check on the final layout
+floorplan-final:
+	LAYOUT_DEF=$(CHECK_RESULTS)/6_final.def LAYOUT_STAGE=final LAYOUT_CONFIG=$(CHECK_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads 1 $(CHECK_ROOT)/scripts/check_floorplan.tcl
+
+# Share of SLVT cells in the final netlist
+slvt-share:
+	python3 $(CHECK_ROOT)/scripts/cell_count.py $(CHECK_RESULTS)/6_final.v --max-slvt 28
+
+layout-checks: scan-shift clock-skew ir-map floorplan-final slvt-share
