@@ -29,7 +29,7 @@ SIM_RUNS = test=workload \
 SIM_OPTIONS = --binary --timing -j $(SIM_JOBS) --build-jobs $(SIM_JOBS) \
               -Wno-fatal -Wno-lint -Wno-style --top-module orpine_sf_tb
 
-.PHONY: sim sim-build sim-four-state sim-clean
+.PHONY: sim sim-build sim-four-state sim-four-state-netlist sim-clean
 
 # build the bench once
 $(SIM_BUILD)/orpine_sf_tb: $(SIM_SOURCES)
@@ -62,6 +62,21 @@ sim-four-state:
 	  +test=reset +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/four_state.log 2>&1; \
 	  status=$$?; tail -3 $(SIM_BUILD)/four_state.log; \
 	  [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_BUILD)/four_state.log | tail -1)" = "BENCH PASS" ]
+
+# the same run on a layout's netlist, with the kit's cell models and no timing
+SIM_NETLIST ?= $(SIM_ROOT)/build/flow/results/asap7/orpine_sf/base/6_final.v
+SIM_NETLIST_BUILD ?= $(SIM_ROOT)/build/tb/netlist
+SIM_BENCH = $(SIM_ROOT)/tb/sf_ref_model.sv $(SIM_ROOT)/tb/orpine_sf_tb.sv $(SIM_ROOT)/tb/models/fakeregfile_128x64.v
+
+sim-four-state-netlist:
+	@test -s $(SIM_NETLIST) || { echo "ERROR: no netlist $(SIM_NETLIST)"; exit 1; }
+	@echo "Netlist: $(SIM_NETLIST)"
+	mkdir -p $(SIM_NETLIST_BUILD)
+	bash $(SIM_ROOT)/scripts/cell_models.sh $(SIM_NETLIST_BUILD)/cells > $(SIM_NETLIST_BUILD)/cells.log
+	cd $(SIM_ROOT) && poppy sim $(SIM_BENCH) $(SIM_NETLIST) $$(for model in $(SIM_NETLIST_BUILD)/cells/*.v; do echo -v $$model; done) \
+	  --top orpine_sf_tb -nospecify +test=reset +period_ns=$(SIM_PERIOD) > $(SIM_NETLIST_BUILD)/four_state.log 2>&1; \
+	  status=$$?; tail -3 $(SIM_NETLIST_BUILD)/four_state.log; \
+	  [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_NETLIST_BUILD)/four_state.log | tail -1)" = "BENCH PASS" ]
 
 sim-clean:
 	rm -rf $(SIM_BUILD)
