@@ -27,30 +27,45 @@ endef
 .PHONY: floorplan place placed-def placed-netlist cts grt route eco-demo gds final-netlist layout-check layout-picture \
   layout-density layout-timing layout-clean
 
+# Content stamps of the scripts and settings
+# A stage depends on the stamps of its scripts, and a stamp is written again only when its file's content changes, so
+# that a new checkout or a copied tree redoes no stage. The netlist and constraints are copied only when they differ.
+LAYOUT_STAMPS = $(LAYOUT_WORK)/stamps
+content = $(LAYOUT_STAMPS)/$(subst /,__,$(patsubst $(LAYOUT_ROOT)/%,%,$(1))).md5
+define content_rule
+$(call content,$(1)): FORCE
+	@mkdir -p $$(@D)
+	@md5sum < $(1) | cmp -s - $$@ || md5sum < $(1) > $$@
+endef
+LAYOUT_CONTENT = $(LAYOUT_CONFIG) $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(LAYOUT_FLOW)/hooks/post_floorplan.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/pre_final_report.tcl $(LAYOUT_FLOW)/macros.tcl $(LAYOUT_FLOW)/pdn.tcl $(LAYOUT_FLOW)/pins.tcl $(LAYOUT_FLOW)/scan.tcl $(LAYOUT_ROOT)/scripts/write_netlist.tcl $(LAYOUT_SDC)
+$(foreach file,$(LAYOUT_CONTENT),$(eval $(call content_rule,$(file))))
+
+.PHONY: FORCE
+
 # Netlist and constraints
 # Each stage runs again when its input database or its own scripts change, and the stages after it follow.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 # Floorplan, pins, macros, taps and grid
-$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_CONFIG) $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/pins.tcl $(LAYOUT_FLOW)/scan.tcl $(LAYOUT_FLOW)/hooks/post_floorplan.tcl
+$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(call content,$(LAYOUT_CONFIG)) $(call content,$(LAYOUT_FLOW)/floorplan.tcl) $(call content,$(LAYOUT_FLOW)/pins.tcl) $(call content,$(LAYOUT_FLOW)/scan.tcl) $(call content,$(LAYOUT_FLOW)/hooks/post_floorplan.tcl)
 	$(ORFS) do-2_1_floorplan
 
-$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_RESULTS)/2_1_floorplan.odb $(LAYOUT_FLOW)/macros.tcl
+$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_RESULTS)/2_1_floorplan.odb $(call content,$(LAYOUT_FLOW)/macros.tcl)
 	$(ORFS) do-2_2_floorplan_macro
 
 $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb $(LAYOUT_FLOW)/pdn.tcl
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb $(call content,$(LAYOUT_FLOW)/pdn.tcl)
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 $(LAYOUT_RESULTS)/2_floorplan.def: $(LAYOUT_RESULTS)/2_floorplan.odb
@@ -65,7 +80,7 @@ $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb: $(LAYOUT_RESULTS)/2_floorplan.odb
 $(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb
 	$(ORFS) do-3_2_place_iop
 
-$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(LAYOUT_FLOW)/scan.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(call content,$(LAYOUT_FLOW)/scan.tcl) $(call content,$(LAYOUT_FLOW)/hooks/post_global_place.tcl)
 	$(ORFS) do-3_3_place_gp
 
 $(LAYOUT_RESULTS)/3_4_place_resized.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
@@ -78,7 +93,7 @@ $(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/3_place.odb
 	$(call layout_def,$<,$@)
 
 # Write the placed netlist for the equivalence check
-$(LAYOUT_RESULTS)/3_place.v: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_ROOT)/scripts/write_netlist.tcl
+$(LAYOUT_RESULTS)/3_place.v: $(LAYOUT_RESULTS)/3_place.odb $(call content,$(LAYOUT_ROOT)/scripts/write_netlist.tcl)
 	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_3_place NETLIST_STAGE=3_place
 
 place: $(LAYOUT_RESULTS)/3_place.odb
@@ -86,7 +101,7 @@ placed-def: $(LAYOUT_RESULTS)/3_place.def
 placed-netlist: $(LAYOUT_RESULTS)/3_place.v
 
 # Clock tree
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call content,$(LAYOUT_FLOW)/hooks/pre_cts.tcl) $(call content,$(LAYOUT_FLOW)/hooks/post_cts.tcl)
 	$(ORFS) do-4_1_cts do-4_cts
 
 $(LAYOUT_RESULTS)/4_cts.def: $(LAYOUT_RESULTS)/4_cts.odb
@@ -106,7 +121,7 @@ $(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 # reports, netlist and GDS are made from it. The constraints are unchanged by the ECO.
 # The flow's run target pipes its log through tee and so never fails: the output is removed first and must be
 # written again.
-$(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_SDC)
+$(LAYOUT_RESULTS)/5_4_eco.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(call content,$(LAYOUT_FLOW)/eco.tcl) $(call content,$(LAYOUT_SDC))
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(LAYOUT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco POST_CTS_SDC_FILE=$(LAYOUT_SDC) \
 	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco.odb
@@ -149,7 +164,7 @@ eco-demo:
 	@echo "eco-demo: passed"
 
 # Final reports and GDS
-$(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_FLOW)/hooks/pre_final_report.tcl
+$(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_route.odb $(call content,$(LAYOUT_FLOW)/hooks/pre_final_report.tcl)
 	$(ORFS) do-finish
 
 $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.def
