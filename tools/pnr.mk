@@ -43,6 +43,13 @@ $(foreach file,$(LAYOUT_CONTENT),$(eval $(call content_rule,$(file))))
 .PHONY: FORCE
 
 # Netlist and constraints
+# Synthesis runs first when the layout takes the project's own netlist, which make names by a relative path.
+ifneq ($(SYNTH_NETLIST),)
+ifeq ($(abspath $(SYNTH_NETLIST)),$(LAYOUT_NETLIST))
+$(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
+endif
+endif
+
 # Each stage runs again when its input database or its own scripts change, and the stages after it follow.
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
