@@ -2,16 +2,16 @@ name,figure,value
 orpine_sf,bench_forwards_per_cycle,1
 orpine_sf,bench_response_latency,5
 orpine_sf,bench_snoops_per_cycle,4
-orpine_sf,cell_area_um2,5977.68
+orpine_sf,cell_area_um2,5721.21
 orpine_sf,core_area_um2,14183.7
 orpine_sf,die_area_um2,15842
 orpine_sf,excepted_endpoints,17980
 orpine_sf,exceptions,4
-orpine_sf,hold_slack_ns,0.011119
+orpine_sf,hold_slack_ns,0.011682
 orpine_sf,max_delays_ns,0.8
 orpine_sf,period_ns,1
-orpine_sf,power_mw,31.7091
-orpine_sf,setup_slack_ns,0.041515
+orpine_sf,power_mw,31.4514
+orpine_sf,setup_slack_ns,0.03918
 orpine_sf,synth_cells,29874
 orpine_sf,timed_endpoints,53377
-orpine_sf,wire_length_um,278082
+orpine_sf,wire_length_um,287051
