@@ -15,7 +15,7 @@ include tools/sim.mk
 include scripts/checks.mk
 include formal/formal.mk
 
-.PHONY: help views model signoff-ci early ci placed-equivalence signoff signoff-timing
+.PHONY: help views model signoff-ci early ci placed-equivalence signoff signoff-timing verdict-test
 
 help:
 	@echo "make ci                  checks run on every landing"
@@ -54,8 +54,8 @@ placed-equivalence: placed-netlist
 	$(MAKE) --no-print-directory equivalence NETLIST=$(LAYOUT_RESULTS)/3_place.v
 
 # Checks on every landing
-ci: signoff-ci sim-four-state formal synth cells place layout-check placed-equivalence early
-	@echo "ci: 9 passed, 0 failed"
+ci: signoff-ci sim-four-state formal verdict-test synth cells place layout-check placed-equivalence early
+	@echo "ci: 10 passed, 0 failed"
 
 # Full sign-off on the routed layout, then the project's own checks on the same layout
 # SIGNOFF_ARGS passes options such as --release or --record to the command.
@@ -63,6 +63,10 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 signoff: views gds final-netlist placed-def
 	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) bash scripts/sign_off.sh -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Last line of make signoff on stand-in commands
+verdict-test:
+	bash tests/cases/sign_off_verdict.sh
 
 # Slack and electrical checks between layouts
 signoff-timing: views gds

@@ -48,7 +48,7 @@ echo
 echo "Sign-off command: $verdict"
 printf '%s\n' "${summary[@]}"
 echo "Own checks: $passed passed, $failed failed"
-if [ "$verdict" = "SIGNOFF PASS" ] && [ "$status" -eq 0 ] && [ "$failed" -eq 0 ]; then
+if [[ "$verdict" == "SIGNOFF PASS "* ]] && [ "$status" -eq 0 ] && [ "$failed" -eq 0 ]; then
   echo "orpine_sf: SIGNED OFF (SIGNOFF PASS and all $passed own checks pass)"
   exit 0
 fi
