@@ -232,6 +232,17 @@ floorplan.
      - 0
      - 5,721, 56.7%
      - 634 hold buffers in the final netlist, against 3,765 in run 12 (record 13)
+   * - 16
+     - 2026-12-20
+     - e170496, clean build in a fresh clone, ECO stage with nothing to repair
+     - GDS, whole sign-off
+     - +39.2 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0
+     - 5,721, 56.7%
+     - SIGNOFF PASS and seven own checks pass (record signoff_04)
 
 Sign-off
 --------
@@ -256,3 +267,7 @@ Sign-off
      - run 12 rebuilt, 8e12c9c
      - PASS
      - at the frozen limits; 29 passed, five not applicable, figures as signoff-2 (record signoff_03)
+   * - signoff-4
+     - run 16, e170496
+     - PASS
+     - clean clone, ``--record``; 29 passed, own checks pass (record signoff_04)
