@@ -262,7 +262,7 @@ Sign-off
    * - signoff-2
      - run 12, aa826ec
      - PASS
-     - 28 checks passed, five not applicable (record signoff_02); the response latency was not judged
+     - 28 checks passed, five not applicable (record signoff_02); latency goal named the derived bench_max figure
    * - signoff-3
      - run 12 rebuilt, 8e12c9c
      - PASS

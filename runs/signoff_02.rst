@@ -69,11 +69,14 @@ bit of register 9's leading-zero tree, which only a long shared base prefix
 with a threshold above 17 reaches, and the F4 term of a buffered insert's fill
 match, which fills two cycles apart cannot reach.
 
-The response latency was not judged. The locked goal on it then named the
-figure ``bench_max_response_latency``, which no bench run prints, so signoff-2
-did not hold the latency to its limit of at most 6 cycles. The bench printed
-``bench_response_latency=5``, which ``runs/signoff.csv`` keeps. The locked
-limits now name ``bench_response_latency`` (commit 8e12c9c).
+The latency goal of the limits then named ``bench_max_response_latency``. No
+bench run prints a figure of that name: most runs print ``FIGURE
+response_latency``, and the command derives ``bench_max_response_latency`` as
+the largest over the runs. Sign-off runs 3 and 4
+report it as 5, equal to ``bench_response_latency``. The report of this run
+is no longer at hand, so which latency item its goals check listed was not
+seen again. The limits now name ``bench_response_latency`` (commit 8e12c9c),
+and sign-off runs 3 and 4 judged it: 5 cycles, at most 6.
 
 The project's own checks on the same layout
 -------------------------------------------
