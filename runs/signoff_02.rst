@@ -67,7 +67,9 @@ device; the macro is a black box. The macro's power is the specification's
 estimate of 2 mW each, with no power model. The two surviving mutants are a
 bit of register 9's leading-zero tree, which only a long shared base prefix
 with a threshold above 17 reaches, and the F4 term of a buffered insert's fill
-match, which fills two cycles apart cannot reach.
+match, which fills two cycles apart cannot reach. The formal check of commit
+480c7dc later proved that term unreachable for another reason: the insert met
+the same fill one cycle earlier in F3, even with fills in consecutive cycles.
 
 The latency goal of the limits then named ``bench_max_response_latency``. No
 bench run prints a figure of that name: most runs print ``FIGURE
