@@ -172,9 +172,11 @@ above the bumps, in the package or in a top-level grid that feeds them, adds to
 it and belongs to the top level's own share of the chip's budget. If you feed
 the block through top-level metal rather than bumps at these points, split the
 3% between the two levels first, and the block is checked again against its
-share. The first estimate of the block's peak power is 50 to 60 mW, with the
-VSS bumps at x = 75 um carrying about 28 mA each and those at x = 175 um about
-11 mA (estimates, replaced by the figures from the placed design).
+share. Sign-off measured 31.5 mW at the peak workload, and a static drop of
+1.35% on VDD and 1.44% on VSS at peak, which the IR map scales to
+1.69% and 1.80% at 1.25 times peak (layout run 17, release run). These figures are
+estimates, because each macro counts the specification's 2 mW, for which there
+is no power model.
 
 Reset sequencing
 ----------------
@@ -227,12 +229,72 @@ insertion delay. There is no divided or generated clock in the block.
      - at-speed capture, reset synchronizer bypassed
 
 There are eight scan chains, chain k from ``scan_in[k]`` to ``scan_out[k]``,
-stitched by location after placement, so they hold about 1,010 flip-flops
-each (estimate from the 8,094 registers of the first synthesis, the final
-lengths come with the netlist). ``scan_en`` also drives
+with 1,017 or 1,018 flip-flops (layout run 17, release run). They are stitched by location after
+global placement and again by clock leaf after the clock tree, so that most
+shift paths stay on one leaf buffer. The final order is in the flow's
+``scan_chains.txt``, and chain k's output repeats its input after as many
+``clk`` cycles as the chain has flip-flops. No chain ends on the reset
+synchronizer's first stage. ``scan_en`` also drives
 the test enable of every clock gate. The macros are not on the chains and are
 tested by the memory BIST, which you start with a register write and read back
 from STATUS.
+
+Port budgets
+------------
+
+The block's constraints count every port budget from the mean clock arrival
+at its registers, so the agent's clock tree must be balanced to the block's
+insertion delay (259 ps at the slow corner, layout run 17, release run). The agent must meet
+the other side of each budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Block's budget
+     - Agent side
+   * - Snoop inputs ``snp*``
+     - input 400 ps
+     - data at the pins at most 400 ps after the clock, and not before it
+   * - Fills ``fill_*``, ``fwd_ready``
+     - input 500 ps
+     - data at the pins at most 500 ps after the clock, and not before it
+   * - Responses ``rsp*``, credits ``snp*_credit``
+     - output 400 ps
+     - the agent's path from the pins to its registers, setup included,
+       within 400 ps; its hold met with data changing right at the clock
+   * - Configuration answers ``cfg_*``
+     - output 450 ps
+     - as above, within 450 ps
+   * - Forwards ``fwd_*``
+     - output 500 ps
+     - as above, within 500 ps
+   * - Scan ports, shift mode
+     - 4.0 ns each side
+     - tester timing at 100 MHz
+
+The ports are timed with a BUFx4 driver (BUFx8 on ``clk``) and a 4 fF load.
+If the agent's drivers or wires differ, time the block again from its Liberty
+views.
+
+What sign-off did not judge
+---------------------------
+
+* The macros have a typical view only. Every path through them is timed at
+  every corner with that view and a 10% derate, so those slacks are
+  estimates, and so are the timing views' macro arcs.
+* Each macro counts the specification's 2 mW. Power, IR drop and the IR map
+  rest on that figure and are estimates.
+* The rtl equivalence check leaves 60 stream score registers to random
+  cycles, compares with ``scan_en`` at 0 and leaves out the scan outputs. The
+  scan shift simulation covers the chains.
+* The DRC deck ran on 36 of the die's 162 windows, and the markers in the 13
+  rules that stock blocks also break were not judged.
+* LVS traced metal and vias to the cells' pins without device extraction, and
+  the macros are black boxes.
+* No ATPG pattern set was made. The chains are checked by shift simulation
+  only.
 
 Later ECOs
 ----------

@@ -7,8 +7,8 @@ is shared by loads, stores and snoops. The slice answers every snoop from the
 fabric and forwards to the tag port only those that it cannot prove useless. It
 takes four snoops a cycle, one from each fabric snoop channel, and forwards at
 most one a cycle. The block is built flat as one level, ``orpine_sf``, on ASAP7
-at 1.0 GHz, with about 29,500 logic cells and eight ``fakeregfile_128x64``
-macros.
+at 1.0 GHz, with about 29,900 logic cells (29,865 in synthesis run synth-2)
+and eight ``fakeregfile_128x64`` macros.
 
 The filter scheme follows Design and Implementation of the Blue Gene/P Snoop
 Filter (HPCA 2008), sections Multi-component port filters, Stream registers,
@@ -595,7 +595,7 @@ more in each set, costs about 965 cells, not about 2,000 as first planned:
 
 No allowed value comes near the 48,000 cells of the Orpine-SF requirements, so
 ``STREAM_REGS`` is set to 10, the nearest, and the planned size is corrected to
-about 29,500 logic cells. The design is not padded to reach a size.
+about 29,900 logic cells (29,865 in synth-2, the netlist of the final layout). The design is not padded to reach a size.
 
 Memories
 --------
@@ -623,10 +623,11 @@ Outline
 The macros take 8 x 8.36 x 33.6 = 2,247 um\ :sup:`2`. The die must hold the
 east bump column at x = 175 um, so it is at least 178 x 89 um, and it is held at
 that minimum. The core follows from the placed cell area at 54% utilization.
-In the first layout run (place-1) the core is 164.9 x 82.6 um at 54%
-utilization, scan flip-flops and tap cells included, inside a die of 178 x 89
-um (measured). The core margin takes the difference, 13.1 um of the width and
-6.4 um of the height. The long edge faces north.
+In the final layout (layout run 17, release run) the core is 168.4 x 84.2 um, sized at 54%
+utilization with scan flip-flops and tap cells included, inside a die of 178 x
+89 um (measured). Placement filled 55.5% of it, and the final layout
+56.7%, without fill and decap. The core margin takes the difference
+between core and die. The long edge faces north.
 
 Pins
 ~~~~
@@ -641,8 +642,8 @@ Regions
 ~~~~~~~
 
 Each region is sized from its cell area, buffers included, at a local density
-of 65%. The regions below hold about 9,200 um\ :sup:`2` of the 11,370
-um\ :sup:`2` of core left beside the macros, and the rest is keep-out and spare
+of 65%. The regions below hold about 9,200 um\ :sup:`2` of the 11,937
+um\ :sup:`2` of core left beside the macros in the final layout (layout run 17), and the rest is keep-out and spare
 room. The areas here are planned. In place-1 the densest region is at 61.7%
 and the densest 10 um bin at 64.8% (measured).
 
@@ -724,8 +725,8 @@ region area with 2 mW for each macro, at 55 mW that column carries about 28 mA
 a bump against about 11 mA on each bump at x = 175 um (estimate). M8 therefore
 gives two straps in three to VSS west of x = 75 um, and alternates east of it.
 Most of the drop builds up sideways on M8, so its share of copper sets the drop.
-Sign-off measured 31.7 mW at the peak workload, with a drop of 1.45% on VDD and
-1.50% on VSS (layout run 11). An early check of the grid on the placed design
+Sign-off measured 31.5 mW at the peak workload, with a drop of 1.35% on
+VDD and 1.44% on VSS (layout run 17, release run). An early check of the grid on the placed design
 is kept with that run record. A check against a uniform current map before
 placement was not made.
 

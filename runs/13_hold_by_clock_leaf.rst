@@ -1,5 +1,5 @@
 Runs 13 to 15: scan chains by clock leaf, delay cells and a smaller hold margin
-==============================================================================
+===============================================================================
 
 Layout run 12, rebuilt on this machine from commit 8e12c9c, gave the same
 layout and sign-off figures as before (sign-off run 3). Its timing repair after

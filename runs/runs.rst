@@ -243,6 +243,17 @@ floorplan.
      - 0
      - 5,721, 56.7%
      - SIGNOFF PASS and seven own checks pass (record signoff_04)
+   * - 17
+     - 2026-12-20
+     - 4b716ed, release run in a fresh clone
+     - GDS, whole sign-off with the release bars
+     - +39.2 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0
+     - 5,721, 56.7%
+     - same DEF as run 16; SIGNED OFF, hand-off views built (record release_1_0)
 
 Sign-off
 --------
@@ -271,3 +282,7 @@ Sign-off
      - run 16, e170496
      - PASS
      - clean clone, ``--record``; 29 passed, own checks pass (record signoff_04)
+   * - signoff-5
+     - run 17, 4b716ed
+     - PASS
+     - release 1.0, ``--release``; 30 passed, record compared, own checks pass (record release_1_0)

@@ -1,5 +1,5 @@
 Sign-off run 3: layout run 12 at the frozen limits
-=================================================
+==================================================
 
 The frozen limits of commit 8e12c9c name the response latency by the figure
 that the bench prints (``bench_response_latency``, at most 6), add the goal

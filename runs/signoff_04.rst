@@ -1,5 +1,5 @@
 Sign-off run 4: layout run 16 from a clean clone, with the own checks
-====================================================================
+=====================================================================
 
 Commit e170496 was cloned into an empty folder beside the frozen limits, with
 an empty build folder, and ``make signoff SIGNOFF_ARGS=--record`` rebuilt
