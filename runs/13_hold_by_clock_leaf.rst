@@ -126,12 +126,17 @@ Results
      - not run
      - not run
      - +11.7 ps
+   * - Sign-off power at the peak workload
+     - 31.7 mW
+     - not run
+     - not run
+     - 31.5 mW (signoff-4, same layout)
 
 Run 15 was judged by ``signoff run --only slack,electrical,clocks`` (54,
 19 and 15 items passed). Hold repair also swapped 197 input, 89 output and
 98 setup-repair buffers for delay cells, so 697 HB cells stand in the final
-netlist in all. Power and the other checks come from the whole sign-off run of
-the final layout, in its own record.
+netlist in all. Power comes from sign-off run 4, which rebuilt run 15's flow from a clean
+clone as layout run 16 and gave the same layout.
 
 Run 15 was rebuilt from its floorplan with the content-stamped stages and gave
 a byte-identical DEF and netlist.

@@ -8,7 +8,8 @@ the project's own checks on the same layout. ``make handoff
 HANDOFF_RUN="layout run 17"`` then built and checked every view. Sign-off and the
 own checks took 37 minutes on 8 threads, and the views half a minute.
 
-Layout run 17 gave the same final DEF as layout run 16 (SHA-256 beginning
+The ECO stage found nothing to repair and passed the routed layout through
+unchanged. Layout run 17 gave the same final DEF as layout run 16 (SHA-256 beginning
 0f726959f3fc), so the figures match sign-off run 4, and the record check
 compared the figures with ``runs/signoff.csv`` and passed (18 items).
 
