@@ -167,3 +167,159 @@ the synthesis and layout runs (synth-1, place-1) in the run records.
      - density map of run place-1 (highest region 61.7%, densest 10 um bin
        64.8%)
      - densities at placement within 65%
+
+Review of the CTRL defeature bits
+---------------------------------
+
+Rows E1 to E7 come from a review of the release 1.1 change (CTRL.stream_off
+and CTRL.cache_off, made as ECO 1) made before the patch was written, working
+concrete cases through the specification against the Orpine-SF requirements.
+Cycle w is the cycle in which the CTRL write is sampled on channel 0, so the
+write takes effect at the edge ending w+4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 22 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - The planned implementation lists the two flip-flops and the decision
+       gates only. In release 1.0, CTRL bits 2 and 3 have no storage and read
+       0, so there is no read term for them. (a) CTRL written with
+       0x0000_200C in cycle w and read in w+1 is answered in w+6 with
+       0x0000_2000. (b) The CTRL clock gate is open in every cycle of reset,
+       and the S4 address that carries the write data is a datapath register
+       that need not be reset. Flip-flops that load the write data alone
+       therefore leave cache_off at the last S4 addr[3], or unknown, after
+       reset, for instance at 1 after a write of 0x0000_200D whose S4 edge
+       is D2.
+     - serious
+     - Add to the ECO, for each bit, a term into the CTRL read path of
+       ``cfg_data[2]`` and ``cfg_data[3]``, and a data input of write data
+       and not ``rst``, as the other CTRL bits have.
+     - proposed: run ``config``, writes of 0x0000_2004, 0x0000_2008,
+       0x0000_200C and all ones with a read in w+1 (expected 0x0000_3FFF
+       after all ones), and run ``reset`` with a write of 0x0000_200D
+       reaching S4 at D2 and a CTRL read in cycle R (expected 0x0000_2000),
+       also in four states
+     - open
+   * - E2
+     - The stream filter is on and stream_off is 1. X is filled into slot
+       (5,3) and stream_off is cleared. Y then fills slot (5,3) and two wraps
+       complete, so the set holding X is cleared, and an invalidate of X is
+       filtered by the stream proof. That is correct, since X left the L1,
+       but the interface row on clearing a bit says that a line filled while
+       the bit was 1 is never filtered by that proof until an invalidate of
+       it is inserted again. A check written from that row fails on a
+       correct filter.
+     - minor
+     - Say instead that after a bit is cleared neither proof filters a line
+       that the L1 may hold, because the sets still cover every line filled
+       since the swap before last and every fill removed its line from the
+       caches. The insert condition belongs to the snoop cache alone.
+     - proposed: run ``wrap``, the case above, with invalidates of X before
+       the fill of Y (passed) and after the second swap (filtered), both as
+       the reference model gives
+     - open
+   * - E3
+     - stream_off is written to 1 after reset and the first wrap then
+       completes. STATUS reads 0x0000_0008, and the interface defines
+       STATUS.stream_on as "the stream filter is on", yet the stream proof
+       filters nothing until stream_off is cleared.
+     - minor
+     - Define STATUS.stream_on as the first wrap since reset having
+       completed, and say that the stream proof acts only while it is 1 and
+       CTRL.stream_off is 0. No logic change.
+     - proposed: run ``wrap``, stream_off set before the first wrap and
+       cleared one wrap later, STATUS read around both swaps, invalidates
+       outside every register passing until s >= w+3 after the clearing
+       write
+     - open
+   * - E4
+     - A CTRL write setting stream_off is sampled in cycle w, while channels
+       1 to 3 send invalidates that only the stream proof filters. The
+       write's answer leaves in w+5, yet the invalidates of w+1 and w+2 are
+       answered as filtered in w+6 and w+7, because they took stream_off in
+       cycles w+3 and w+4. For filter_en and cache_off the last response
+       with the old value leaves in w+5, with the answer. The documents give
+       s >= w+3 but not the cycle from which software can rely on the new
+       value.
+     - minor
+     - State in the interface that responses from cycle w+8 use the new
+       stream_off, three cycles after the write's answer, and every
+       response after the answer uses the new filter_en and cache_off. No
+       logic change, because taking stream_off in S4 would need a separate
+       stream-absent register in each port.
+     - proposed: run ``directed``, writes setting and then clearing each
+       bit at w, invalidates on channels 1 to 3 sampled from w-4 to w+5 that
+       only the proof under test filters, and a CTRL read at w+1 (answer in
+       w+6 with the new bit). Setting stream_off filters s <= w+2 and passes
+       s >= w+3, setting cache_off filters s <= w and passes s >= w+1, and
+       clearing gives the reverse
+     - open
+   * - E5
+     - A CTRL write of 0x0000_2019 (filter_en, cache_off and range_en[0]) is
+       sampled in cycle w. An invalidate of a line in range 0 sampled at w+1
+       to w+3 uses the new cache_off and the old range_en, because it takes
+       the range fields in s+1. The new paragraph in Configuration gives the
+       cycles of filter_en, cache_off and stream_off only, so a reference
+       model written from it would enable range 0 from w+1.
+     - minor
+     - Add to that paragraph that a snoop sees the new range_en when
+       s >= w+4.
+     - proposed: run ``config``, an invalidate of a line in range 0 that no
+       other proof filters, sampled from w to w+5 (passed for s <= w+3,
+       filtered for s >= w+4)
+     - open
+   * - E6
+     - The release 1.0 interface says that unused CTRL bits ignore writes,
+       and does not ask for them to be written as 0. A driver that writes 1
+       to bits 2 and 3 now stops both proofs without notice, and run
+       ``config``, which writes all ones to CTRL and expects 0x0000_3FF3,
+       reads 0x0000_3FFF. Only filtering is lost, never correctness.
+     - minor
+     - Say in the interface that unused bits must be written as 0 because a
+       later release can use them, and note in the release notes that bits 2
+       and 3 are now used. The reference model takes both bits.
+     - proposed: run ``config`` expecting 0x0000_3FFF after all ones, and
+       run ``random`` with random CTRL data, both bits modelled
+     - open
+   * - E7
+     - The scan chains hold 1,017 or 1,018 flip-flops (layout run 17), as
+       the integration notes and the flow's chain order state. With both new
+       flip-flops on the chain of the CTRL flip-flops, that chain holds 1,019
+       or 1,020, so a pattern that shifts it for 1,018 cycles unloads its
+       last two bits wrong, and the notes are stale.
+     - minor
+     - Write out the chain order of the ECO netlist and update the chain
+       lengths in the integration notes.
+     - proposed: scan shift simulation of the ECO netlist through every
+       chain, with the new lengths
+     - open
+
+These cases were worked through and found correct. The cycles w+1 for
+filter_en and cache_off and w+3 for stream_off follow from the write edge at
+w+4, S2 in s+2 and S4 in s+4, and a CTRL read at w+1 returns both new bits.
+Each proof is sound alone, so any mix of old and new values across the four
+channels filters only lines that one of the two settings would filter. A line
+X inserted while cache_off is 0, refilled while it is 1, invalidated again and
+then snooped after cache_off is cleared is filtered only after its second
+invalidate was taken, so never while the L1 holds it. An invalidate that hits
+while cache_off is 1 passes with lookup_hit 1 and drops its insert, as with
+filter_en at 0 in release 1.0. stream_off set before the first wrap changes
+nothing while stream_on is 0, and cleared after any swap it leaves the proof of
+release 1.0. Both bits reset to 0 and filter_en is 0 after reset, so neither
+bit matters before software writes CTRL. During BIST and the init walk the
+hits are forced to 0 whatever cache_off holds, and stream_off acts as at any
+other time. The S3 gate lies between two registers, and the S4 gate acts on
+the registered hit, off the compare with the fill pins, with cache_off routed
+to the four decisions like filter_en. The new flip-flops share the CTRL clock
+gate, which opens in reset and on a CTRL write and in scan shift. With both
+bits at 1 and filter_en at 1 only the ranges filter, filter_en at 0 still
+passes every snoop, bits 14 to 31 still ignore writes, and the credits and
+queues see no more traffic than with filter_en at 0.

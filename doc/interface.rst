@@ -431,7 +431,9 @@ Register map
 ~~~~~~~~~~~~
 
 All registers are 32 bits. Bits not listed read 0 and ignore writes, and
-indices not listed read 0 and ignore writes.
+indices not listed read 0 and ignore writes. Write unused bits as 0, because a
+later release can use them. Release 1.1 uses CTRL bits 2 and 3, which
+release 1.0 ignored.
 
 .. list-table::
    :header-rows: 1
@@ -494,6 +496,16 @@ Here r is 0 to 3, so the ranges take indices 0x10 to 0x1F.
      - 0 joins a fill to the register with the most matching upper bits, 1 to
        the one with the smallest Hamming distance
    * - CTRL
+     - 2
+     - stream_off
+     - 1 stops the stream proof, from release 1.1. The stream registers and
+       the wrap tracker keep running
+   * - CTRL
+     - 3
+     - cache_off
+     - 1 stops the snoop-cache proof, from release 1.1. The snoop caches keep
+       inserting and removing lines
+   * - CTRL
      - 7:4
      - range_en[3:0]
      - bit 4 + r enables range r
@@ -516,7 +528,8 @@ Here r is 0 to 3, so the ranges take indices 0x10 to 0x1F.
    * - STATUS
      - 3
      - stream_on
-     - the stream filter is on, from the first wrap after reset
+     - the first wrap since reset has completed. The stream proof acts only
+       while stream_on is 1 and CTRL.stream_off is 0
    * - STATUS
      - 7:4
      - error[3:0]
@@ -694,9 +707,28 @@ Where requests meet
      - Round robin. Order is kept within a channel and free across channels.
    * - A configuration write and snoops in flight
      - Order is free. A snoop uses the range fields as they stand in its cycle
-       s+1 and filter_en as it stands in s+4, so it may see old and new values
-       mixed. A fill uses the affinity fields of its cycles f+2 and f+3. Change
-       ranges only while no snoop of an affected line can arrive.
+       s+1, stream_off as it stands in s+2, and filter_en and cache_off as they
+       stand in s+4, so it may see old and new values mixed. A fill uses the
+       affinity fields of its cycles f+2 and f+3. Change ranges only while no
+       snoop of an affected line can arrive.
+   * - A CTRL write sampled in cycle w that sets or clears stream_off or
+       cache_off, with snoops in flight on any channel
+     - The new value holds from cycle w+5. A snoop sampled in cycle s uses the
+       new cache_off when s >= w+1 and the new stream_off when s >= w+3, and
+       the old values before that, on every channel alike. The write's answer
+       leaves in cycle w+5. Every response after it uses the new filter_en
+       and cache_off, and every response from cycle w+8 on uses the new
+       stream_off. Setting a bit never makes a snoop filtered that the old
+       value would pass. Clearing a bit filters only lines that the proof
+       covers, so either order is safe and software need not quiesce.
+   * - stream_off or cache_off cleared after fills, inserts, removals or a
+       swap of the stream sets that came while it was 1
+     - The proof counts again for every snoop that reads the cleared bit, and
+       it never filters a line that the L1 may hold. The stream registers took
+       every fill and swapped as usual while the bit was 1, so the two sets
+       still cover every line filled since the swap before last. The caches
+       took every insert and removal, so a refilled line is no longer in
+       them.
    * - A configuration write and a later read on channel 0
      - They act in packet order. A read sampled one cycle after a write
        returns the written value.

@@ -57,17 +57,58 @@ all of the following hold in its decision stage S4:
        as 38-bit unsigned line addresses, both ends included. Software sets the
        ranges over memory that is not shared.
    * - Stream
-     - stream_on is 1 and no valid register of either stream set matches the
-       address, where register r matches when ``((addr ^ base_r) & mask_r)``
-       is zero. stream_on and the registers are both taken as they stand in
-       cycle s+2.
+     - stream_on is 1, CTRL.stream_off is 0, and no valid register of either
+       stream set matches the address, where register r matches when
+       ``((addr ^ base_r) & mask_r)`` is zero. stream_on, stream_off and the
+       registers are all taken as they stand in cycle s+2.
    * - Snoop cache
-     - the port's own snoop copy, read at the edge ending s+1, holds a valid way
-       at index addr[6:0] whose tag equals addr[37:7]. The hit is forced to 0
-       if the cache was in its init walk or in BIST during cycle s+1.
+     - CTRL.cache_off is 0 in cycle s+4, and the port's own snoop copy, read
+       at the edge ending s+1, holds a valid way at index addr[6:0] whose tag
+       equals addr[37:7]. The hit is forced to 0 if the cache was in its init
+       walk or in BIST during cycle s+1.
 
 Opcodes 1 to 7 are never filtered. Every snoop that is not filtered is passed,
 answered with ``rspP_forwarded`` = 1 and queued, whatever its opcode.
+
+Switching off one proof
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, CTRL has two defeature bits, so that software can stop one
+proof and keep the others if that proof is ever found wrong. CTRL.filter_en
+still stops all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Bit
+     - Field
+     - At 1
+     - Read by a snoop sampled in cycle s
+   * - 2
+     - stream_off
+     - the stream registers prove no line absent
+     - in cycle s+2, together with stream_on
+   * - 3
+     - cache_off
+     - the snoop caches prove no line absent
+     - in cycle s+4, together with filter_en
+
+Both bits reset to 0 and read back, so software that writes 0 to the unused
+CTRL bits keeps the behaviour of release 1.0. The bits act on the decision
+only. While either is 1, the stream registers still take every fill, the wrap
+tracker still counts and swaps the sets, and the snoop caches still insert,
+remove, run their init walk and take part in BIST. The sets therefore still
+hold a superset of the L1, and a cache entry still means an invalidated line,
+so clearing a bit is safe in the very next cycle. An invalidate that passes
+only because cache_off is 1 still carries its lookup_hit into the queue, so
+its insert is dropped as before and a line never occupies a second way for
+that reason.
+
+stream_off is taken in S2 because the stream proof is folded into one
+registered absent bit at the end of S3, together with the range proof. Taking
+it there adds one gate ahead of the four S3 registers that hold stream_on. The
+cache proof is gated in S4, on the registered hit, ahead of the decision.
 
 Stream registers
 ----------------
@@ -404,6 +445,13 @@ reaches them from port 0's S4 stage. A write takes effect at the edge ending
 s+4, and a read returns the value held in cycle s+4. Either is answered on
 ``cfg_*`` in cycle s+5, the same latency as a snoop response. The register map
 and every field are in the Orpine-SF interface.
+
+A CTRL write sampled in cycle w holds its new value from cycle w+5. A snoop
+sampled in cycle s therefore sees the new filter_en and cache_off when
+s >= w+1, the new stream_off when s >= w+3, and the new range_en when
+s >= w+4. A snoop sampled at w+1 or w+2 sees the new filter_en and cache_off
+with the old stream_off, and its response leaves in cycle w+6 or w+7, after
+the write's answer.
 
 Reset and the first cycle after reset
 -------------------------------------
