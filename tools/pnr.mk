@@ -189,9 +189,14 @@ layout-check: $(LAYOUT_RESULTS)/3_place.def
 	LAYOUT_DEF=$< LAYOUT_CONFIG=$(LAYOUT_CONFIG) \
 	  $(LAYOUT_VIEWER) -exit -no_init -threads 1 $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 
-layout-picture: $(LAYOUT_RESULTS)/3_place.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(LAYOUT_WORK)/placed.png \
+# Floorplan picture of the routed layout, or of the DEF that LAYOUT_PICTURE_DEF names
+LAYOUT_PICTURE_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+LAYOUT_PICTURE     ?= $(LAYOUT_WORK)/layout.png
+layout-picture: $(LAYOUT_PICTURE_DEF)
+	mkdir -p $(LAYOUT_WORK) $(dir $(LAYOUT_PICTURE))
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$< LAYOUT_SHAPES=$(LAYOUT_WORK)/layout_picture.shapes \
 	  $(LAYOUT_VIEWER) -exit -no_init -threads 1 $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+	python3 $(LAYOUT_ROOT)/scripts/layout_picture.py $(LAYOUT_WORK)/layout_picture.shapes $(LAYOUT_PICTURE)
 
 layout-density: $(LAYOUT_RESULTS)/3_place.def
 	LAYOUT_DEF=$< $(LAYOUT_VIEWER) -exit -no_init -threads 1 $(LAYOUT_ROOT)/scripts/density.tcl
