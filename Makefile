@@ -12,6 +12,7 @@ include tools/eq.mk
 include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
+include tools/eco1.mk
 include scripts/checks.mk
 include formal/formal.mk
 
@@ -19,6 +20,7 @@ include formal/formal.mk
 
 help:
 	@echo "make ci                  checks run on every landing"
+	@echo "make eco1-layout         ECO 1 on the release 1.0 layout, then eco1-gds, eco1-signoff, eco1-handoff"
 	@echo "make sim                 testbench runs on the RTL"
 	@echo "make sim-four-state      reset run in four states"
 	@echo "make model               protocol models (outside CI)"
@@ -54,8 +56,12 @@ placed-equivalence: placed-netlist
 	$(MAKE) --no-print-directory equivalence NETLIST=$(LAYOUT_RESULTS)/3_place.v
 
 # Checks on every landing
-ci: signoff-ci sim-four-state formal verdict-test synth cells place layout-check placed-equivalence early
-	@echo "ci: 10 passed, 0 failed"
+# Make stops at the first target that fails, so reaching the end means that every target listed passed.
+CI_TARGETS := signoff-ci eco1-ci sim-four-state formal verdict-test synth cells place layout-check placed-equivalence \
+  early
+ci: $(CI_TARGETS)
+	@echo "ci: ran $(CI_TARGETS)"
+	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
 # Full sign-off on the routed layout, then the project's own checks on the same layout
 # SIGNOFF_ARGS passes options such as --release or --record to the command.

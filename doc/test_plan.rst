@@ -8,12 +8,12 @@ ordering rules of the Orpine-SF interface. The L1 model removes a replaced line
 when its fill is presented (rule 1) and applies each forward when it is taken,
 to the line of every fill presented before that cycle (rules 3 and 4). The
 testbench is written from the Orpine-SF specification and the Orpine-SF
-interface and is self-checking. It has eleven runs: ``workload``, ``random``
+interface and is self-checking. It has twelve runs: ``workload``, ``random``
 with seeds 1 and 2, ``reset``, ``bist``, ``bist_fault`` with two sets of
-macro faults, ``config``, ``wrap``, ``stream`` and ``directed``. Each run works
-on the RTL and on the final netlist, and ends with a pass or fail line. While
-a valid input is low, the testbench drives random values on the fields that
-it qualifies.
+macro faults, ``config``, ``wrap``, ``stream``, ``directed`` and
+``defeature``. Each run works on the RTL and on the final netlist, and ends
+with a pass or fail line. While a valid input is low, the testbench drives
+random values on the fields that it qualifies.
 
 Checks in every run
 -------------------
@@ -110,10 +110,11 @@ Runs
        limit, and filter_en at 0. Between the enables every probed line is
        filled, so that no snoop cache decides it. Then random ranges.
      - Reset values, unmapped indices and unused bits read 0 and ignore
-       writes. A write answers 0 and a read one cycle later sees it. A dropped
-       packet gets no answer, sets its error bit and returns its credit. An
-       error set and cleared at one edge stays set. Range edges are inclusive,
-       and nothing is filtered with filter_en at 0.
+       writes, and CTRL bits 2 and 3 read back. A write answers 0 and a read
+       one cycle later sees it. A dropped packet gets no answer, sets its
+       error bit and returns its credit. An error set and cleared at one edge
+       stays set. Range edges are inclusive, and nothing is filtered with
+       filter_en at 0.
    * - ``wrap``
      - Four wraps, each filling all 1,024 slots in random order, some slots
        more than once, with lines from eight clusters and fills two cycles
@@ -170,6 +171,31 @@ Runs
        taken and one later are filtered, and one after a new fill of X
        passes. Case 5: the invalidate sampled in the acceptance cycle passes
        and the one sampled a cycle later is filtered.
+   * - ``defeature``
+     - A first wrap turns the stream filter on. With range 0 off and on, each
+       setting of stream_off and cache_off at filter_en 1, and both bits at
+       filter_en 0, is probed on every port with the five kinds of line in the
+       table below. Then eight CTRL writes in mid-traffic set and clear each
+       bit, both bits, and one bit for the other, with invalidates on every
+       channel sampled from w-3 to w+6 and a CTRL read at w+1. Review cases: a
+       line in the snoop caches refilled while cache_off is 1, with cache_off
+       cleared at f+1 and invalidates at f+4 to f+6, then invalidated and
+       refilled again while cache_off is 1. An invalidate passed by cache_off
+       in a full row whose victim pointer names the other line. A full wrap
+       with stream_off at 1, with lines filled before it, during it and in
+       the cycle of the swap, and one invalidated and refilled on the way,
+       then stream_off cleared right after the swap. BIST and its walk with
+       both bits at 1. A reset in mid-traffic with both bits at 1, a CTRL read
+       and invalidates in cycle R, and the init walk with both bits at 1.
+     - Each invalidate's outcome is checked against the cycles of the
+       specification, apart from the reference model. After a CTRL write at
+       w, the new cache_off counts from invalidates sampled at w+1 and the new
+       stream_off from w+3. CTRL reads back both bits, and reads 0x0000_2000
+       in cycle R. Lines the L1 holds pass after a bit is cleared. The
+       insert of the invalidate passed by cache_off is dropped, so the other
+       line of its row stays. Range filtering goes on during BIST, the caches
+       are empty after it, and they take inserts after the walk with both
+       bits at 1.
 
 Expected outcomes of the fill offsets in ``directed`` (P passed, F filtered):
 
@@ -192,6 +218,65 @@ Expected outcomes of the fill offsets in ``directed`` (P passed, F filtered):
 
 The column d = +4 is the C1 case, the fill at the pins while the invalidate is
 in S4.
+
+Expected outcomes of the lines in ``defeature``, with filter_en at 1 (at 0
+every line passes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Line
+     - Filtered when
+   * - in range 0, outside the stream registers
+     - range 0 is on, or stream_off is 0
+   * - outside the stream registers and the snoop caches
+     - stream_off is 0
+   * - in the snoop caches, inside the stream registers
+     - cache_off is 0
+   * - in the snoop caches, outside the stream registers
+     - stream_off or cache_off is 0
+   * - held by the L1
+     - never
+
+The run also fails when the reference model reads stream_off in S1 or S3
+instead of S2 (option ``stream_off_stage``), or cache_off in S1 or S3 instead
+of S4 (option ``cache_off_stage``), so a one-cycle error on either side of a
+boundary is seen.
+
+Release 1.0 RTL
+---------------
+
+The release 1.0 RTL has no CTRL bits 2 and 3, and two runs fail on it. In
+``config`` CTRL reads back 0x0000_3ff3 after a write of all ones. In
+``defeature`` the first error is in cycle 2218, where invalidates of lines
+outside the stream registers are filtered although stream_off is 1. Every part
+of the run fails except the refill case and the BIST case, whose outcomes are
+the same on a slice without the bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Part
+     - First failure on the release 1.0 RTL
+   * - lines for each proof, each setting
+     - lines outside the stream registers filtered with stream_off at 1, and
+       CTRL read as 0x0000_2001 after a write of 0x0000_2005
+   * - CTRL writes in mid-traffic
+     - lines in the snoop caches filtered when sampled at w+1 after cache_off
+       was set, and lines outside the stream registers filtered at w-3 while
+       stream_off was still 1
+   * - invalidate passed by cache_off
+     - the line for way 0 filtered with stream_off at 1
+   * - full wrap with stream_off at 1
+     - fresh lines filtered during the wrap
+   * - reset in mid-traffic, init walk
+     - CTRL read as 0x0000_2011 after a write of 0x0000_201d, and as
+       0x0000_2001 during the walk after a write of 0x0000_200d
+
+After the first error the slice and the reference model disagree on the queue
+contents, so the later errors of that run follow from the first.
 
 Review rows and their runs
 --------------------------

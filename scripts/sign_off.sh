@@ -5,7 +5,7 @@ set -uo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
 config=${SIGNOFF_CONFIG:-signoff/orpine_sf.toml}
-work=$root/build/checks
+work=${SIGNOFF_WORK:-$root/build/checks}
 mkdir -p "$work"
 
 # Run the sign-off command on the routed layout
@@ -16,23 +16,28 @@ verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$work/signoff.log" 
 verdict=${verdict:-"no verdict (exit $status)"}
 
 # Run each own check on the same layout
-checks=(
-  "floorplan and scan, placed:layout-check"
-  "floorplan and scan, final:floorplan-final"
-  "scan shift, every chain:scan-shift"
-  "four-state reset, final netlist:sim-four-state-netlist"
-  "clock skew at port registers:clock-skew"
-  "IR map at 1.25 times peak:ir-map"
-  "SLVT share:slvt-share"
+# An ECO layout has no placed stage of its own, so its configuration names the checks and the layout they read.
+declare -A names=(
+  [layout-check]="floorplan and scan, placed"
+  [floorplan-final]="floorplan and scan, final"
+  [scan-shift]="scan shift, every chain"
+  [sim-four-state-netlist]="four-state reset, final netlist"
+  [clock-skew]="clock skew at port registers"
+  [ir-map]="IR map at 1.25 times peak"
+  [slvt-share]="SLVT share"
 )
+read -r -a targets <<< "${SIGNOFF_CHECKS:-layout-check floorplan-final scan-shift sim-four-state-netlist clock-skew ir-map slvt-share}"
 passed=0
 failed=0
 summary=()
-for entry in "${checks[@]}"; do
-  name=${entry%%:*}
-  target=${entry##*:}
+for target in "${targets[@]}"; do
+  name=${names[$target]:-}
+  if [ -z "$name" ]; then
+    echo "ERROR: unknown own check $target"
+    exit 2
+  fi
   echo "Check: $name (make $target)"
-  if make --no-print-directory "$target" > "$work/$target.log" 2>&1; then
+  if eval "make --no-print-directory ${SIGNOFF_CHECK_VARS:-} $target" > "$work/$target.log" 2>&1; then
     result=PASS
     passed=$((passed + 1))
   else
@@ -40,7 +45,7 @@ for entry in "${checks[@]}"; do
     failed=$((failed + 1))
     tail -n 5 "$work/$target.log" | sed 's/^/    /'
   fi
-  summary+=("$(printf '%-36s %-4s build/checks/%s.log' "$name" "$result" "$target")")
+  summary+=("$(printf '%-36s %-4s %s/%s.log' "$name" "$result" "${work#"$root"/}" "$target")")
 done
 
 # Summarise
