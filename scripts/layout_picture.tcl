@@ -1,25 +1,144 @@
-# Picture of a placed or routed layout
+# Floorplan picture shapes
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
-# Hide the upper power layers so that cells and signal wires show
-set options {}
-foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
-  lappend options -display_option [list Layers/$layer false]
-}
-lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
-
-# Shade a heat map where one is asked for, such as "Placement Density" or "Routing Congestion"
-if {[info exists ::env(LAYOUT_HEAT_MAP)] && $::env(LAYOUT_HEAT_MAP) ne ""} {
-  lappend options -display_option [list "Heat Maps/$::env(LAYOUT_HEAT_MAP)" true]
-}
-
-# Save a picture about 1,000 pixels wide, or as wide as LAYOUT_PIXELS asks
-set pixels 1000
-if {[info exists ::env(LAYOUT_PIXELS)]} {
-  set pixels $::env(LAYOUT_PIXELS)
-}
 set block [ord::get_db_block]
-set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / double($pixels)}] {*}$options $::env(LAYOUT_PNG)
-puts "Picture: $::env(LAYOUT_PNG)"
+set out [open $::env(LAYOUT_SHAPES) w]
+puts "Picture: writing shapes to $::env(LAYOUT_SHAPES)"
+
+# Write the die and the database unit
+set die [$block getDieArea]
+puts $out "die - [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+puts $out "dbu - [$block getDbUnitsPerMicron]"
+
+# Sort the placed cells by unit name
+set units {
+  {^slice\\?\[\d+\\?\]\.u_port_(in|filter)\.}        port
+  {^u_stream\.}                                     stream
+  {^u_wrap\.}                                       wrap
+  {^slice\\?\[\d+\\?\]\.u_snoop_cache\.}             cache
+  {^(slice\\?\[\d+\\?\]\.u_fwd_queue|u_fwd_merge)\.} forward
+  {^u_fill_in\.}                                    fill
+  {^u_(cfg|range|mbist)\.}                          config
+}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    puts $out "macro [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    continue
+  }
+  if {[$master isFiller] || [$master isEndCap] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  lappend cells $inst
+  foreach {pattern name} $units {
+    if {[regexp $pattern [$inst getName]]} {
+      set unit($inst) $name
+      break
+    }
+  }
+}
+puts "Picture: [array size unit] of [llength $cells] cells named by unit"
+
+# Give unnamed logic the unit of its neighbours
+# Synthesis flattens the combinational logic and repair adds buffers, so most cells carry no unit name. Each such
+# cell takes the unit most common among the named cells on its nets, over a few passes. Clock nets and nets with
+# more than 16 pins are skipped, because scan enable, reset and clock would join everything.
+set max_pins 16
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set found {}
+  foreach inst $cells {
+    if {[info exists unit($inst)]} {
+      continue
+    }
+    array unset votes
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set net_pins [$net getITerms]
+      if {[llength $net_pins] > $max_pins} {
+        continue
+      }
+      foreach pin $net_pins {
+        set neighbour [$pin getInst]
+        if {[info exists unit($neighbour)]} {
+          incr votes($unit($neighbour))
+        }
+      }
+    }
+    set best ""
+    set most 0
+    foreach name [lsort [array names votes]] {
+      if {$votes($name) > $most} {
+        set best $name
+        set most $votes($name)
+      }
+    }
+    if {$best ne ""} {
+      lappend found $inst $best
+    }
+  }
+  foreach {inst name} $found {
+    set unit($inst) $name
+  }
+  puts "Picture: pass $pass gave [expr {[llength $found] / 2}] more cells a unit"
+  if {[llength $found] == 0} {
+    break
+  }
+}
+
+# Write the cells, with clock tree and unmatched cells as other
+array set count {}
+foreach inst $cells {
+  set name other
+  if {[info exists unit($inst)]} {
+    set name $unit($inst)
+  }
+  incr count($name)
+  set box [$inst getBBox]
+  puts $out "cell $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach name [lsort [array names count]] {
+  puts "Picture: $count($name) cells in $name"
+}
+
+# Write the signal pins
+set pins 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      puts $out "pin [$term getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      incr pins
+    }
+  }
+}
+puts "Picture: $pins signal pin shapes"
+
+# Write the upper power straps
+set straps 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if {$layer in {M8 M9}} {
+        puts $out "strap $layer [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]"
+        incr straps
+      }
+    }
+  }
+}
+puts "Picture: $straps power straps on M8 and M9"
+close $out
