@@ -21,7 +21,7 @@ $(eval $(call content_rule,$(ECO1_SCRIPT)))
 $(eval $(call content_rule,$(ECO1_PATCH)))
 
 .PHONY: eco1-sources eco1-synth eco1-sim eco1-equivalence eco1-layout eco1-gds eco1-final-netlist eco1-signoff \
-  eco1-handoff eco1-handoff-text eco1-handoff-refresh eco1-checks eco1-ci
+  eco1-handoff eco1-handoff-text eco1-checks eco1-ci eco1-probes
 
 # Patched RTL and testbench
 # The frozen sources are copied and patched in a staging folder, and a file is copied on only when its content
@@ -43,7 +43,11 @@ $(ECO1_RTL) $(ECO1_BENCH): $(ECO1_SRC)/.patched ;
 
 # Synthesis of the patched RTL, which sign-off takes as the netlist to prove the ECO against
 $(ECO1_NETLIST): $(ECO1_RTL) tools/synth.tcl constraints/orpine_sf.sdc
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH) SYNTH_SOURCES="$(ECO1_RTL)"
+	mkdir -p $(ECO1_SYNTH)
+	@echo "synth: patched orpine_sf, log in $(ECO1_SYNTH)/synth.log"
+	gatesyn --run-record $(ECO1_SYNTH)/synth.run.json tools/synth.tcl out=$(ECO1_SYNTH) "vt=$(SYNTH_FLAVORS)" \
+	    "sources=$(ECO1_RTL)" > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -n 40 $(ECO1_SYNTH)/synth.log; exit 1; }
+	@grep -E '^(Warning|ERROR)|FLOW-04[0-2]' $(ECO1_SYNTH)/synth.log || true
 
 eco1-synth: $(ECO1_NETLIST)
 
@@ -97,10 +101,10 @@ eco1-signoff: views eco1-synth eco1-gds eco1-final-netlist eco1-handoff-text
 	  SIGNOFF_CHECK_VARS='$(ECO1_CHECK_VARS)' bash scripts/sign_off.sh -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Hand-off views of release 1.1
-# The layout is made by the targets above, so the hand-off's own make takes it as it is.
+# The layout is made by the targets above, so the hand-off's own make takes it as it is. The text views equal
+# those of release 1.0 and are compared with the ones committed in handoff/.
 ECO1_HANDOFF_MAKE = $(MAKE) --no-print-directory -o $(ECO1_RESULTS)/6_final.def -o $(ECO1_RESULTS)/6_final.gds \
-  -o $(ECO1_RESULTS)/5_route.odb LAYOUT_WORK=$(ECO1_WORK) HANDOFF=$(ECO1_HANDOFF) HANDOFF_SIGNOFF=$(ECO1_SIGNOFF) \
-  HANDOFF_COMMITTED=$(LAYOUT_ROOT)/handoff/release_1_1
+  -o $(ECO1_RESULTS)/5_route.odb LAYOUT_WORK=$(ECO1_WORK) HANDOFF=$(ECO1_HANDOFF) HANDOFF_SIGNOFF=$(ECO1_SIGNOFF)
 
 eco1-handoff: eco1-gds eco1-final-netlist
 	$(ECO1_HANDOFF_MAKE) handoff
@@ -108,9 +112,10 @@ eco1-handoff: eco1-gds eco1-final-netlist
 eco1-handoff-text: eco1-layout
 	$(ECO1_HANDOFF_MAKE) handoff-text
 
-eco1-handoff-refresh: eco1-layout
-	$(ECO1_HANDOFF_MAKE) handoff-refresh
-
 # Source checks of the patched design, for every landing
 eco1-ci: views eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1-ci -j 8
+
+# The defeature run against deliberately broken RTL
+eco1-probes: eco1-sources
+	bash tests/cases/defeature_probes.sh
