@@ -57,7 +57,7 @@ placed-equivalence: placed-netlist
 
 # Checks on every landing
 # Make stops at the first target that fails, so reaching the end means that every target listed passed.
-CI_TARGETS := signoff-ci eco1-ci sim-four-state formal verdict-test synth cells place layout-check placed-equivalence \
+CI_TARGETS := signoff-ci eco1-ci eco1-probes sim-four-state formal verdict-test synth cells place layout-check placed-equivalence \
   early
 ci: $(CI_TARGETS)
 	@echo "ci: ran $(CI_TARGETS)"

@@ -142,15 +142,15 @@ sources.VSS = [
   ["M9", 175.0, 68.0], ["M9", 175.0, 75.0], ["M9", 175.0, 82.0],
 ]
 
-# hand-off text views, committed in handoff/ by make handoff-refresh and built again by make handoff-text
+# hand-off text views, built again from the ECO layout by make eco1-handoff-text; they equal those of release 1.0
 [[rebuilt]]
 committed = "handoff/orpine_sf.lef"
-built = "build/handoff/orpine_sf.lef"
+built = "build/eco1/handoff/orpine_sf.lef"
 
 [[rebuilt]]
 committed = "handoff/orpine_sf_*.sdc"
-built = "build/handoff/orpine_sf_*.sdc"
+built = "build/eco1/handoff/orpine_sf_*.sdc"
 
 [[rebuilt]]
 committed = "handoff/orpine_sf_pins.csv"
-built = "build/handoff/orpine_sf_pins.csv"
+built = "build/eco1/handoff/orpine_sf_pins.csv"

@@ -256,8 +256,8 @@ proc new_cell {master_name name} {
 
 proc new_net {name} {
   global block touched_nets
-  set net [odb::dbNet_create $block $name]
-  lappend touched_nets $name
+  set net [odb::dbNet_create $block ${name}_net]
+  lappend touched_nets [$net getName]
   return $net
 }
 

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Defeature run against deliberately broken RTL
+
+set -uo pipefail
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
+source_dir=$root/build/eco1/src
+work=$root/build/eco1/probes
+failures=0
+
+if [ ! -d "$source_dir/rtl" ]; then
+  echo "ERROR: no patched sources in $source_dir; run make eco1-sources"
+  echo "DEFEATURE PROBES FAIL"
+  exit 1
+fi
+
+# Run the defeature run on the patched RTL with one more patch, and expect it to fail with the given words
+probe() {
+  local patch=$1 words=$2 name
+  name=$(basename "$patch" .patch)
+  echo "Probe $name: $(head -n 1 "$patch")"
+  rm -rf "$work/$name"
+  mkdir -p "$work/$name"
+  cp -r "$source_dir/rtl" "$source_dir/tb" "$work/$name/"
+  if ! tail -n +2 "$patch" | patch -d "$work/$name" -p1 --quiet; then
+    echo "  FAIL  the probe does not apply"
+    failures=$((failures + 1))
+    return
+  fi
+  local sources
+  sources="$work/$name/tb/sf_ref_model.sv $work/$name/tb/orpine_sf_tb.sv $work/$name/tb/models/fakeregfile_128x64.v"
+  sources="$sources $(ls "$work/$name"/rtl/*.v | tr '\n' ' ')"
+  make -C "$root" --no-print-directory sim SIM_SOURCES="$sources" SIM_BUILD="$work/$name/sim" \
+    SIM_RUNS="test=defeature" > "$work/$name/sim.log" 2>&1
+  if grep -q "BENCH PASS" "$work/$name/sim.log"; then
+    echo "  FAIL  the defeature run passes on the broken RTL"
+    failures=$((failures + 1))
+  elif ! grep -q "$words" "$work/$name/sim/test=defeature.log"; then
+    echo "  FAIL  the run fails, but not with '$words'"
+    failures=$((failures + 1))
+  else
+    echo "  ok    caught: $(grep -m 1 "$words" "$work/$name/sim/test=defeature.log")"
+  fi
+}
+
+probe "$root/tests/cases/defeature_hit_in_queue.patch" "lookup hit case"
+probe "$root/tests/cases/defeature_no_removal.patch" "that the L1 may hold"
+
+if [ "$failures" -ne 0 ]; then
+  echo "DEFEATURE PROBES FAIL: $failures probes"
+  exit 1
+fi
+echo "DEFEATURE PROBES PASS"
