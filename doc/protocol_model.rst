@@ -67,11 +67,16 @@ Left out: the range filter, because it rests on software keeping those lines out
 timing; configuration packets, BIST and reset; snoop cache capacity beyond two lines; the order of responses, which
 is kept by construction because each port decides in order.
 
+The CTRL defeature bits (stream_off and cache_off) are not in this model either. A bit only makes a port pass an
+invalidate that a proof would have filtered, which cannot make a response unsafe, and the stream sets and snoop caches
+change in the same way whatever the bits are. The pipeline model checks the bits cycle by cycle.
+
 Pipeline model
 --------------
 
 ``model/sf_pipeline.m`` models one port cycle by cycle. One rule is one clock edge, and the rule's parameters are the inputs
-in that cycle: a snoop, a fill (line and way), ``fwd_ready`` and an L1 eviction. The model contains:
+in that cycle: a snoop, a fill (line and way), ``fwd_ready``, an L1 eviction and the CTRL defeature bits ``stream_off`` and
+``cache_off``. The model contains:
 
 * snoop stages S1 to S4 with the fill window compares S1 against F1 to F4, S2, S3 and S4 against F1, and S4 against the
   fill at the pins;
@@ -86,10 +91,23 @@ in that cycle: a snoop, a fill (line and way), ``fwd_ready`` and an L1 eviction.
   the swap and ``stream_on``;
 * a wrap tracker of two slots, one for each L1 way;
 * an L1 of two ways, which installs a fill two cycles after it was presented (rule 2) and kills a line when a forward is
-  accepted (rules 3 and 4).
+  accepted (rules 3 and 4);
+* the defeature bits, with ``stream_off`` taken into S3 together with ``stream_on`` in cycle s+2, and ``cache_off`` gating
+  the lookup hit at the decision in cycle s+4. The lookup that travels in the queue is not gated, so the insert of an
+  invalidate passed only because of ``cache_off`` is dropped. The stream unit, the wrap tracker and the snoop cache run
+  the same whatever the bits are.
 
 Fills are at most every second cycle. The fabric sends a snoop only while fewer than 2 snoops are in S1 to S4, the queue and
 the output register together. The model starts from any L1 contents with every table empty and the stream filter off.
+
+Either defeature bit can change in any cycle, as software may write CTRL at any time, so the bits are inputs and the
+model holds no register for them. A bit is offered at 1 only in a cycle that reads it: ``stream_off`` while S2 holds a
+snoop and ``stream_on`` is 1, and ``cache_off`` while S4 holds a snoop whose lookup hit (and, in the variants below,
+in the cycle in which the unit would stop). In any other cycle its value
+changes nothing, and offering it there only repeats transitions. With the bits free in every cycle instead, both runs
+reach the same number of states (1,230,684 and 531,883) in about 1.4 times the time. In a run without a proof source,
+that source's bit is held at 0. Because the checks hold for every sequence of bit values, they also show that
+clearing a bit is safe from the next cycle on.
 
 Checks:
 
@@ -102,14 +120,27 @@ Checks:
 Each proof source is checked in a run of its own, with two lines: the snoop cache with the stream unit off, and the stream
 unit with the snoop cache off. Both together, or three lines, did not finish within the limit (more than 7 million states). The
 split is sound for safety because a snoop filtered by one source has no effect on the other source's state, and the
-fabric could equally have left that snoop out.
+fabric could equally have left that snoop out. The same holds for a snoop that a defeature bit passes, because a passed
+invalidate of a line that the L1 does not hold changes no proof state that the other source reads.
+
+Two variants stop a unit while its bit is 1, and both must fail. With ``REMOVE_WHILE_CACHE_OFF`` false, the snoop cache
+skips a removal whose write cycle (f+4) has ``cache_off`` at 1. With ``UPDATE_WHILE_STREAM_OFF`` false, the stream
+registers skip the update of a fill whose F3 cycle has ``stream_off`` at 1, while the wrap tracker still counts it. The
+first is run with the cache check off, so that it fails on the filtered invalidate itself (case 6), and the second
+fails the stream check (case 7).
 
 Left out: the range filter; the other three ports and their own snoop caches, which a fill also clears; the init walk and BIST;
-configuration and reset; read snoops; the skid register and the credit return counter (the model holds a credit until
-acceptance, so fewer snoops are in flight than the design allows); the Hamming affinity mode and thresholds other than an
-exact match; more than one register per set; and L1 installs later than two cycles after the fill. With the check
+configuration and reset; CTRL writes and the cycle in which a written bit takes effect; read snoops; the skid register and
+the credit return counter (the model holds a credit until acceptance, so fewer snoops are in flight than the design
+allows); the Hamming affinity mode and thresholds other than an exact match; more than one register per set; and L1
+installs later than two cycles after the fill. With the check
 formulated as above, none of the three checks depends on when the L1 installs a line, because a line still being filled
 already counts as held.
+
+The model cannot tell in which cycle the decision reads a defeature bit. A bit only withholds a proof and is free in every
+cycle, so a decision that reads ``cache_off`` in S3, or ``stream_off`` in S1 or S3, has exactly the behaviours of the
+right one. The read cycles are part of the register timing, which the testbench checks against the Orpine-SF
+specification, section Configuration.
 
 Decisions taken to write the models
 -----------------------------------
@@ -135,44 +166,53 @@ again.
 #. The stream proof is ``stream_on`` and no match, with both taken from the register state in cycle s+2.
 #. The removal's way match comes from the fill-copy row read at the edge ending f+2. An insert written after that read is
    not seen by the match, and the fill window drops every insert of the same line pending in F1 to F4.
+#. While a defeature bit is 1, only the decision ignores its proof. The stream registers take every fill and the snoop
+   caches remove every refilled line, because a line refilled while the bit is 1 would otherwise be proven absent as
+   soon as the bit is cleared (cases 6 and 7). The read cycle of a bit does not matter for safety.
 
 Results
 -------
 
-Runs of ``model/check.sh`` with 2 threads, final timing unless the run name says otherwise. The times are from three
-runs on a shared machine. Two threads search in parallel, so the state count at which a failing run stops, and the
-counterexample that it finds first, can change from run to run.
+Runs of ``model/check.sh`` with 2 threads, final timing unless the run name says otherwise. The times are from several
+runs on a shared machine, some of them beside other checks. Two threads search in parallel, so the state count at which
+a failing run stops, and the counterexample that it finds first, can change from run to run.
 
-+-----------------------------------------+---------------------------------+---------------+---------+
-| Run                                     | Result                          | States        | Time    |
-+=========================================+=================================+===============+=========+
-| messages_one_port                       | pass                            | 2,299,912     | 45-47 s |
-+-----------------------------------------+---------------------------------+---------------+---------+
-| messages_two_ports                      | pass                            | 3,463,474     | 76-98 s |
-+-----------------------------------------+---------------------------------+---------------+---------+
-| messages_insert_when_queued             | fails as expected (case 1)      | about 500     | < 1 s   |
-+-----------------------------------------+---------------------------------+---------------+---------+
-| messages_without_rule_3                 | fails as expected (case 4)      | about 11,000  | < 1 s   |
-+-----------------------------------------+---------------------------------+---------------+---------+
-| messages_without_rule_4                 | fails as expected (case 5)      | about 1,000   | < 1 s   |
-+-----------------------------------------+---------------------------------+---------------+---------+
-| pipeline_snoop_cache                    | pass                            | 1,075,178     | 45-48 s |
-+-----------------------------------------+---------------------------------+---------------+---------+
-| pipeline_stream                         | pass                            | 518,675       | 28-33 s |
-+-----------------------------------------+---------------------------------+---------------+---------+
-| pipeline_original_snoop_cache           | fails as expected (case 1 or 3) | about 50,000  | 1 s     |
-+-----------------------------------------+---------------------------------+---------------+---------+
-| pipeline_original_stream                | fails as expected (case 2)      | about 110,000 | 3-4 s   |
-+-----------------------------------------+---------------------------------+---------------+---------+
-| pipeline_no_pin_compare_snoop_cache     | fails as expected (case 3)      | about 50,000  | 1-3 s   |
-+-----------------------------------------+---------------------------------+---------------+---------+
-| pipeline_insert_when_queued             | fails as expected (case 1)      | about 55,000  | 2 s     |
-+-----------------------------------------+---------------------------------+---------------+---------+
-| pipeline_insert_when_queued_cache_check | fails as expected (case 1)      | about 7,000   | < 1 s   |
-+-----------------------------------------+---------------------------------+---------------+---------+
++-----------------------------------------+---------------------------------+--------------------+----------+
+| Run                                     | Result                          | States             | Time     |
++=========================================+=================================+====================+==========+
+| messages_one_port                       | pass                            | 2,299,912          | 45-55 s  |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| messages_two_ports                      | pass                            | 3,463,474          | 76-100 s |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| messages_insert_when_queued             | fails as expected (case 1)      | about 500          | < 1 s    |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| messages_without_rule_3                 | fails as expected (case 4)      | about 11,000       | < 1 s    |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| messages_without_rule_4                 | fails as expected (case 5)      | about 1,000        | < 1 s    |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| pipeline_snoop_cache                    | pass                            | 1,230,684          | 83-87 s  |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| pipeline_stream                         | pass                            | 531,883            | 52-57 s  |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| pipeline_original_snoop_cache           | fails as expected (case 1 or 3) | about 50,000       | 1-2 s    |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| pipeline_original_stream                | fails as expected (case 2)      | about 110,000      | 4-6 s    |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| pipeline_no_pin_compare_snoop_cache     | fails as expected (case 3)      | 50,000 to 80,000   | 1-3 s    |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| pipeline_insert_when_queued             | fails as expected (case 1)      | 50,000 to 65,000   | 2-3 s    |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| pipeline_insert_when_queued_cache_check | fails as expected (case 1)      | about 7,000        | < 1 s    |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| pipeline_no_removal_while_cache_off     | fails as expected (case 6)      | 200,000 to 260,000 | 10-23 s  |
++-----------------------------------------+---------------------------------+--------------------+----------+
+| pipeline_no_update_while_stream_off     | fails as expected (case 7)      | about 18,000       | < 1 s    |
++-----------------------------------------+---------------------------------+--------------------+----------+
 
-The whole script takes about 4.5 minutes. The final timing passes every check, and the original timing fails in both
-models.
+The whole script takes about 7 minutes. The defeature bits cost the passing pipeline runs 14% more states in the snoop
+cache run and 3% in the stream run, and about 1.7 times the time, mostly for the extra rule instances. The final timing
+passes every check, the original timing fails in both models, and the pipeline model fails when either unit stops while
+its defeature bit is 1.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -229,3 +269,24 @@ Case 5: accepted forward applied before a filtered response (rule 4, insert timi
   * Cycle a+1: a third invalidate X. Its lookup sees the insert. Expected: forwarded = 0 at a+6.
   * The testbench's agent must apply the forward accepted at a before it checks the third response. Without rule 4 the
     response is acted on while X is still valid.
+
+Cases 6 and 7 come from the variants that stop a unit while its defeature bit is 1. A testbench case catches such a
+slice only if the bit is 1 in the cycle named, when the unit writes, and 0 again when the invalidate is decided.
+
+Case 6: line refilled while cache_off is 1 (removal kept)
+  The stream filter is off. An invalidate of X was forwarded and accepted while X was not in the L1, so X is in the
+  port's snoop cache.
+
+  * Cycle f: fill of X. cache_off is 1 in cycle f+4, when the removal is written, and 0 from f+5 on.
+  * Cycle s >= f+4: invalidate X, outside the must-pass window.
+  * Expected: forwarded = 1, because the removal at the edge ending f+4 took X out of the cache. A slice that skips the
+    removal while cache_off is 1 answers forwarded = 0 while the L1 holds X.
+
+Case 7: wrap completed while stream_off is 1 (stream update kept)
+  Before the first wrap, Y is filled into one L1 way and then X into the other, so the fill of X completes the wrap. X is
+  not in the snoop cache.
+
+  * Cycle f: fill of X. stream_off is 1 in cycle f+3, when the update and the swap are written, and 0 later.
+  * Cycle s >= f+4: invalidate X, outside the must-pass window.
+  * Expected: forwarded = 1, because X joined the kept set before the swap. A slice whose stream registers skip the
+    update while stream_off is 1 keeps only Y's register, proves X absent and answers forwarded = 0 while the L1 holds X.

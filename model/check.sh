@@ -9,7 +9,7 @@ time_limit=${MODEL_TIMEOUT:-300}
 threads=2
 failures=0
 count=0
-total=12
+total=14
 
 mkdir -p "$build_dir" || exit 1
 cd "$build_dir" || exit 1
@@ -113,6 +113,14 @@ run pipeline_insert_when_queued sf_pipeline.m \
 run pipeline_insert_when_queued_cache_check sf_pipeline.m \
   "snoop cache and L1 share no line" \
   LINES=2 STREAM_UNIT=false INSERT_ON_ACCEPT=false
+
+echo "Pipeline model, units held while a defeature bit is 1, expected to fail"
+run pipeline_no_removal_while_cache_off sf_pipeline.m \
+  "filtered invalidate of a line that the L1 holds or will hold" \
+  LINES=2 STREAM_UNIT=false REMOVE_WHILE_CACHE_OFF=false CHECK_CACHE=false
+run pipeline_no_update_while_stream_off sf_pipeline.m \
+  "stream registers hold every L1 line" \
+  LINES=2 SNOOP_CACHE=false UPDATE_WHILE_STREAM_OFF=false
 
 if [ $failures -ne 0 ]; then
   echo "Model checks FAILED: $failures of $count runs"

@@ -26,6 +26,10 @@ const
   STREAM_UNIT: true;
   SNOOP_CACHE: true;
 
+  -- Keep the units running while their defeature bit is 1
+  UPDATE_WHILE_STREAM_OFF: true;
+  REMOVE_WHILE_CACHE_OFF: true;
+
 type
   line_t: 0..LINES-1;
   line_or_none_t: 0..LINES;
@@ -38,6 +42,10 @@ type
   history_t: 1..3;
   score_t: 0..ADDRESS_BITS;
   l1_state_t: enum { EMPTY, FILLING, READABLE };
+
+  -- CTRL defeature bits, held at 0 in a run without their proof source
+  stream_off_t: 0..(STREAM_UNIT ? 1 : 0);
+  cache_off_t: 0..(SNOOP_CACHE ? 1 : 0);
 
   -- Snoop-copy lookup result: a hit, or the way an insert would take
   lookup_t: enum { HIT, FREE_0, FREE_1, FULL };
@@ -234,12 +242,20 @@ end;
 
 -- One clock cycle with the inputs at the pins
 ruleset snoop_line: line_or_none_t; fill_line: line_or_none_t; fill_way: way_t;
-        ready: boolean; evict: 0..2 do
+        ready: boolean; evict: 0..2; stream_off: stream_off_t; cache_off: cache_off_t do
   rule "clock"
+    -- Set CTRL.stream_off and CTRL.cache_off only in a cycle that reads them,
+    -- because in any other cycle their value changes nothing
+    (stream_off = 0
+     | (stream_on & s2.valid)
+     | (!UPDATE_WHILE_STREAM_OFF & fill[3].valid))
+    & (cache_off = 0
+       | (s4.valid & s4.lookup = HIT)
+       | (!REMOVE_WHILE_CACHE_OFF & fill[4].valid))
     -- Fabric holds a credit for the snoop
-    (snoop_line = LINES
-     | (s1.valid ? 1 : 0) + (s2.valid ? 1 : 0) + (s3.valid ? 1 : 0) + (s4.valid ? 1 : 0)
-       + queue_count + (OUTPUT_CREDIT & output_valid ? 1 : 0) < QUEUE_DEPTH)
+    & (snoop_line = LINES
+       | (s1.valid ? 1 : 0) + (s2.valid ? 1 : 0) + (s3.valid ? 1 : 0) + (s4.valid ? 1 : 0)
+         + queue_count + (OUTPUT_CREDIT & output_valid ? 1 : 0) < QUEUE_DEPTH)
     -- Fills at most every second cycle, rule 1 for the way and the line
     & (fill_line = LINES
        | (!fill[1].valid & l1[fill_way].state = EMPTY
@@ -285,7 +301,7 @@ ruleset snoop_line: line_or_none_t; fill_line: line_or_none_t; fill_way: way_t;
     endif;
 
     -- Decide S4
-    filtered := s4.valid & !s4.must_pass & !must4 & (s4.stream_proof | s4.lookup = HIT);
+    filtered := s4.valid & !s4.must_pass & !must4 & (s4.stream_proof | (s4.lookup = HIT & cache_off = 0));
 
     -- Accept the forward at the pins
     accepted := output_valid & ready;
@@ -366,7 +382,8 @@ ruleset snoop_line: line_or_none_t; fill_line: line_or_none_t; fill_way: way_t;
     -- Remove the F4 fill's line, which wins the write port
     next_cache := cache;
     next_victim := victim;
-    removal := fill[4].valid & (fill[4].match[0] | fill[4].match[1]);
+    removal := fill[4].valid & (fill[4].match[0] | fill[4].match[1])
+               & (REMOVE_WHILE_CACHE_OFF | cache_off = 0);
     if removal then
       for w: way_t do
         if fill[4].match[w] then
@@ -422,7 +439,7 @@ ruleset snoop_line: line_or_none_t; fill_line: line_or_none_t; fill_way: way_t;
     if s2.valid then
       next_s3 := s2;
       next_s3.must_pass := s2.must_pass | must2;
-      next_s3.stream_proof := stream_on & !stream_match(s2.line);
+      next_s3.stream_proof := stream_on & stream_off = 0 & !stream_match(s2.line);
     endif;
     clear_stage(next_s4);
     if s3.valid then
@@ -432,7 +449,9 @@ ruleset snoop_line: line_or_none_t; fill_line: line_or_none_t; fill_way: way_t;
 
     -- Update the stream registers and the wrap tracker at the end of F3
     if STREAM_UNIT & fill[3].valid then
-      stream_update(fill[3].line);
+      if UPDATE_WHILE_STREAM_OFF | stream_off = 0 then
+        stream_update(fill[3].line);
+      endif;
       if !tracker[fill[3].way] then
         count := 0;
         for w: way_t do
