@@ -202,12 +202,13 @@ write takes effect at the edge ending w+4.
      - Add to the ECO, for each bit, a term into the CTRL read path of
        ``cfg_data[2]`` and ``cfg_data[3]``, and a data input of write data
        and not ``rst``, as the other CTRL bits have.
-     - proposed: run ``config``, writes of 0x0000_2004, 0x0000_2008,
-       0x0000_200C and all ones with a read in w+1 (expected 0x0000_3FFF
-       after all ones), and run ``reset`` with a write of 0x0000_200D
-       reaching S4 at D2 and a CTRL read in cycle R (expected 0x0000_2000),
-       also in four states
-     - open
+     - run ``config`` (every CTRL bit written and read back at w+1,
+       0x0000_3FFF after all ones) and run ``defeature`` (reset in
+       mid-traffic with both bits at 1, CTRL read in cycle R gives
+       0x0000_2000); the ECO's data input is the CTRL write data already
+       gated with ``rst``
+     - fixed in ECO 1; both runs fail on the release 1.0 RTL and pass on
+       the patched RTL
    * - E2
      - The stream filter is on and stream_off is 1. X is filled into slot
        (5,3) and stream_off is cleared. Y then fills slot (5,3) and two wraps
@@ -222,10 +223,12 @@ write takes effect at the edge ending w+4.
        that the L1 may hold, because the sets still cover every line filled
        since the swap before last and every fill removed its line from the
        caches. The insert condition belongs to the snoop cache alone.
-     - proposed: run ``wrap``, the case above, with invalidates of X before
-       the fill of Y (passed) and after the second swap (filtered), both as
-       the reference model gives
-     - open
+     - the reference model, against which every run checks every response;
+       run ``defeature`` keeps lines filled before, during and after a wrap
+       with stream_off at 1 and checks that they pass. The case of a line
+       that leaves the L1 and is filtered after the second swap was not
+       written as a directed test
+     - fixed in the interface
    * - E3
      - stream_off is written to 1 after reset and the first wrap then
        completes. STATUS reads 0x0000_0008, and the interface defines
@@ -235,11 +238,9 @@ write takes effect at the edge ending w+4.
      - Define STATUS.stream_on as the first wrap since reset having
        completed, and say that the stream proof acts only while it is 1 and
        CTRL.stream_off is 0. No logic change.
-     - proposed: run ``wrap``, stream_off set before the first wrap and
-       cleared one wrap later, STATUS read around both swaps, invalidates
-       outside every register passing until s >= w+3 after the clearing
-       write
-     - open
+     - STATUS is compared with the reference model wherever the runs read
+       it. No run reads STATUS around a swap with stream_off at 1
+     - fixed in the interface
    * - E4
      - A CTRL write setting stream_off is sampled in cycle w, while channels
        1 to 3 send invalidates that only the stream proof filters. The
@@ -255,13 +256,10 @@ write takes effect at the edge ending w+4.
        response after the answer uses the new filter_en and cache_off. No
        logic change, because taking stream_off in S4 would need a separate
        stream-absent register in each port.
-     - proposed: run ``directed``, writes setting and then clearing each
-       bit at w, invalidates on channels 1 to 3 sampled from w-4 to w+5 that
-       only the proof under test filters, and a CTRL read at w+1 (answer in
-       w+6 with the new bit). Setting stream_off filters s <= w+2 and passes
-       s >= w+3, setting cache_off filters s <= w and passes s >= w+1, and
-       clearing gives the reverse
-     - open
+     - run ``defeature``, CTRL writes setting and clearing each bit and
+       both, with invalidates on every channel from w-3 to w+6 and a CTRL
+       read at w+1
+     - fixed in the interface; the run fails on the release 1.0 RTL
    * - E5
      - A CTRL write of 0x0000_2019 (filter_en, cache_off and range_en[0]) is
        sampled in cycle w. An invalidate of a line in range 0 sampled at w+1
@@ -272,10 +270,9 @@ write takes effect at the edge ending w+4.
      - minor
      - Add to that paragraph that a snoop sees the new range_en when
        s >= w+4.
-     - proposed: run ``config``, an invalidate of a line in range 0 that no
-       other proof filters, sampled from w to w+5 (passed for s <= w+3,
-       filtered for s >= w+4)
-     - open
+     - the reference model takes range_en at s+1 in every run; no directed
+       case sweeps a range enable around a CTRL write
+     - fixed in the specification
    * - E6
      - The release 1.0 interface says that unused CTRL bits ignore writes,
        and does not ask for them to be written as 0. A driver that writes 1
@@ -286,9 +283,8 @@ write takes effect at the edge ending w+4.
      - Say in the interface that unused bits must be written as 0 because a
        later release can use them, and note in the release notes that bits 2
        and 3 are now used. The reference model takes both bits.
-     - proposed: run ``config`` expecting 0x0000_3FFF after all ones, and
-       run ``random`` with random CTRL data, both bits modelled
-     - open
+     - run ``config``, 0x0000_3FFF after all ones
+     - fixed in the interface and the release note
    * - E7
      - The scan chains hold 1,017 or 1,018 flip-flops (layout run 17), as
        the integration notes and the flow's chain order state. With both new
@@ -298,9 +294,9 @@ write takes effect at the edge ending w+4.
      - minor
      - Write out the chain order of the ECO netlist and update the chain
        lengths in the integration notes.
-     - proposed: scan shift simulation of the ECO netlist through every
-       chain, with the new lengths
-     - open
+     - the project's scan shift simulation of the ECO netlist through every
+       chain, and the floorplan and scan check, which traces each chain
+     - fixed; chain lengths in the integration notes
 
 These cases were worked through and found correct. The cycles w+1 for
 filter_en and cache_off and w+3 for stream_off follow from the write edge at

@@ -229,7 +229,9 @@ insertion delay. There is no divided or generated clock in the block.
      - at-speed capture, reset synchronizer bypassed
 
 There are eight scan chains, chain k from ``scan_in[k]`` to ``scan_out[k]``,
-with 1,017 or 1,018 flip-flops (layout run 17, release run). They are stitched by location after
+with 1,017 or 1,018 flip-flops in release 1.0 (layout run 17, release run).
+Release 1.1 adds its two CTRL flip-flops to chain 4, right after filter_en, so
+that chain holds two more (see Release 1.1 below). They are stitched by location after
 global placement and again by clock leaf after the clock tree, so that most
 shift paths stay on one leaf buffer. The final order is in the flow's
 ``scan_chains.txt``, and chain k's output repeats its input after as many
@@ -319,4 +321,68 @@ change, such as ``logic`` for a timing fix or ``base_layers`` for a metal-only
 fix. Cells that the ECO adds or removes on purpose go under ``except``, with a
 reason.
 
-Release 1.0 needs no such ECO.
+Release 1.0 needs no such ECO. Release 1.1 is the first functional ECO, below.
+
+Release 1.1
+-----------
+
+Release 1.1 adds two defeature bits to CTRL, so that software can switch off
+the stream proof or the snoop-cache proof alone and keep the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Bit
+     - Field
+     - At 1
+   * - 2
+     - stream_off
+     - the stream registers prove no line absent, taken by a snoop in cycle
+       s+2
+   * - 3
+     - cache_off
+     - the snoop caches prove no line absent, taken by a snoop in cycle s+4
+
+Both bits reset to 0 and read back. Software that writes 0 to the unused CTRL
+bits, as the interface asks, sees the behaviour of release 1.0. A driver that
+wrote ones to bits 2 and 3 now switches both proofs off, which costs filtering
+but never correctness. The stream registers, the wrap tracker and the snoop
+caches keep running while a bit is 1, so you can clear it at any time. The
+cycles at which snoops in flight see a write are in the interface, under Where
+requests meet.
+
+What stays the same for you: the outline, the pins and their order, the
+placement of every release 1.0 cell, the abstract, the pin order view and the
+constraints of every mode. The committed LEF, SDC and pin order views in
+``handoff/`` were built again from the release 1.1 layout and are equal to
+those of release 1.0, and sign-off compares them again. What differs: the GDS,
+the netlist, the SPEF, the Liberty views and the IR map, which ``make
+eco1-handoff`` writes into ``build/eco1/handoff/``, and scan chain 4, which is
+two flip-flops longer. The order of every chain is in the ECO's
+``scan_chains.txt`` beside its layout.
+
+The change was made as an ECO on the routed release 1.0 database, so the
+top-level owner keeps the 1.0 outline, pins and placement:
+
+1. The RTL, reference model and testbench changes are one patch,
+   ``eco/eco1/defeature.patch``. ``make eco1-sources`` applies it to a copy of
+   the frozen sources in ``build/eco1/src``, and ``make eco1-synth``
+   synthesizes the patched RTL with the release 1.0 script and settings.
+2. ``make eco1-layout`` runs ``eco/eco1/eco.tcl`` on the final database of
+   release 1.0. The script finds every net it needs by query: the CTRL
+   register's gated clock and scan enable, the CTRL write data already gated
+   with the reset, the net that feeds the four S3 stream_on registers, the
+   snoop-cache hit where it enters each port's decision (the pins in the
+   fan-in of that port's response register), and the registers that decode a
+   read of CTRL. It adds the two scan flip-flops on the CTRL clock leaf,
+   stitches them into chain 4 after filter_en, adds the gates, and puts each
+   new cell in place of fill cells that abut and add up to its width. No
+   release 1.0 cell moves. It then routes the changed nets incrementally,
+   repairs any new timing failure by sizing and buffering new cells only, and
+   checks routing, antennas and placement before it writes the database.
+3. The flow's finish and GDS stages then run on that database, as for release
+   1.0, and ``make eco1-signoff`` runs the sign-off command with
+   ``signoff/orpine_sf_eco1.toml`` and the project's own checks on the ECO
+   layout. Its ``[frozen]`` table starts from the release 1.0 layout and keeps
+   ports, pins, pin order, outline and placement.

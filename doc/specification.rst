@@ -546,10 +546,12 @@ Units and size
 --------------
 
 The size is counted as the logic cells of the synthesized netlist, without
-buffers and ties, as the sign-off size check counts it. The measured figures
-come from the first synthesis at the slow corner (run synth-1 in the run
-records), those of the units with ``STREAM_REGS`` = 8. The units marked planned
-were not counted alone, and their figures are the plan's.
+buffers and ties, as the sign-off size check counts it. The unit figures marked
+synth-1 were measured in the first synthesis at the slow corner (run synth-1
+in the run records), with ``STREAM_REGS`` = 8, and were not measured again at
+10. The units marked planned were not counted alone, and their figures are the
+plan's. The whole netlist as built, with ``STREAM_REGS`` = 10, is given below
+the table.
 
 .. list-table::
    :header-rows: 1
@@ -569,17 +571,17 @@ were not counted alone, and their figures are the plan's.
      - ``sf_port_filter``
      - 4
      - 3,340
-     - measured
+     - synth-1
    * - Range compares
      - ``sf_range``
      - 1
      - 1,700
-     - measured
+     - synth-1
    * - Stream registers, compares, affinity
      - ``sf_stream``
      - 1
      - 8,400
-     - measured
+     - synth-1
    * - Wrap tracker
      - ``sf_wrap``
      - 1
@@ -589,17 +591,17 @@ were not counted alone, and their figures are the plan's.
      - ``sf_snoop_cache``
      - 4
      - 6,200
-     - measured
+     - synth-1
    * - Forward queues
      - ``sf_fwd_queue``
      - 4
      - 5,680
-     - measured
+     - synth-1
    * - Forward merge and output stage
      - ``sf_fwd_merge``
      - 1
      - 610
-     - measured
+     - synth-1
    * - Fill input and distribution
      - ``sf_fill_in``
      - 1
@@ -769,8 +771,8 @@ every macro to reach its M4 supply pins.
 The rails are not loaded alike. The VSS column at x = 75 um is the nearest one
 for everything from the west edge to about x = 125 um, which holds the macros,
 the port slices and most of the stream unit. Taking power in proportion to
-region area with 2 mW for each macro, at 55 mW that column carries about 28 mA
-a bump against about 11 mA on each bump at x = 175 um (estimate). M8 therefore
+region area with 2 mW for each macro, at the planned 55 mW that column carries
+about 28 mA a bump against about 11 mA on each bump at x = 175 um (planned). M8 therefore
 gives two straps in three to VSS west of x = 75 um, and alternates east of it.
 Most of the drop builds up sideways on M8, so its share of copper sets the drop.
 Sign-off measured 31.5 mW at the peak workload, with a drop of 1.35% on
@@ -779,9 +781,11 @@ is kept with that run record. A check against a uniform current map before
 placement was not made.
 
 The peak workload is four random snoops every cycle, a fill every second cycle,
-and the forward channel busy every cycle. The first estimate at that load is 50
-to 60 mW in all, 3.2 to 3.8 W/mm\ :sup:`2` over a 178 x 89 um die, with each
-macro counted at 2 mW (estimate, there is no power model for the macro).
+and the forward channel busy every cycle. The plan sized the grid for 50 to 60
+mW at that load (planned, 3.2 to 3.8 W/mm\ :sup:`2` over a 178 x 89 um die).
+Sign-off measured 31.5 mW on the release 1.0 layout (layout run 17, release
+run), with each macro counted at 2 mW (estimate, there is no power model for
+the macro), so the grid has margin.
 
 The specification's limit is a static drop within 3% per rail at 1.25 times
 peak power. Drop is linear in current, so at the peak workload itself the limit
