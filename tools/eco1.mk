@@ -57,6 +57,8 @@ eco1-sim: $(ECO1_SRC)/.patched
 	  SIM_RUNS="$(SIM_RUNS) test=defeature"
 
 # ECO on the release 1.0 routed database
+# The hand-off's own make reads the ECO layout through the release 1.0 rules, so these rules stay out of it.
+ifneq ($(LAYOUT_WORK),$(ECO1_WORK))
 # The ECO reads the final database of release 1.0 and writes the routed database that the finish stage takes, so
 # the final reports, netlist and GDS of release 1.1 are made as those of release 1.0 were.
 $(ECO1_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/6_final.def $(call content,$(ECO1_SCRIPT)) $(call content,$(LAYOUT_SDC))
@@ -73,6 +75,8 @@ $(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/5_route.odb $(call content,$(LAYOUT
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def
 	$(ECO1_ORFS) do-gds
+
+endif
 
 eco1-layout: $(ECO1_RESULTS)/6_final.def
 eco1-gds: $(ECO1_RESULTS)/6_final.gds
