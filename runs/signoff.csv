@@ -15,3 +15,19 @@ orpine_sf,setup_slack_ns,0.03918
 orpine_sf,synth_cells,29874
 orpine_sf,timed_endpoints,53377
 orpine_sf,wire_length_um,287051
+orpine_sf_eco1,bench_forwards_per_cycle,1
+orpine_sf_eco1,bench_response_latency,5
+orpine_sf_eco1,bench_snoops_per_cycle,4
+orpine_sf_eco1,cell_area_um2,5723.19
+orpine_sf_eco1,core_area_um2,14183.7
+orpine_sf_eco1,die_area_um2,15842
+orpine_sf_eco1,excepted_endpoints,17988
+orpine_sf_eco1,exceptions,4
+orpine_sf_eco1,hold_slack_ns,0.011682
+orpine_sf_eco1,max_delays_ns,0.8
+orpine_sf_eco1,period_ns,1
+orpine_sf_eco1,power_mw,31.4555
+orpine_sf_eco1,setup_slack_ns,0.039082
+orpine_sf_eco1,synth_cells,29898
+orpine_sf_eco1,timed_endpoints,53389
+orpine_sf_eco1,wire_length_um,287565

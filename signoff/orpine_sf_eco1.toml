@@ -10,11 +10,10 @@ def = "build/eco1/flow/results/asap7/orpine_sf/base/6_final.def"
 gds = "build/eco1/flow/results/asap7/orpine_sf/base/6_final.gds"
 
 # the release 1.0 routed layout is the start; the clock tree gains the two new flops, so it is not kept
+# The fill cells that the ECO takes out to make room are not counted as removed cells, so no exception is listed.
 [frozen]
 start = "build/flow/results/asap7/orpine_sf/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells that the ECO removed to make room for its cells"
 
 # the ECO's own targets
 [[goal]]
