@@ -89,7 +89,7 @@ eco1-final-netlist: $(ECO1_RESULTS)/6_final.def
 # ECO netlist against the patched RTL
 eco1-equivalence: eco1-final-netlist $(ECO1_NETLIST)
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO1_RESULTS)/6_final.v SYNTH_SOURCES="$(ECO1_RTL)" \
-	  EQ_STAGES=$(ECO1_ROOT)/no-stages
+	  EQ_STAGES=$(ECO1_SYNTH)/stages
 
 # Own checks on the ECO layout
 ECO1_CHECK_VARS = CHECK_RESULTS=$(ECO1_RESULTS) CHECK_WORK=$(ECO1_ROOT)/checks CHECK_IR=$(ECO1_SIGNOFF)/ir \
