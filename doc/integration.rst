@@ -359,8 +359,8 @@ constraints of every mode. The committed LEF, SDC and pin order views in
 those of release 1.0, and sign-off compares them again. What differs: the GDS,
 the netlist, the SPEF, the Liberty views and the IR map, which ``make
 eco1-handoff`` writes into ``build/eco1/handoff/``, and scan chain 4, which is
-two flip-flops longer. The order of every chain is in the ECO's
-``scan_chains.txt`` beside its layout.
+two flip-flops longer, 1,019 in ECO run eco1-4. The order of every chain is
+in the ECO's ``scan_chains.txt`` beside its layout.
 
 The change was made as an ECO on the routed release 1.0 database, so the
 top-level owner keeps the 1.0 outline, pins and placement:

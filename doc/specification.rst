@@ -646,6 +646,8 @@ more in each set, costs about 965 cells, not about 2,000 as first planned:
 No allowed value comes near the 48,000 cells of the Orpine-SF requirements, so
 ``STREAM_REGS`` is set to 10, the nearest, and the planned size is corrected to
 about 29,900 logic cells (29,865 in synth-2, the netlist of the final layout). The design is not padded to reach a size.
+The RTL of release 1.1, with its two CTRL bits, synthesizes to 29,889 logic
+cells (sign-off run signoff-7).
 
 Memories
 --------

@@ -278,6 +278,24 @@ the same on a slice without the bits:
 After the first error the slice and the reference model disagree on the queue
 contents, so the later errors of that run follow from the first.
 
+The refill and BIST cases pass on the release 1.0 RTL, so two broken versions
+of the patched RTL show that they can fail. ``make eco1-probes`` applies each
+patch in ``tests/cases`` to a copy of the patched RTL and runs ``defeature``,
+which must fail with the named error:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Broken RTL
+     - Error that the run reports
+   * - the hit in the queue record gated by cache_off too, so the insert of an
+       invalidate that hit is no longer dropped
+     - the lookup-hit case: the other line of the row is evicted and then
+       passes where it must be filtered
+   * - the snoop caches skip removals while cache_off is 1
+     - an invalidate of a refilled line that the L1 may hold is filtered
+
 Review rows and their runs
 --------------------------
 
@@ -306,6 +324,18 @@ Review rows and their runs
      - the density map of the layout run place-1
    * - R11
      - the cell count of the synthesis run synth-1
+   * - E1
+     - ``config`` (CTRL bits 2 and 3 read back) and ``defeature`` (reset in
+       mid-traffic with both bits at 1)
+   * - E2, E3
+     - the reference model in every run; no directed case of its own
+   * - E4
+     - ``defeature``, CTRL writes in mid-traffic
+   * - E5, E6
+     - the reference model in every run, and ``config`` for E6
+   * - E7
+     - the scan shift simulation and the floorplan and scan check of the ECO
+       netlist
 
 Protocol model cases and their runs
 -----------------------------------

@@ -254,6 +254,70 @@ floorplan.
      - 0
      - 5,721, 56.7%
      - same DEF as run 16; SIGNED OFF, hand-off views built (record release_1_0)
+   * - 18
+     - 2026-12-20
+     - d7f4fb5, release 1.1 run in a fresh clone, the release 1.0 layout rebuilt
+     - GDS, start of ECO 1
+     - +39.2 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0
+     - 5,721, 56.7%
+     - same DEF as runs 16 and 17 (SHA-256 beginning 0f726959f3fc); database of ECO run eco1-4
+
+ECO 1
+-----
+
+Each row is one run of ``eco/eco1/eco.tcl`` on the final database of release 1.0, the DEF of runs 16 to 18. Setup
+and hold are the ECO's own figures on its extraction, at the slow and the fast corner; a figure marked sign-off is
+sign-off's own. Cells count the logic cells that the ECO added, without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 14 10 10 8 8 24
+
+   * - Run
+     - Commit and change
+     - Stage reached
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - DRC
+     - Note
+   * - eco1-1
+     - read path through three gates after the valid register's data input; never committed in this form
+     - routed, stopped
+     - -50.4
+     - +12.0
+     - 16
+     - 0
+     - ``cfg_data[2]`` and ``[3]`` missed setup from ``rst_n``, not repairable with release 1.0 cells held (record
+       eco1_01)
+   * - eco1-2
+     - bbd46e7 with the read path decoded from registers first
+     - GDS, whole sign-off
+     - +30.6
+     - +12.0
+     - 14
+     - 0
+     - sign-off could not read the netlist: a cell and a net shared a name (record eco1_01)
+   * - eco1-3
+     - 0e23f0a, nets named apart from cells
+     - GDS, whole sign-off
+     - +39.1 (sign-off)
+     - +11.7 (sign-off)
+     - 14
+     - 0
+     - SIGNOFF FAIL on the fill exception alone, six own checks pass (record eco1_01, sign-off run signoff-6)
+   * - eco1-4
+     - d7f4fb5, release 1.1 run in a fresh clone
+     - GDS, whole sign-off with the release bars
+     - +39.1 (sign-off)
+     - +11.7 (sign-off)
+     - 14
+     - 0
+     - same DEF as eco1-3 (SHA-256 beginning 7720816b7821); SIGNED OFF with the release bars, hand-off views built (record release_1_1)
 
 Sign-off
 --------
@@ -286,3 +350,17 @@ Sign-off
      - run 17, 4b716ed
      - PASS
      - release 1.0, ``--release``; 30 passed, record compared, own checks pass (record release_1_0)
+   * - signoff-6
+     - ECO run eco1-3, 0e23f0a
+     - FAIL
+     - ``signoff/orpine_sf_eco1.toml``, ``--record``; 29 passed, frozen failed on a fill exception that matched no
+       change, six own checks pass (record eco1_01)
+   * - signoff-7
+     - ECO run eco1-4, d7f4fb5
+     - PASS
+     - release 1.1, ``--release``; 31 passed, record compared, frozen held, own checks pass (record release_1_1)
+   * - signoff-8
+     - run 18, d7f4fb5
+     - PASS
+     - release 1.0 configuration from the release 1.1 checkout, ``--release``; 30 passed, record compared, seven
+       own checks pass (record release_1_1)
