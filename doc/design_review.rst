@@ -4,7 +4,8 @@ Orpine-SF design review
 The plan of Orpine-SF was reviewed before design work, against the Orpine-SF
 requirements alone, by working concrete cases through it. Rows R1 to R11 come
 from that review. The architecture then changed, and the changed plan got the
-same review, which gave rows C1 to C4. Each fix below is part of the plan. The
+same review, which gave rows C1 to C4. Release 1.1's change got it too, which
+gave rows E1 to E7 below. Each fix below is part of the plan. The
 testbench runs named in the table are described in the Orpine-SF test plan, and
 the synthesis and layout runs (synth-1, place-1) in the run records.
 

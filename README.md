@@ -62,7 +62,8 @@ estimates. Release 1.0's figures are in its record.
 
 Closed: release 1.0 as before, and release 1.1: the specification and
 interface of the two CTRL bits, their review (rows E1 to E7 of the design
-review, each with its test), the pipeline model with both bits as free inputs,
+review, each covered by a testbench run or by the reference model), the
+pipeline model with both bits as free inputs,
 the patch with its tests, the ECO on the 1.0 database, its sign-off (SIGNOFF
 PASS with the release bars, `[frozen]` held, the ECO's goals met) with every
 own check, and its hand-off views. The 1.0 configuration still gives SIGNOFF
@@ -115,7 +116,7 @@ tool runs each step.
 |---|---|
 | `make ci` | the test command: sign-off source checks with coverage and mutants for release 1.0 and for the patched design of 1.1, the defeature probes, four-state reset run, formal check, synthesis and cell count, layout through placement, floorplan check, equivalence of the placed netlist, early sign-off |
 | `make sim` | the testbench runs on the RTL |
-| `make model` | the protocol models (about five minutes, outside CI) |
+| `make model` | the protocol models (about seven minutes, outside CI) |
 | `make gds` | layout to GDS, with the ECO stage after routing |
 | `make signoff` | the whole sign-off run, then the project's own checks on the same layout; the last line says whether the design is signed off |
 | `make layout-checks` | the own checks on the routed layout alone |
