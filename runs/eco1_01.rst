@@ -29,7 +29,7 @@ and the flow times ``rst_n`` against its 800 ps maximum delay::
       -50.4   slack (VIOLATED)
 
 The repair stage, which may size and buffer only the new cells, could not
-mend it (RSZ-0062), and the script stopped with the two failing ends. The fix
+mend it, and the script stopped with the two failing ends. The fix
 decodes the read of CTRL from registers alone (an AND4 and a NAND3 of the
 index bits, then a NOR3 with the opcode bit and the CTRL bit) and lets the
 late valid input enter only the last gate, an AO21 in LVT, which also merges

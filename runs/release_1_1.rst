@@ -208,14 +208,13 @@ Equivalence checker on the ECO netlist
 
 ``make eco1-equivalence`` runs the project's own equivalence check of the ECO
 netlist against the patched RTL, as CI does for the placed netlist. It failed,
-and stays listed as a miss. Without hints the checker ended after its budget
-of an hour::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted 22 compare points are not decided
-    diagnosis: suspect: slice[0].u_snoop_cache.u_snoop_copy.u_macro.wen_in (pin) net net3466
-
-With the patched synthesis's stages as hints it ended the same way with 24
-points undecided, again at the snoop-copy macros' read and write enables,
+and stays listed as a miss. Without hints, on the netlist of run eco1-2, the
+checker gave no answer within its budget of an hour, with 22 points undecided
+and the first suspect at port 0's snoop-copy macro's write enable. The
+checker's own lines are kept with the tool wrappers, in
+``tools/logs/eco1_equivalence.txt``. With the patched synthesis's stages as
+hints, on the netlist of run eco1-3, it ended the same way with 24 points
+undecided, again at the snoop-copy macros' read and write enables,
 which the decision reaches through the forward queue and the insert path. A
 run that pairs registers by name alone stopped at once on registers that the
 reference names differently. The same check, with the release 1.0 synthesis's
