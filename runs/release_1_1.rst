@@ -218,7 +218,7 @@ undecided, again at the snoop-copy macros' read and write enables,
 which the decision reaches through the forward queue and the insert path. A
 run that pairs registers by name alone stopped at once on registers that the
 reference names differently. The same check, with the release 1.0 synthesis's
-hints, proves the release 1.0 final netlist equal to its RTL in 20 seconds, so
+hints, proves the release 1.0 final netlist equal to its RTL in 11 seconds, so
 the difficulty lies in the ECO's cones and not in the routed netlist as such.
 Sign-off's equiv check proved the ECO netlist equal to the patched RTL's
 synthesis, register by register, and its rtl check proved it against the

@@ -97,7 +97,7 @@ Open, as weaknesses that the passes leave:
   the patched RTL, fails: the equivalence checker ended inconclusive at its
   one-hour budget, 22 points undecided without the synthesis hints and 24 with
   the patched synthesis's hints, all in the cone of the snoop-copy macros'
-  enables. The same check proves the release 1.0 final netlist in 20 seconds.
+  enables. The same check proves the release 1.0 final netlist in 11 seconds.
   Sign-off's equiv and rtl checks prove the ECO netlist (record
   release_1_1).
 - The protocol model takes the bits as free inputs in every cycle, so it does
