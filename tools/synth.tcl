@@ -6,6 +6,7 @@ set settings [dict create \
     out build/synth \
     stream_regs "" \
     vt {LVT RVT} \
+    sdc constraints/orpine_sf.sdc \
     sources [lsort [glob rtl/*.v]]]
 foreach word $argv {
     if {![regexp {^(\w+)=(.*)$} $word -> key value] || ![dict exists $settings $key]} {
@@ -44,7 +45,7 @@ if {$stream_regs ne ""} {
     read_rtl -parameter STREAM_REGS=$stream_regs
 }
 read_rtl -top orpine_sf {*}$sources
-read_sdc -read_dir /opt/signoff constraints/orpine_sf.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Count port delays from the registers' clock, as the constraints do once the tree is built
 # The budgets stand at the mean clock arrival, so the depth of the tree gives the inputs no time.
@@ -55,7 +56,7 @@ synthesize -stages [file join $out stages]
 write_netlist [file join $out orpine_sf.synth.v]
 
 # Report
-puts "stream_regs [expr {$stream_regs eq "" ? "from the RTL" : $stream_regs}], threshold flavors $vt"
+puts "stream_regs [expr {$stream_regs eq "" ? "from the RTL" : $stream_regs}], threshold flavors $vt, constraints $sdc"
 report_results
 report_cell_usage
 report_estimate -path_count 4
