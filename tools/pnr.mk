@@ -25,7 +25,7 @@ define layout_def
 endef
 
 .PHONY: floorplan place placed-def placed-netlist cts grt route eco-demo gds final-netlist layout-check layout-picture \
-  layout-density layout-timing layout-clean
+  layout-density layout-timing layout-paths layout-clean
 
 # Content stamps of the scripts and settings
 # A stage depends on the stamps of its scripts, and a stamp is written again only when its file's content changes, so
@@ -37,7 +37,14 @@ $(call content,$(1)): FORCE
 	@mkdir -p $$(@D)
 	@md5sum < $(1) | cmp -s - $$@ || md5sum < $(1) > $$@
 endef
-LAYOUT_CONTENT = $(LAYOUT_CONFIG) $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(LAYOUT_FLOW)/hooks/post_floorplan.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/pre_final_report.tcl $(LAYOUT_FLOW)/macros.tcl $(LAYOUT_FLOW)/pdn.tcl $(LAYOUT_FLOW)/pins.tcl $(LAYOUT_FLOW)/scan.tcl $(LAYOUT_ROOT)/scripts/write_netlist.tcl $(LAYOUT_SDC)
+# Scripts of another layout that reuses these stages, by the first stage that reads them
+LAYOUT_EXTRA_FLOORPLAN ?=
+LAYOUT_EXTRA_MACROS    ?=
+LAYOUT_EXTRA_PLACE     ?=
+LAYOUT_EXTRA_CTS       ?=
+LAYOUT_EXTRA_ROUTE     ?=
+LAYOUT_EXTRA = $(LAYOUT_EXTRA_FLOORPLAN) $(LAYOUT_EXTRA_MACROS) $(LAYOUT_EXTRA_PLACE) $(LAYOUT_EXTRA_CTS) $(LAYOUT_EXTRA_ROUTE)
+LAYOUT_CONTENT = $(LAYOUT_EXTRA) $(LAYOUT_CONFIG) $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/hooks/post_cts.tcl $(LAYOUT_FLOW)/hooks/post_floorplan.tcl $(LAYOUT_FLOW)/hooks/post_global_place.tcl $(LAYOUT_FLOW)/hooks/pre_cts.tcl $(LAYOUT_FLOW)/hooks/pre_final_report.tcl $(LAYOUT_FLOW)/macros.tcl $(LAYOUT_FLOW)/pdn.tcl $(LAYOUT_FLOW)/pins.tcl $(LAYOUT_FLOW)/scan.tcl $(LAYOUT_ROOT)/scripts/write_netlist.tcl $(LAYOUT_SDC)
 $(foreach file,$(LAYOUT_CONTENT),$(eval $(call content_rule,$(file))))
 
 .PHONY: FORCE
@@ -63,10 +70,12 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1
 	$(ORFS) do-1_synth
 
 # Floorplan, pins, macros, taps and grid
-$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(call content,$(LAYOUT_CONFIG)) $(call content,$(LAYOUT_FLOW)/floorplan.tcl) $(call content,$(LAYOUT_FLOW)/pins.tcl) $(call content,$(LAYOUT_FLOW)/scan.tcl) $(call content,$(LAYOUT_FLOW)/hooks/post_floorplan.tcl)
+$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(call content,$(LAYOUT_CONFIG)) $(call content,$(LAYOUT_FLOW)/floorplan.tcl) $(call content,$(LAYOUT_FLOW)/pins.tcl) $(call content,$(LAYOUT_FLOW)/scan.tcl) $(call content,$(LAYOUT_FLOW)/hooks/post_floorplan.tcl) \
+  $(foreach file,$(LAYOUT_EXTRA_FLOORPLAN),$(call content,$(file)))
 	$(ORFS) do-2_1_floorplan
 
-$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_RESULTS)/2_1_floorplan.odb $(call content,$(LAYOUT_FLOW)/macros.tcl)
+$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_RESULTS)/2_1_floorplan.odb $(call content,$(LAYOUT_FLOW)/macros.tcl) \
+  $(foreach file,$(LAYOUT_EXTRA_MACROS),$(call content,$(file)))
 	$(ORFS) do-2_2_floorplan_macro
 
 $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_RESULTS)/2_2_floorplan_macro.odb
@@ -87,7 +96,8 @@ $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb: $(LAYOUT_RESULTS)/2_floorplan.odb
 $(LAYOUT_RESULTS)/3_2_place_iop.odb: $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb
 	$(ORFS) do-3_2_place_iop
 
-$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(call content,$(LAYOUT_FLOW)/scan.tcl) $(call content,$(LAYOUT_FLOW)/hooks/post_global_place.tcl)
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_2_place_iop.odb $(call content,$(LAYOUT_FLOW)/scan.tcl) $(call content,$(LAYOUT_FLOW)/hooks/post_global_place.tcl) \
+  $(foreach file,$(LAYOUT_EXTRA_PLACE),$(call content,$(file)))
 	$(ORFS) do-3_3_place_gp
 
 $(LAYOUT_RESULTS)/3_4_place_resized.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
@@ -108,7 +118,8 @@ placed-def: $(LAYOUT_RESULTS)/3_place.def
 placed-netlist: $(LAYOUT_RESULTS)/3_place.v
 
 # Clock tree
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call content,$(LAYOUT_FLOW)/hooks/pre_cts.tcl) $(call content,$(LAYOUT_FLOW)/hooks/post_cts.tcl)
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call content,$(LAYOUT_FLOW)/hooks/pre_cts.tcl) $(call content,$(LAYOUT_FLOW)/hooks/post_cts.tcl) \
+  $(foreach file,$(LAYOUT_EXTRA_CTS),$(call content,$(file)))
 	$(ORFS) do-4_1_cts do-4_cts
 
 $(LAYOUT_RESULTS)/4_cts.def: $(LAYOUT_RESULTS)/4_cts.odb
@@ -117,7 +128,7 @@ $(LAYOUT_RESULTS)/4_cts.def: $(LAYOUT_RESULTS)/4_cts.odb
 cts: $(LAYOUT_RESULTS)/4_cts.def
 
 # Routing
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(foreach file,$(LAYOUT_EXTRA_ROUTE),$(call content,$(file)))
 	$(ORFS) do-5_1_grt
 
 $(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
@@ -208,4 +219,9 @@ layout-clean:
 TIMING_STAGE ?= 3_place
 layout-timing: $(LAYOUT_RESULTS)/$(TIMING_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE) \
+	  TIMING_STAGE=$(TIMING_STAGE)
+
+# Worst setup path of each class at a saved stage
+layout-paths: $(LAYOUT_RESULTS)/$(TIMING_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=paths_$(TIMING_STAGE) \
 	  TIMING_STAGE=$(TIMING_STAGE)

@@ -1,0 +1,83 @@
+# 1.1 GHz grade: release 1.1's function and footprint, laid out again from synthesis
+
+GRADE_DIR      := $(LAYOUT_ROOT)/grade_1100mhz
+GRADE_ROOT     := $(LAYOUT_ROOT)/build/grade
+GRADE_SDC      := $(GRADE_DIR)/orpine_sf.sdc
+GRADE_CONFIG   := $(GRADE_DIR)/config.mk
+GRADE_SYNTH    := $(GRADE_ROOT)/synth
+GRADE_NETLIST  := $(GRADE_SYNTH)/orpine_sf.synth.v
+GRADE_WORK     := $(GRADE_ROOT)/flow
+GRADE_RESULTS  := $(GRADE_WORK)/results/asap7/orpine_sf/base
+GRADE_LOGS     := $(GRADE_WORK)/logs/asap7/orpine_sf/base
+GRADE_SIGNOFF_CONFIG := signoff/orpine_sf_1100mhz.toml
+GRADE_SIGNOFF  := $(LAYOUT_ROOT)/build/signoff/orpine_sf_1100mhz
+GRADE_HANDOFF  := $(GRADE_ROOT)/handoff
+GRADE_FLAVORS  ?= LVT RVT
+
+# Grade scripts by the first layout stage that reads them
+GRADE_EXTRA = LAYOUT_EXTRA_FLOORPLAN="$(GRADE_DIR)/floorplan.tcl" LAYOUT_EXTRA_MACROS="$(GRADE_DIR)/macros.tcl" \
+  LAYOUT_EXTRA_PLACE="$(wildcard $(GRADE_DIR)/place*.tcl)" LAYOUT_EXTRA_CTS="$(wildcard $(GRADE_DIR)/cts*.tcl)" \
+  LAYOUT_EXTRA_ROUTE="$(wildcard $(GRADE_DIR)/route*.tcl)"
+
+# The release layout's make, pointed at the grade's settings, constraints, netlist and build folder
+GRADE_MAKE = $(MAKE) --no-print-directory LAYOUT_CONFIG=$(GRADE_CONFIG) LAYOUT_WORK=$(GRADE_WORK) \
+  LAYOUT_NETLIST=$(GRADE_NETLIST) LAYOUT_SDC=$(GRADE_SDC) $(GRADE_EXTRA)
+
+.PHONY: grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-gds grade-final-netlist \
+  grade-timing grade-picture grade-layout-check grade-checks grade-signoff grade-signoff-timing grade-handoff \
+  grade-handoff-text grade-ci
+
+# Synthesis of release 1.1's patched RTL at the grade's clock
+$(GRADE_SYNTH)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo 'vt=$(GRADE_FLAVORS)' | cmp -s - $@ || echo 'vt=$(GRADE_FLAVORS)' > $@
+
+$(GRADE_NETLIST): $(ECO1_RTL) tools/synth.tcl $(GRADE_SDC) $(GRADE_SYNTH)/settings.txt
+	mkdir -p $(GRADE_SYNTH)
+	@echo "synth: orpine_sf at 1.1 GHz, log in $(GRADE_SYNTH)/synth.log"
+	gatesyn --run-record $(GRADE_SYNTH)/synth.run.json tools/synth.tcl out=$(GRADE_SYNTH) "vt=$(GRADE_FLAVORS)" \
+	    sdc=$(GRADE_SDC) "sources=$(ECO1_RTL)" > $(GRADE_SYNTH)/synth.log 2>&1 \
+	    || { tail -n 40 $(GRADE_SYNTH)/synth.log; exit 1; }
+	@grep -E '^(Warning|ERROR)|FLOW-04[0-2]' $(GRADE_SYNTH)/synth.log || true
+
+grade-synth: $(GRADE_NETLIST)
+	python3 scripts/cell_count.py $(GRADE_NETLIST) > $(GRADE_SYNTH)/cells.txt
+	@cat $(GRADE_SYNTH)/cells.txt
+
+# Layout stages
+grade-floorplan: $(GRADE_NETLIST)
+	$(GRADE_MAKE) floorplan
+
+grade-place: $(GRADE_NETLIST)
+	$(GRADE_MAKE) placed-def
+
+grade-cts: $(GRADE_NETLIST)
+	$(GRADE_MAKE) cts
+
+grade-grt: $(GRADE_NETLIST)
+	$(GRADE_MAKE) grt
+
+grade-route: $(GRADE_NETLIST)
+	$(GRADE_MAKE) route
+
+grade-gds: $(GRADE_NETLIST)
+	$(GRADE_MAKE) gds
+
+grade-final-netlist: grade-gds
+	$(GRADE_MAKE) final-netlist
+
+# Timing of a saved stage, such as GRADE_STAGE=3_place
+GRADE_STAGE ?= 3_place
+grade-timing: $(GRADE_NETLIST)
+	$(GRADE_MAKE) layout-timing TIMING_STAGE=$(GRADE_STAGE)
+
+grade-picture: grade-gds
+	$(GRADE_MAKE) layout-picture LAYOUT_PICTURE=$(GRADE_ROOT)/layout.png
+
+grade-layout-check: $(GRADE_NETLIST)
+	$(GRADE_MAKE) layout-check
+
+# Worst setup path of each class at a saved stage
+grade-paths: $(GRADE_NETLIST)
+	$(GRADE_MAKE) layout-paths TIMING_STAGE=$(GRADE_STAGE)
+	@grep -hE '^(PATHS|FAILING|worst|tns)' $(GRADE_LOGS)/paths_$(GRADE_STAGE).log
