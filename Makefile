@@ -13,6 +13,7 @@ include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
 include tools/eco1.mk
+include tools/grade.mk
 include scripts/checks.mk
 include formal/formal.mk
 
