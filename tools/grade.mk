@@ -25,7 +25,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory LAYOUT_CONFIG=$(GRADE_CONFIG) LAYOUT_W
 
 .PHONY: grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-gds grade-final-netlist \
   grade-timing grade-picture grade-layout-check grade-checks grade-signoff grade-signoff-timing grade-handoff \
-  grade-handoff-text grade-ci
+  grade-handoff-text grade-handoff-refresh grade-ci grade-paths grade-placed-equivalence grade-early
 
 # Synthesis of release 1.1's patched RTL at the grade's clock
 $(GRADE_SYNTH)/settings.txt: FORCE
@@ -81,3 +81,50 @@ grade-layout-check: $(GRADE_NETLIST)
 grade-paths: $(GRADE_NETLIST)
 	$(GRADE_MAKE) layout-paths TIMING_STAGE=$(GRADE_STAGE)
 	@grep -hE '^(PATHS|FAILING|worst|tns)' $(GRADE_LOGS)/paths_$(GRADE_STAGE).log
+
+# Placed netlist against the patched RTL
+grade-placed-equivalence: $(GRADE_NETLIST) eco1-sources
+	$(GRADE_MAKE) placed-netlist
+	$(MAKE) --no-print-directory equivalence NETLIST=$(GRADE_RESULTS)/3_place.v SYNTH_SOURCES="$(ECO1_RTL)" \
+	  EQ_STAGES=$(GRADE_SYNTH)/stages EQ_DIR=$(realpath build)/eqcheck_grade
+
+# Constraints and taps on the placed design
+grade-early: views grade-place
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_RESULTS)/3_place.def --out build/signoff/grade-early -j 8
+
+# Own checks on the grade's layout
+# The four-state reset run uses release 1.1's patched testbench, which the grade shares, at the grade's period.
+GRADE_CHECK_VARS = CHECK_RESULTS=$(GRADE_RESULTS) CHECK_WORK=$(GRADE_ROOT)/checks CHECK_IR=$(GRADE_SIGNOFF)/ir \
+  CHECK_CONFIG=$(GRADE_CONFIG) CHECK_SDC=$(GRADE_SDC) SIM_NETLIST=$(GRADE_RESULTS)/6_final.v \
+  SIM_NETLIST_BUILD=$(GRADE_ROOT)/tb/netlist SIM_BENCH="$(ECO1_BENCH)" SIM_PERIOD=0.909
+GRADE_CHECKS = floorplan-final scan-shift sim-four-state-netlist clock-skew ir-map slvt-share
+
+grade-checks: eco1-sources grade-final-netlist
+	$(MAKE) --no-print-directory $(GRADE_CHECK_VARS) $(GRADE_CHECKS)
+
+# Sign-off of the grade, then the own checks on the same layout
+# The frozen check starts from release 1.1's final layout, so the release layouts are built first.
+grade-signoff: views eco1-layout grade-final-netlist grade-handoff-text
+	SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) SIGNOFF_WORK=$(GRADE_ROOT)/checks SIGNOFF_CHECKS="$(GRADE_CHECKS)" \
+	  SIGNOFF_CHECK_VARS='$(GRADE_CHECK_VARS)' bash scripts/sign_off.sh -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Slack and electrical checks between layouts
+grade-signoff-timing: views grade-gds
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/grade-timing -j 8
+
+# Hand-off views of the grade
+GRADE_HANDOFF_MAKE = $(GRADE_MAKE) HANDOFF=$(GRADE_HANDOFF) HANDOFF_SIGNOFF=$(GRADE_SIGNOFF) HANDOFF_SDC_IN=$(GRADE_SDC) \
+  HANDOFF_PERIOD=909 HANDOFF_COMMITTED=$(LAYOUT_ROOT)/handoff/1100mhz
+
+grade-handoff: grade-final-netlist
+	$(GRADE_HANDOFF_MAKE) handoff
+
+grade-handoff-text: grade-gds
+	$(GRADE_HANDOFF_MAKE) handoff-text
+
+grade-handoff-refresh: grade-gds
+	$(GRADE_HANDOFF_MAKE) handoff-refresh
+
+# Source checks of the grade and its layout through placement, for every landing
+grade-ci: views eco1-sources
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design --out build/signoff/grade-ci -j 8
