@@ -5,6 +5,8 @@ CHECK_RESULTS ?= $(CHECK_ROOT)/build/flow/results/asap7/orpine_sf/base
 CHECK_WORK    ?= $(CHECK_ROOT)/build/checks
 CHECK_IR      ?= $(CHECK_ROOT)/build/signoff/orpine_sf/ir
 CHECK_THREADS ?= 2
+CHECK_CONFIG  ?= $(CHECK_ROOT)/flow/config.mk
+CHECK_SDC     ?= $(CHECK_ROOT)/constraints/orpine_sf.sdc
 FLOW_HOME     ?= /opt/orfs/flow
 
 .PHONY: scan-shift clock-skew ir-map floorplan-final slvt-share layout-checks
@@ -18,7 +20,7 @@ scan-shift:
 # Clock arrival and skew at both corners
 clock-skew:
 	mkdir -p $(CHECK_WORK)
-	CLOCK_DEF=$(CHECK_RESULTS)/6_final.def FLOW_HOME=$(FLOW_HOME) \
+	CLOCK_DEF=$(CHECK_RESULTS)/6_final.def CLOCK_SDC=$(CHECK_SDC) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads $(CHECK_THREADS) $(CHECK_ROOT)/scripts/clock_skew.tcl \
 	  > $(CHECK_WORK)/clock_skew.log 2>&1; \
 	  status=$$?; grep -E '^(Parasitics|Registers|Clock|\||slow|fast|ERROR|CLOCK)' $(CHECK_WORK)/clock_skew.log; \
@@ -31,7 +33,7 @@ ir-map:
 
 # Floorplan and scan check on the final layout
 floorplan-final:
-	LAYOUT_DEF=$(CHECK_RESULTS)/6_final.def LAYOUT_STAGE=final LAYOUT_CONFIG=$(CHECK_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	LAYOUT_DEF=$(CHECK_RESULTS)/6_final.def LAYOUT_STAGE=final LAYOUT_CONFIG=$(CHECK_CONFIG) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads 1 $(CHECK_ROOT)/scripts/check_floorplan.tcl
 
 # Share of SLVT cells in the final netlist

@@ -217,11 +217,12 @@ if {![file exists $spef]} {
 }
 
 # Check each mode's clock and test controls
-set expected {
-  func    {period 1000.0000 scan_en 0 test_mode 0}
-  shift   {period 10000.0000 scan_en 1 test_mode 1}
-  capture {period 1000.0000 scan_en 0 test_mode 1}
-}
+# The mesh period is 1000 ps unless HANDOFF_PERIOD gives a grade's.
+set mesh_period [format %.4f [expr {[info exists ::env(HANDOFF_PERIOD)] ? $::env(HANDOFF_PERIOD) : 1000}]]
+set expected [dict create \
+  func    [list period $mesh_period scan_en 0 test_mode 0] \
+  shift   {period 10000.0000 scan_en 1 test_mode 1} \
+  capture [list period $mesh_period scan_en 0 test_mode 1]]
 foreach mode $modes {
   set sdc $view_dir/orpine_sf_$mode.sdc
   if {![file exists $sdc] || ![dict exists $expected $mode]} {

@@ -21,6 +21,8 @@ set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] 
 set classes [list \
   "snoop and fill inputs" [list -from [get_ports $inputs]] \
   "outputs" [list -to [all_outputs]] \
+  "snoop addresses into the stream unit (S1 to S2)" [list -to [get_cells -hierarchical u_stream.snoop_addr_s2*]] \
+  "stream matches to the ports (S3)" [list -from [get_cells -hierarchical u_stream.snoop_match_s3*]] \
   "stream compares (S2 to S3)" [list -to [get_cells -hierarchical u_stream.snoop_match_s3*]] \
   "affinity scores (F2 to F3)" [list -to [get_cells -hierarchical u_stream.score_f3*]] \
   "affinity update (F3)" [list -to [get_cells -hierarchical {u_stream.active_entry* u_stream.history_entry* u_stream.entry_valid* u_stream.active_set*}]] \
@@ -37,7 +39,7 @@ set classes [list \
 
 # Report the worst path of each class at the slow corner
 # Paths from rst_n are left out, since they have a bound of their own and no clock.
-puts [format "PATHS %-28s %9s %6s  %s" class "slack ps" points "start -> end"]
+puts [format "PATHS %-48s %9s %6s  %s" class "slack ps" points "start -> end"]
 foreach {name selector} $classes {
   set found ""
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_count 1 {*}$selector] {
@@ -47,7 +49,7 @@ foreach {name selector} $classes {
     }
   }
   if {$found eq ""} {
-    puts [format "PATHS %-28s %9s" $name "none"]
+    puts [format "PATHS %-48s %9s" $name "none"]
     continue
   }
   set path $found
@@ -55,7 +57,7 @@ foreach {name selector} $classes {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
   set depth [llength [get_property $path points]]
-  puts [format "PATHS %-28s %9.1f %6d  %s -> %s" $name $slack $depth $start $end]
+  puts [format "PATHS %-48s %9.1f %6d  %s -> %s" $name $slack $depth $start $end]
 }
 
 # Count failing ends by class of the end register
