@@ -25,7 +25,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory LAYOUT_CONFIG=$(GRADE_CONFIG) LAYOUT_W
 
 .PHONY: grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-gds grade-final-netlist \
   grade-timing grade-picture grade-layout-check grade-checks grade-signoff grade-signoff-timing grade-handoff \
-  grade-handoff-text grade-handoff-refresh grade-ci grade-paths grade-placed-equivalence grade-early
+  grade-handoff-text grade-handoff-refresh grade-ci grade-paths grade-placed-equivalence grade-early \
+  grade-grid-estimate
 
 # Synthesis of release 1.1's patched RTL at the grade's clock
 $(GRADE_SYNTH)/settings.txt: FORCE
@@ -128,3 +129,16 @@ grade-handoff-refresh: grade-gds
 # Source checks of the grade and its layout through placement, for every landing
 grade-ci: views eco1-sources
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design --out build/signoff/grade-ci -j 8
+
+# Static drop before routing, from the placed layout and an earlier layout's power by unit
+# GRID_POWER names the instance power table of a sign-off run, release 1.1's by default.
+GRID_POWER ?= $(LAYOUT_ROOT)/build/signoff/orpine_sf_eco1/power/instances.tsv
+GRID_STAGE ?= 3_place
+grade-grid-estimate: $(GRADE_NETLIST)
+	$(GRADE_MAKE) $(GRADE_RESULTS)/$(GRID_STAGE).odb
+	@test -s $(GRID_POWER) || { echo "grid: no power table $(GRID_POWER); run release 1.1's sign-off first"; exit 1; }
+	mkdir -p $(GRADE_ROOT)/grid
+	cd $(GRADE_ROOT)/grid && GRID_ODB=$(GRADE_RESULTS)/$(GRID_STAGE).odb GRID_POWER=$(GRID_POWER) GRID_OUT=. \
+	  GRID_CONFIG=$(LAYOUT_ROOT)/$(GRADE_SIGNOFF_CONFIG) \
+	  $(LAYOUT_TOOL) -exit -no_init -threads 4 $(LAYOUT_ROOT)/scripts/grid_early.tcl > grid.log 2>&1; \
+	  status=$$?; grep -E '^(Bumps|Power|Drop|ERROR|GRID)' grid.log; [ $$status -eq 0 ] && grep -q '^GRID ESTIMATE PASS' grid.log
