@@ -28,6 +28,7 @@ set classes [list \
   "affinity update (F3)" [list -to [get_cells -hierarchical {u_stream.active_entry* u_stream.history_entry* u_stream.entry_valid* u_stream.active_set*}]] \
   "macro read" [list -from [get_pins -of_objects $macros -filter "direction == output"]] \
   "macro write" [list -to [get_pins -of_objects $macros -filter "direction == input"]] \
+  "forward ready" [list -from [get_ports fwd_ready]] \
   "forward merge" [list -to [get_cells -hierarchical u_fwd_merge.*]] \
   "forward queues" [list -to [get_cells -hierarchical slice*.u_fwd_queue.*]] \
   "configuration" [list -to [get_cells -hierarchical u_cfg.*]] \
