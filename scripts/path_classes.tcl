@@ -3,6 +3,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
 
+# Time the layout against other constraints, such as a faster grade's
+if {[info exists ::env(PATHS_SDC)] && $::env(PATHS_SDC) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PATHS_SDC)
+  puts "PATHS constraints $::env(PATHS_SDC)"
+}
+
 # Estimate wires as the stage allows
 set spef $::env(RESULTS_DIR)/$::env(TIMING_STAGE).spef
 if {[file exists $spef]} {
