@@ -188,7 +188,7 @@ $(HANDOFF_IR_MAP)/drop.txt: $(HANDOFF_IR)/VDD.voltage.csv $(HANDOFF_IR)/VSS.volt
   $(HANDOFF_SCRIPTS)/ir_map.py
 	mkdir -p $(HANDOFF_WORK)
 	python3 $(HANDOFF_SCRIPTS)/ir_map.py --ir $(HANDOFF_IR) --def $(LAYOUT_RESULTS)/6_final.def --out $(@D) \
-	  > $(HANDOFF_WORK)/ir_map.log 2>&1; \
+	  --run '$(HANDOFF_RUN)' > $(HANDOFF_WORK)/ir_map.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_WORK)/ir_map.log; [ $$status -eq 0 ]
 
 # Check every view against the layout
