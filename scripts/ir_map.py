@@ -24,6 +24,20 @@ BIN_UM = 1.0
 # 5x7 glyphs for the labels
 GLYPHS = {
     " ": ["00000"] * 7,
+    "-": ["00000", "00000", "00000", "11111", "00000", "00000", "00000"],
+    ",": ["00000", "00000", "00000", "00000", "01100", "00100", "01000"],
+    "R": ["11110", "10001", "10001", "11110", "10100", "10010", "10001"],
+    "L": ["10000", "10000", "10000", "10000", "10000", "10000", "11111"],
+    "M": ["10001", "11011", "10101", "10101", "10001", "10001", "10001"],
+    "O": ["01110", "10001", "10001", "10001", "10001", "10001", "01110"],
+    "T": ["11111", "00100", "00100", "00100", "00100", "00100", "00100"],
+    "z": ["00000", "00000", "11111", "00010", "00100", "01000", "11111"],
+    "c": ["00000", "00000", "01110", "10000", "10000", "10001", "01110"],
+    "f": ["00110", "01001", "01000", "11100", "01000", "01000", "01000"],
+    "g": ["00000", "01111", "10001", "10001", "01111", "00001", "01110"],
+    "h": ["10000", "10000", "10110", "11001", "10001", "10001", "10001"],
+    "n": ["00000", "00000", "10110", "11001", "10001", "10001", "10001"],
+    "y": ["00000", "00000", "10001", "10001", "01111", "00001", "01110"],
     "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
     "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
     "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
@@ -211,12 +225,14 @@ def write_png(path, image):
                      + chunk(b"IEND", b""))
 
 
-def draw_map(path, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_pct, worst_xy, columns, rows):
+def draw_map(path, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_pct, worst_xy, columns, rows, run=""):
     margin = 40
     legend = 190
     map_width = int(round(width * PIXELS_PER_UM))
     map_height = int(round(height * PIXELS_PER_UM))
-    image = numpy.full((map_height + 2 * margin + 50, map_width + legend + 2 * margin, 3), 255, dtype=numpy.uint8)
+    run_lines = 30 if run else 0
+    image = numpy.full((map_height + 2 * margin + 50 + run_lines, map_width + legend + 2 * margin, 3), 255,
+                       dtype=numpy.uint8)
 
     # Paint the drop, north up
     scaled = numpy.kron(grid, numpy.ones((int(PIXELS_PER_UM * BIN_UM),) * 2))[:map_height, :map_width]
@@ -286,6 +302,10 @@ def draw_map(path, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_
     draw_text(image, f"{rail} bump", margin + 30, key_y - 7)
     draw_text(image, f"die {width:.0f} x {height:.0f} um", margin + 200, key_y - 7)
     draw_text(image, "x worst", margin + 460, key_y - 7)
+
+    # Name the run that made the map
+    if run:
+        draw_text(image, run, margin, key_y + 23)
     write_png(path, image)
 
 
@@ -302,6 +322,7 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=3.0, help="the specification's limit, drawn on the scale")
     parser.add_argument("--columns", type=int, default=8, help="regions across the die, west to east")
     parser.add_argument("--rows", type=int, default=4, help="regions up the die, south to north")
+    parser.add_argument("--run", default="", help="the run that made the drop, written under each map")
     arguments = parser.parse_args()
 
     # Read both rails
@@ -340,7 +361,7 @@ def main():
         grid = drop_grid(points, drops, width, height)
         png = arguments.out / f"{rail}.png"
         draw_map(png, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_pct, worst_xy,
-                 arguments.columns, arguments.rows)
+                 arguments.columns, arguments.rows, arguments.run)
         region = region_of(*worst_xy, width, height, arguments.columns, arguments.rows)
         summary.append(f"{rail}: worst {worst_mv:.1f} mV ({worst_pct:.2f}%) at x = {worst_xy[0]:.2f} um, "
                        f"y = {worst_xy[1]:.2f} um, region {region}, pin {names[worst]}")
@@ -355,6 +376,7 @@ def main():
     lines = [
         f"# IR drop at {arguments.scale} times peak by region, written by scripts/ir_map.py",
         f"Source: {arguments.ir}, drop at the peak workload times {arguments.scale}, of {arguments.supply:.2f} V",
+        *([f"Run: {arguments.run}"] if arguments.run else []),
         f"Limit: {arguments.limit_pct:.1f}% of the supply ({limit_mv:.1f} mV) on each rail, the specification's",
         f"Regions: {arguments.columns} x {arguments.rows} of {tile_width:.2f} x {tile_height:.2f} um on the "
         f"{width:.1f} x {height:.1f} um die, columns A to {chr(ord('A') + arguments.columns - 1)} west to east, "
