@@ -5,7 +5,8 @@ The plan of Orpine-SF was reviewed before design work, against the Orpine-SF
 requirements alone, by working concrete cases through it. Rows R1 to R11 come
 from that review. The architecture then changed, and the changed plan got the
 same review, which gave rows C1 to C4. Release 1.1's change got it too, which
-gave rows E1 to E7 below. Each fix below is part of the plan. The
+gave rows E1 to E7, and so did the plan of the 1.1 GHz grade, which gave rows
+G1 to G3 below. Each fix below is part of the plan. The
 testbench runs named in the table are described in the Orpine-SF test plan, and
 the synthesis and layout runs (synth-1, place-1) in the run records.
 
@@ -320,3 +321,78 @@ gate, which opens in reset and on a CTRL write and in scan shift. With both
 bits at 1 and filter_en at 1 only the ranges filter, filter_en at 0 still
 passes every snoop, bits 14 to 31 still ignore writes, and the credits and
 queues see no more traffic than with filter_en at 0.
+
+Review of the 1.1 GHz grade
+---------------------------
+
+Rows G1 to G3 come from a review of the grade's plan, made before any of its
+work, against the Orpine-SF requirements and the grade's targets. Each fix
+below is part of the grade's plan. Run g1 is the grade's layout run, and
+signoff-9 and signoff-10 its sign-off runs, in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 22 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - G1
+     - The release 1.0 floorplan derives the core from the synthesized area
+       at 54% and spreads the pins and macros over the core's width. A grade
+       netlist only 3% larger gives a core of 170.1 x 85.3 um and moves
+       ``snp0_valid`` from x = 8.748 um to 7.023 um, so the outline and pins
+       no longer match release 1.1, and from 5.8% larger the die outgrows
+       15,842 um\ :sup:`2`.
+     - serious
+     - The grade's floorplan sets release 1.1's die and core as fixed
+       figures, the pins follow from that core, and the macro step stops
+       unless each macro lies at release 1.1's place. Utilization is
+       reported against 54%.
+     - sign-off's ``[frozen]`` table, which starts from release 1.1's final
+       layout and keeps ports, pins, pin order and outline; the floorplan
+       and scan check on the grade's placed and final layouts
+     - fixed; frozen held in signoff-9 and signoff-10, placed utilization
+       55.5% as in release 1.1
+   * - G2
+     - Port budgets kept as shares of the period give 363.6, 409.1 and 454.5
+       ps at 0.909 ns instead of the 400, 450 and 500 ps of the requirements.
+       The agent's launch, driver and wires do not shrink with the period,
+       so a slice signed off at 454.5 ps on the fill pins can miss by up to
+       45 ps at the top level.
+     - serious
+     - The grade keeps the 1.0 GHz budgets in ns in its constraints and in
+       its locked limits, and the specification derives what is left inside
+       the slice.
+     - sign-off's sdc, constrained and slack checks against the grade's
+       limits
+     - fixed; the S4 compare from the fill pins is the worst path at +18.1
+       ps (run g1)
+   * - G3
+     - The top-level testbench is locked. A change in the affinity loop,
+       whose score registers are the worst end at -51.8 ps when release
+       1.0's paths are timed at 0.909 ns, could not get tests for its own
+       hazards, and the rtl check leaves the score registers to random
+       cycles.
+     - serious
+     - Any RTL change of the grade gets directed tests in a testbench of the
+       changed unit, written apart from the change and run in CI, and the
+       pipeline model runs again on the changed stages. The locked
+       testbench runs unchanged.
+     - not needed: run g1 met every path class with release 1.1's RTL, so
+       the grade has no RTL change
+     - no RTL change; the rule stands for any later one
+
+These were worked through and not taken as faults. Setup at 0.909 ns was 52
+ps short on release 1.0's worst path, about 5.6% of the period, which
+threshold choice and sizing can reach. The macro's derated read of about 240
+ps leaves about 610 ps to its register. Power near 35 mW at 1.1 GHz keeps the
+drop near 2.0% at 1.25 times peak. Three notes were carried into the plan:
+threshold voltages are chosen by path, because the stream unit alone is about
+30% of the cells; the stream registers feed 80 comparators at ten registers a
+set; and the synthesis script read the release constraints by a fixed path,
+so a change that lets it read the grade's must leave the release 1.0 and 1.1
+netlists byte for byte as released.
