@@ -506,9 +506,11 @@ write takes effect.
 Clocks, modes and clock gates
 -----------------------------
 
-There is one clock, ``clk``. In the func mode it is the 1.0 GHz mesh clock, a
-quarter of the DDR5-8000 DRAM clock. In scan shift the tester drives 100 MHz
-on the same pin, asynchronous to the mesh clock.
+There is one clock, ``clk``. In the func mode of releases 1.0 and 1.1 it is
+the 1.0 GHz mesh clock, a quarter of the DDR5-8000 DRAM clock. The 1.1 GHz
+grade runs it at 0.909 ns in func and capture (see 1.1 GHz grade). In scan
+shift the tester drives 100 MHz on the same pin, asynchronous to the mesh
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +524,7 @@ on the same pin, asynchronous to the mesh clock.
    * - func
      - 0
      - 0
-     - 1.0 ns
+     - 1.0 ns, grade 0.909 ns
      - normal operation
    * - shift
      - 1
@@ -532,7 +534,7 @@ on the same pin, asynchronous to the mesh clock.
    * - capture
      - 0
      - 1
-     - 1.0 ns
+     - 1.0 ns, grade 0.909 ns
      - at-speed capture, synchronizer bypassed
 
 Clock gates (``sf_clock_gate``, one ICGx1_ASAP7_75t_R each) cover the stream
@@ -734,6 +736,18 @@ and the densest 10 um bin at 64.8% (measured).
      - 770
      - east of the macro pairs
 
+The stream unit's row is the plan. In every layout built so far the placer
+put the unit in the east half instead, above the wrap tracker: its registers
+lie at x = 109 to 164 um and y = 26 to 83 um in the 1.1 GHz grade (2nd to
+98th percentile, grade run g1), and at x = 113 to 159 um and y = 17 to 84 um
+in releases 1.0 and 1.1 (layout run 17). The east half is the only full
+height of core without macros, and the fill pins, which feed the affinity
+loop, lie just north of it at x = 138 to 159 um. The unit meets the rest of
+the slice through two buses of one register stage each, the 152 snoop address
+bits from S1 into S2 and the 80 match bits from S3, and both leave over 330
+ps at 0.909 ns in that place. Its tight paths, the affinity loop and the 80
+compares, lie inside the unit. Both layouts therefore keep the east place.
+
 In each macro pair the two copies stand with their long edges north to south
 and are mirrored, so both pin edges face the channel between them. The channel
 holds the tag compares, the write arbiter, the insert buffer and hold buffers.
@@ -834,6 +848,11 @@ levels and the decision gate take about 300 ps at the slow corner against the
 register needs a data delay of at least its clock insertion delay plus hold
 time, so hold buffers on the 254 input bits are expected.
 
+The clock must reach every register on a port path within 50 ps of the mean
+clock arrival at all registers, in every corner, with each arrival taken
+midway between early and late. The bar is the larger of 5% of the period and
+30 ps, and at 1.0 ns 5% is 50 ps.
+
 The inner paths with the least room are the affinity loop (scores in F2,
 choice and update in F3), the 80 stream compares in S2 and the fill-window
 compares. The snoop-copy read path is short: 240 ps of derated clock-to-output
@@ -841,3 +860,130 @@ leaves about 700 ps to the S2 register.
 
 SLVT cells make up at most 28% of all cells, counted by the project's own
 script. Signals are routed on M1 to M7, and M8 and M9 carry power only.
+
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade is the slice for parts that pair the processor with
+DDR5-8800 memory. Its mesh clock is a quarter of the 4.4 GHz DRAM clock, which
+is 1.1 GHz, and the constraints take the period as 0.909 ns. The grade has the
+function and the RTL of release 1.1, that is the release 1.0 RTL with the CTRL
+defeature patch, and the top module is still ``orpine_sf``. It keeps the
+outline, pins, pin order, bumps, routing layers and hand-off views of release
+1.1, but it is synthesized and laid out again rather than changed by an ECO.
+Its constraints, flow settings, floorplan and macro placement are kept in
+``grade_1100mhz`` and reuse the frozen layout scripts of release 1.0 where
+those fit. Its sign-off configuration is ``signoff/orpine_sf_1100mhz.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Target
+     - Release 1.1
+     - 1.1 GHz grade
+   * - Clock period, func and capture
+     - 1.0 ns
+     - 0.909 ns
+   * - Clock period, scan shift
+     - 10 ns
+     - 10 ns
+   * - Port budgets
+     - as in Timing
+     - the same in ns
+   * - Scan ports in func and capture, each side
+     - 400 ps
+     - 363.6 ps
+   * - ``rst_n`` maximum delay
+     - 800 ps
+     - 800 ps
+   * - Clock skew at the port registers
+     - 50 ps
+     - 45.5 ps
+   * - Static drop a rail at 1.25 times peak power
+     - 3%
+     - 3%
+   * - Power counted for each macro (estimate)
+     - 2 mW
+     - 2.2 mW
+   * - SLVT share of cells
+     - at most 28%
+     - at most 28%
+   * - Die, core, pins, macro places, bumps, layers
+     - as in Floorplan
+     - those of release 1.1
+   * - Utilization target
+     - 54%
+     - 54%
+   * - Snoops and forwards a cycle, peak workload
+     - 4 and 1
+     - 4 and 1
+   * - Response latency, fill reach to every lookup
+     - 6 and 5 cycles
+     - 6 and 5 cycles
+   * - Logic cells
+     - at most 96,000
+     - at most 96,000
+
+Only the period of func and capture changes. Uncertainty, corners and derates
+are those of Timing, every cycle count of the Orpine-SF interface stays as it
+is, and the cell ceiling is release 1.0's sign-off size setting of 64,000
+cells, which the size check allows 1.5 times.
+
+The port budgets keep their 1.0 GHz values in ns, because the agent's launch,
+its driver and the wires between the blocks do not shrink with the period. As
+the same shares of the period (40%, 45% and 50%) they would be 363.6, 409.1 and
+454.5 ps, and a slice meeting them could miss by 36.4 to 45.5 ps at the top
+level. The time left inside the slice shrinks instead. As in Timing, it is the
+period less the budget and the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 48
+
+   * - Ports
+     - Budget
+     - Left inside the slice at 0.909 ns, before setup and derate
+   * - Snoop inputs ``snp*``
+     - input 400 ps
+     - 479 ps
+   * - Fills ``fill_*``, ``fwd_ready``
+     - input 500 ps
+     - 379 ps
+   * - Responses ``rsp*``, credits ``snp*_credit``
+     - output 400 ps
+     - 479 ps
+   * - Configuration answers ``cfg_*``
+     - output 450 ps
+     - 429 ps
+   * - Forwards ``fwd_*``
+     - output 500 ps
+     - 379 ps
+
+The scan ports get 40% of the period on each side, 4 ns in shift and 363.6 ps
+in func and capture, where they carry nothing. ``rst_n`` keeps its 800 ps
+maximum delay, which still lies within one 909 ps cycle.
+
+The skew bar at the port registers is the larger of 5% of the period and 30 ps,
+as in Timing. At 0.909 ns, 5% is 45.45 ps. This specification rounds it half
+up to 0.1 ps and gives 45.5 ps, while the skew check compares with 45.45 ps.
+
+Dynamic power rises in proportion to the clock frequency, and leakage rises
+with the share of lower-threshold cells. Release 1.1 measured 31.5 mW at the
+peak workload at 1.0 GHz (sign-off run signoff-7, an estimate resting on the
+2 mW macro estimate). The grade counts each macro at 2.2 mW, the 2 mW estimate
+scaled with the clock (estimate, there is no power model for the macro). The
+grid and the drop limit are those of Power grid, with 2.4% at the peak
+workload itself. The grade's measured figures, power and drop included, are
+given in its release record in the run records.
+
+The grade's floorplan sets release 1.1's die, 178 x 89 um (15,842
+um\ :sup:`2`, the most that the specification allows), and its core, 168.372 x
+84.240 um with the lower-left corner at (8.532, 2.16) um. The pins, their
+order, the eight macro places and the bumps are those of release 1.1, signals
+are routed on M1 to M7, and M8 and M9 carry power only. These are fixed
+figures of the floorplan and are not derived from the grade's netlist area. A
+larger netlist therefore cannot move the outline, the pins or the macros, and
+the grade drops into the place of release 1.1 at the top level. Utilization is
+reported against the 54% target. If it rises, the run record of the grade says
+by how much and why.
