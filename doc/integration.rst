@@ -386,3 +386,56 @@ top-level owner keeps the 1.0 outline, pins and placement:
    ``signoff/orpine_sf_eco1.toml`` and the project's own checks on the ECO
    layout. Its ``[frozen]`` table starts from the release 1.0 layout and keeps
    ports, pins, pin order, outline and placement.
+
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+Release 1.2 is ``orpine_sf`` for parts that run the mesh at 1.1 GHz, a
+quarter of the DDR5-8800 DRAM clock. It has release 1.1's function, CTRL
+defeature bits included, and drops into release 1.1's place. It was
+synthesized and laid out again at 0.909 ns, so it is a new layout and not an
+ECO.
+
+What stays the same for you: the module name, the outline (178 x 89 um), the
+pins and their order, the bumps and the layers, so the abstract and the pin
+order view are equal to those of release 1.1, and sign-off's ``[frozen]``
+table holds ports, pins, pin order and outline against release 1.1's final
+layout. The port budgets keep their values in ns (the table under Port
+budgets), because your launch, drivers and wires do not shrink with the
+period. The function, the interface's cycle counts, the reset sequence and the
+BIST are those of release 1.1.
+
+What differs: ``make grade-handoff`` writes the grade's views into
+``build/grade/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - Abstract (LEF), pin order
+     - equal, committed in ``handoff/1100mhz/`` and compared by sign-off
+   * - SDC per mode
+     - func and capture at 909 ps, shift at 10 ns; the reference pins of the
+       port budgets are the grade's registers; committed in
+       ``handoff/1100mhz/``
+   * - GDS, netlist, SPEF
+     - a new placement, clock tree and routing
+   * - Liberty per corner
+     - the grade's arcs at 0.909 ns
+   * - IR map
+     - the grade's drop at 1.25 times its peak power
+   * - Scan chains
+     - eight chains of 1,017 or 1,018 flip-flops, in a new order, listed in
+       ``scan_chains.txt`` beside the grade's layout
+
+Balance your clock tree to the grade's insertion delay, 258 ps at the slow
+corner (sign-off run signoff-9), against 259 ps in release 1.1. The grade's
+figures from its release run are in the README and the run records.
+
+The grade is built by ``make grade-gds``, signed off by ``make
+grade-signoff``, which first rebuilds release 1.1's layout because the
+``[frozen]`` table starts from it, and handed off by ``make grade-handoff``.
+Its constraints, flow settings and floorplan are in ``grade_1100mhz/``, and it
+reuses the frozen layout scripts of release 1.0 for everything else.

@@ -26,6 +26,12 @@ Synthesis
      - 29,874
      - 8,138
      - netlist of layout run 12 and of the signed-off run
+   * - synth-g1
+     - 2026-12-20
+     - release 1.1's patched RTL, 1.1 GHz grade's constraints
+     - 29,364
+     - 8,140
+     - netlist of grade run g1; sign-off's size check counts 29,373 (signoff-9)
 
 Layout
 ------
@@ -319,6 +325,41 @@ sign-off's own. Cells count the logic cells that the ECO added, without fill.
      - 0
      - same DEF as eco1-3 (SHA-256 beginning 7720816b7821); SIGNED OFF with the release bars, hand-off views built (record release_1_1)
 
+1.1 GHz grade
+-------------
+
+Each row is one run of the layout flow on the grade's netlist (synth-g1), with the grade's settings in
+``grade_1100mhz/`` and release 1.0's stages. Setup and hold are the flow's worst slacks on its extraction; a figure
+marked sign-off is sign-off's own. Area is the standard-cell area without fill, decap and taps, from sign-off's
+placement check, and utilization counts cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 18 10 8 6 6 7 7 12 21
+
+   * - Run
+     - Date
+     - Commit and change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2), util.
+     - Note
+   * - g1
+     - 2026-12-20
+     - fa5d6cd, release 1.1's footprint as fixed figures, constraints at 0.909 ns
+     - GDS, whole sign-off
+     - +18.1 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 5,746, 56.8%
+     - every path class met with no change of its own; SIGNED OFF (record grade_01, sign-off run signoff-9)
+
 Sign-off
 --------
 
@@ -364,3 +405,8 @@ Sign-off
      - PASS
      - release 1.0 configuration from the release 1.1 checkout, ``--release``; 30 passed, record compared, seven
        own checks pass (record release_1_1)
+   * - signoff-9
+     - grade run g1, 4eddcd5
+     - PASS
+     - ``signoff/orpine_sf_1100mhz.toml``, ``--record``; 30 passed, frozen held against release 1.1, six own checks
+       pass (record grade_01)

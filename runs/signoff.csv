@@ -15,6 +15,22 @@ orpine_sf,setup_slack_ns,0.03918
 orpine_sf,synth_cells,29874
 orpine_sf,timed_endpoints,53377
 orpine_sf,wire_length_um,287051
+orpine_sf_1100mhz,bench_forwards_per_cycle,1
+orpine_sf_1100mhz,bench_response_latency,5
+orpine_sf_1100mhz,bench_snoops_per_cycle,4
+orpine_sf_1100mhz,cell_area_um2,5746.12
+orpine_sf_1100mhz,core_area_um2,14183.7
+orpine_sf_1100mhz,die_area_um2,15842
+orpine_sf_1100mhz,excepted_endpoints,17988
+orpine_sf_1100mhz,exceptions,4
+orpine_sf_1100mhz,hold_slack_ns,0.011109
+orpine_sf_1100mhz,max_delays_ns,0.8
+orpine_sf_1100mhz,period_ns,0.909
+orpine_sf_1100mhz,power_mw,34.7054
+orpine_sf_1100mhz,setup_slack_ns,0.018132
+orpine_sf_1100mhz,synth_cells,29373
+orpine_sf_1100mhz,timed_endpoints,53389
+orpine_sf_1100mhz,wire_length_um,287581
 orpine_sf_eco1,bench_forwards_per_cycle,1
 orpine_sf_eco1,bench_response_latency,5
 orpine_sf_eco1,bench_snoops_per_cycle,4
