@@ -114,6 +114,8 @@ def classify(counts, macros):
             continue
         figures["cells"] += number
         figures[FLAVORS[match["flavor"]].lower() + "_cells"] += number
+        if base.startswith("HB"):
+            figures["delay_cells"] += number
         if base.startswith(("BUF", "HB")):
             figures["buffers"] += number
         elif base.startswith("TIE"):
@@ -153,7 +155,7 @@ def main():
         return 2
 
     figures["slvt_pct"] = round(100.0 * figures["slvt_cells"] / figures["cells"], 2)
-    for name in ("logic_cells", "cells", "buffers", "ties", "inverters", "registers", "clock_gates",
+    for name in ("logic_cells", "cells", "buffers", "delay_cells", "ties", "inverters", "registers", "clock_gates",
                  "macros", "lvt_cells", "rvt_cells", "slvt_cells", "slvt_pct", "physical_cells"):
         print(f"{name} {figures[name]}")
 
