@@ -422,3 +422,15 @@ the results of ``make formal`` on the current RTL:
 The ``f1`` task must fail, and its trace holds the F1 term 6 cycles after
 reset, which shows that the check reaches a buffered insert. A proof that does
 not close, or a time-out, fails ``make formal``.
+
+The 1.1 GHz grade
+-----------------
+
+The 1.1 GHz grade has no RTL or testbench change of its own. Its sign-off runs
+release 1.1's patched testbench, all 12 runs, on the patched RTL and, in the
+gate-level runs, on the grade's final netlist, memory BIST included, and draws
+the same mutants, which give the same result as for release 1.1 (30 of 30, 19
+of 20, the same survivor). The project's own checks add the four-state reset
+run on the grade's netlist at its 0.909 ns period and the scan shift through
+its eight chains. Because the grade changes no RTL, no testbench of a changed
+unit was needed (design review row G3), and ``make model`` was not run again.
