@@ -431,7 +431,8 @@ What differs: ``make grade-handoff`` writes the grade's views into
        ``scan_chains.txt`` beside the grade's layout
 
 Balance your clock tree to the grade's insertion delay, 258 ps at the slow
-corner (sign-off run signoff-9), against 259 ps in release 1.1. The grade's
+corner (sign-off run signoff-10, the release run), against 259 ps in release
+1.1. The grade's
 figures from its release run are in the README and the run records.
 
 The grade is built by ``make grade-gds``, signed off by ``make

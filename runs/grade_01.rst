@@ -208,8 +208,8 @@ same write path misses by 38.0 ps.
 Static drop before routing
 --------------------------
 
-``make grade-grid-estimate`` solved the grid of the placed layout, fed at the
-bumps alone, with each unit's power taken from release 1.1's sign-off power
+``make grade-grid-estimate`` solved the grid of the placed layout (3_place),
+fed at the bumps alone, with each unit's power taken from release 1.1's sign-off power
 table (sign-off run signoff-7), its dynamic part scaled by 1.1 for the clock
 and shared among the unit's cells of the grade by area, each macro at 2.2 mW,
 and everything at 1.25 times the peak::
@@ -220,7 +220,10 @@ and everything at 1.25 times the peak::
     Drop: VSS 10.16 mV, 1.45% of 0.70 V, limit 3.0%
     GRID ESTIMATE PASS
 
-The grid is release 1.1's, so the drop rises only with the power. The check
+The estimate was written while run g1 went on through routing, which took
+under five minutes, so it was run on g1's placed database after the routed one
+existed, and it decided nothing for this run. The grid is release 1.1's, so
+the drop rises only with the power. The check
 failed as it should at 2.6 times the peak (3.01% and 3.02%) and on a power
 table with the wrong header. It read well below sign-off on the routed
 layout, where the own IR map at 1.25 times the peak gave 1.95% on VDD and

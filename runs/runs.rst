@@ -359,6 +359,18 @@ placement check, and utilization counts cells, taps and macros.
      - 0
      - 5,746, 56.8%
      - every path class met with no change of its own; SIGNED OFF (record grade_01, sign-off run signoff-9)
+   * - g2
+     - 2026-12-20
+     - 288409b, release 1.2 run in a fresh clone, releases 1.0 and 1.1 rebuilt first
+     - GDS, whole sign-off with the release bars
+     - +18.1 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 5,746, 56.8%
+     - same DEF as g1 (SHA-256 beginning 0dadf0f3c1e6); SIGNED OFF with the release bars, hand-off views built
+       (record release_1_2, sign-off run signoff-10)
 
 Sign-off
 --------
@@ -410,3 +422,18 @@ Sign-off
      - PASS
      - ``signoff/orpine_sf_1100mhz.toml``, ``--record``; 30 passed, frozen held against release 1.1, six own checks
        pass (record grade_01)
+   * - signoff-10
+     - grade run g2, 288409b
+     - PASS
+     - release 1.2, ``--release``; 31 passed, record compared, frozen held, six own checks pass (record
+       release_1_2)
+   * - signoff-11
+     - ECO run eco1-4 rebuilt, 288409b
+     - PASS
+     - release 1.1 configuration from the release 1.2 checkout, ``--release``; 31 passed, record compared, six own
+       checks pass (record release_1_2)
+   * - signoff-12
+     - run 18 rebuilt, 288409b
+     - PASS
+     - release 1.0 configuration from the release 1.2 checkout, ``--release``; 30 passed, record compared, seven
+       own checks pass (record release_1_2)
