@@ -32,7 +32,9 @@ releases 1.0 and 1.1 and then the grade, and gave SIGNOFF PASS with the
 release bars, `[frozen]` held against release 1.1's layout and every own check
 passing; `make grade-handoff` built and checked every view; and `make
 eco1-signoff` and `make signoff` with `--release` still signed off releases
-1.1 and 1.0 from the same checkout (record release_1_2).
+1.1 and 1.0 from the same checkout (record release_1_2). The commits after
+288409b change documents and records, the IR map's lettering and the cell
+count's delay-cell line, and no design, constraint or layout script.
 
 ## Targets and results
 
