@@ -4,6 +4,7 @@ CHECK_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_RESULTS ?= $(CHECK_ROOT)/build/flow/results/asap7/orpine_sf/base
 CHECK_WORK    ?= $(CHECK_ROOT)/build/checks
 CHECK_IR      ?= $(CHECK_ROOT)/build/signoff/orpine_sf/ir
+CHECK_PARASITICS ?= $(CHECK_ROOT)/build/signoff/orpine_sf/parasitics
 CHECK_THREADS ?= 2
 CHECK_CONFIG  ?= $(CHECK_ROOT)/flow/config.mk
 CHECK_SDC     ?= $(CHECK_ROOT)/constraints/orpine_sf.sdc
@@ -20,7 +21,7 @@ scan-shift:
 # Clock arrival and skew at both corners
 clock-skew:
 	mkdir -p $(CHECK_WORK)
-	CLOCK_DEF=$(CHECK_RESULTS)/6_final.def CLOCK_SDC=$(CHECK_SDC) FLOW_HOME=$(FLOW_HOME) \
+	CLOCK_DEF=$(CHECK_RESULTS)/6_final.def CLOCK_SDC=$(CHECK_SDC) CLOCK_PARASITICS=$(CHECK_PARASITICS) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads $(CHECK_THREADS) $(CHECK_ROOT)/scripts/clock_skew.tcl \
 	  > $(CHECK_WORK)/clock_skew.log 2>&1; \
 	  status=$$?; grep -E '^(Parasitics|Registers|Clock|\||slow|fast|ERROR|CLOCK)' $(CHECK_WORK)/clock_skew.log; \

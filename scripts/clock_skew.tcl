@@ -20,9 +20,12 @@ set platform [skew_setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set results $root/build/flow/results/asap7/orpine_sf/base
 set def_file [skew_setting CLOCK_DEF $results/6_final.def]
 set sdc_file [skew_setting CLOCK_SDC $root/constraints/orpine_sf.sdc]
-set parasitics [skew_setting CLOCK_PARASITICS $root/build/signoff/orpine_sf/parasitics]
+set parasitics [skew_setting CLOCK_PARASITICS ""]
 
 # Check the inputs
+if {$parasitics eq ""} {
+  skew_fail "no sign-off parasitics folder given; set CLOCK_PARASITICS to the configuration's sign-off parasitics"
+}
 foreach file [list $def_file $sdc_file] {
   if {![file isfile $file]} {
     skew_fail "missing input $file"
@@ -30,20 +33,16 @@ foreach file [list $def_file $sdc_file] {
 }
 
 # Pick each corner's parasitics
-# The sign-off's own extraction is used while it is at least as new as the layout, else the flow's.
+# Only the sign-off's own extraction of this layout is read, and it must be at least as new as the layout.
 set corners {slow SS fast FF}
 set spef_files {}
 foreach {corner tag} $corners {
-  set spef ""
-  foreach candidate [list [skew_setting CLOCK_SPEF_[string toupper $corner] ""] $parasitics/$tag.spef \
-                       [file rootname $def_file].spef] {
-    if {$candidate ne "" && [file isfile $candidate] && [file mtime $candidate] >= [file mtime $def_file]} {
-      set spef $candidate
-      break
-    }
+  set spef $parasitics/$tag.spef
+  if {![file isfile $spef]} {
+    skew_fail "no sign-off parasitics for the $corner corner: $spef is missing"
   }
-  if {$spef eq ""} {
-    skew_fail "no parasitics for the $corner corner as new as $def_file"
+  if {[file mtime $spef] < [file mtime $def_file]} {
+    skew_fail "sign-off parasitics $spef are older than $def_file"
   }
   dict set spef_files $corner $spef
 }
