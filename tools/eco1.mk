@@ -92,7 +92,7 @@ eco1-equivalence: eco1-final-netlist $(ECO1_NETLIST)
 	  EQ_STAGES=$(ECO1_SYNTH)/stages
 
 # Own checks on the ECO layout
-ECO1_CHECK_VARS = CHECK_RESULTS=$(ECO1_RESULTS) CHECK_WORK=$(ECO1_ROOT)/checks CHECK_IR=$(ECO1_SIGNOFF)/ir \
+ECO1_CHECK_VARS = CHECK_RESULTS=$(ECO1_RESULTS) CHECK_WORK=$(ECO1_ROOT)/checks CHECK_IR=$(ECO1_SIGNOFF)/ir CHECK_PARASITICS=$(ECO1_SIGNOFF)/parasitics \
   SIM_NETLIST=$(ECO1_RESULTS)/6_final.v SIM_NETLIST_BUILD=$(ECO1_ROOT)/tb/netlist SIM_BENCH="$(ECO1_BENCH)"
 ECO1_CHECKS = floorplan-final scan-shift sim-four-state-netlist clock-skew ir-map slvt-share
 

@@ -95,7 +95,7 @@ grade-early: views grade-place
 
 # Own checks on the grade's layout
 # The four-state reset run uses release 1.1's patched testbench, which the grade shares, at the grade's period.
-GRADE_CHECK_VARS = CHECK_RESULTS=$(GRADE_RESULTS) CHECK_WORK=$(GRADE_ROOT)/checks CHECK_IR=$(GRADE_SIGNOFF)/ir \
+GRADE_CHECK_VARS = CHECK_RESULTS=$(GRADE_RESULTS) CHECK_WORK=$(GRADE_ROOT)/checks CHECK_IR=$(GRADE_SIGNOFF)/ir CHECK_PARASITICS=$(GRADE_SIGNOFF)/parasitics \
   CHECK_CONFIG=$(GRADE_CONFIG) CHECK_SDC=$(GRADE_SDC) SIM_NETLIST=$(GRADE_RESULTS)/6_final.v \
   SIM_NETLIST_BUILD=$(GRADE_ROOT)/tb/netlist SIM_BENCH="$(ECO1_BENCH)" SIM_PERIOD=0.909
 GRADE_CHECKS = floorplan-final scan-shift sim-four-state-netlist clock-skew ir-map slvt-share
