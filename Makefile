@@ -14,6 +14,8 @@ include tools/handoff.mk
 include tools/sim.mk
 include tools/eco1.mk
 include tools/grade.mk
+include tools/spares.mk
+include scripts/spares_check.mk
 include scripts/checks.mk
 include formal/formal.mk
 

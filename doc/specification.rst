@@ -987,3 +987,184 @@ larger netlist therefore cannot move the outline, the pins or the macros, and
 the grade drops into the place of release 1.1 at the top level. Utilization is
 reported against the 54% target. If it rises, the run record of the grade says
 by how much and why.
+
+Spare cells
+-----------
+
+Release 1.3 is a new base of the 1.1 GHz grade with groups of spare cells in
+its base layers, so that a later fix can be made by changing metal alone. It
+has the grade's function, synthesized netlist, constraints, outline, pins, pin
+order and macro places, and is laid out again from global placement. Its flow
+settings and scripts are kept in ``spares_1100mhz`` and reuse the frozen and
+grade scripts. Its sign-off configuration is
+``signoff/orpine_sf_1100mhz_spares.toml``, with the limits of the 1.1 GHz
+grade unchanged.
+
+Group mix
+~~~~~~~~~
+
+The mix is sized for a change of ECO 1's size, which took two register bits
+and about twelve gates (AND2, OR2, inverter, NAND3, NOR3, AND4 and an LVT
+AO21). Every group holds the cells below. The gates are RVT at x1 or x2, the
+sizes that repair uses, except the AO21, which is LVT because a metal change
+cannot swap a threshold voltage and ECO 1's read path met setup only with an
+LVT AO21. The flip-flops are LVT, like every other flip-flop of the design, so
+that a spare register has the clock-to-output and hold of its neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 40
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``sdfh``
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - register bits
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - logic, inverted outputs
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - logic, inverted outputs
+   * - ``inv``
+     - INVx1_ASAP7_75t_R
+     - 2
+     - Q from QN, polarity
+   * - ``and4``
+     - AND4x1_ASAP7_75t_R
+     - 1
+     - wide AND, or NAND3 and AND3 with a tie
+   * - ``and2``
+     - AND2x2_ASAP7_75t_R
+     - 1
+     - synchronous reset in front of D
+   * - ``or2``
+     - OR2x2_ASAP7_75t_R
+     - 1
+     - logic
+   * - ``ao21``
+     - AO21x1_ASAP7_75t_L
+     - 1
+     - fast select on a tight path
+   * - ``oa21``
+     - OA21x2_ASAP7_75t_R
+     - 1
+     - logic
+   * - ``aoi22``
+     - AOI22x1_ASAP7_75t_R
+     - 1
+     - load mux of a register bit
+   * - ``xor2``
+     - XOR2x2_ASAP7_75t_R
+     - 1
+     - compare, parity
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R
+     - 1
+     - hold delay, drive
+   * - ``tielo``, ``tiehi``
+     - TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R
+     - 1 each
+     - the group's constants
+
+A group has 18 cells, 16 spares and two ties, in 2.100 um\ :sup:`2`. The
+flip-flops take 0.729 um\ :sup:`2` of it. A NOR3 has no place of its own,
+because NOR2 and OR2 make one, and the AND4 with one input on the group's high
+tie is a NAND3 once followed by an inverter.
+
+A register made from a spare has only QN, because the kit's scan flip-flop has
+no Q. The change either takes the group's inverter for Q or folds the
+inversion into the next gate (a NAND2 of inverted inputs is an OR2). A bit with
+a synchronous reset takes the AND2 in front of D, and a bit with a load enable
+takes the AOI22 as its mux, with QN fed back. The D path of a spare register
+is launched by design registers on the same tree and must hold one gate at
+least, so a direct register-to-register connection takes the group's buffer.
+With one gate, hold at FF has the margin of the design's shortest paths,
+because the spare's clock pin is a leaf of the tree like its neighbours'. The
+shift path through a spare flop is stitched and repaired in the base and is
+not changed by a metal change. The loads that a change adds on QN slow the
+shift path, which has the 10 ns shift period for setup and only gains hold.
+
+Places
+~~~~~~
+
+The groups lie on a staggered lattice over the core. Rows are 18 um apart, the
+first 6 um below the core's north edge. Groups in a row are 36 um apart, the
+first 6 um east of the core's west edge, and every second row is shifted east
+by 18 um, so that each group serves a diamond of the x-plus-y distance that
+reaches the next row. Lattice points that fall on a macro pair, with 2 um
+round it, are dropped. Each pair gets one group instead, in the middle of the
+9 um channel between its two macros, because the gap between pairs lies inside
+the macro halos and has no rows. This gives 19 groups on the lattice and 4 in
+the channels, 23 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Groups
+     - 23 (19 on the lattice, 4 in the pair channels)
+   * - Spare cells, with ties
+     - 414, of which 46 flip-flops
+   * - Spare area
+     - 48.3 um\ :sup:`2`, 0.34 points of the core
+   * - Reach, worst, x plus y from a logic cell to a group's centre
+     - at most 26.0 um
+   * - Reach, 95th percentile
+     - at most 19.0 um
+
+Over the free core, sampled every 0.5 um, this lattice gives a worst reach of
+24.2 um, at the south-east corner, and 17.8 um at the 95th percentile. The
+bars leave 1.2 to 1.8 um for the shift of group centres in legalization. A
+rectangular grid of 40 groups would reach about 19 um, but would take 84
+um\ :sup:`2`.
+
+The floorplan check judges placed utilization within two points of 54%, at
+most 56.0%. The grade placed at 55.5% (55.55% exactly, 7,879 um\ :sup:`2` of
+cells, taps and macros in the 14,184 um\ :sup:`2` core), which leaves 64
+um\ :sup:`2`. The count and mix are sized to that with 16 um\ :sup:`2` in
+hand, so the spares count in the utilization like every other cell.
+
+Holding the spares
+~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate and the D input of each spare flip-flop are
+connected to the group's low tie net, driven by the group's TIELO. A change
+cuts a spare's input off the tie net and leaves the tie cell in place. The
+TIEHI's output is left open until a change needs a 1. Outputs of spare gates
+are left open. Spare gates, the ties and the tie nets are set ``dont_touch``,
+so that repair neither sizes, buffers nor removes them.
+
+The spare flip-flops are scan flip-flops on the chains. Their D is tied, SE is
+on ``scan_en`` and SI is stitched like every other flop's, and their clock
+pins are sinks of the mesh clock's tree, on the ungated clock. The
+post-clock-tree hook stitches every scan flip-flop again by clock leaf, so a
+spare scan flip-flop off the chains would need a change to the frozen scripts,
+and stitching a used spare into a chain later would add shift paths across
+leaves whose hold a metal change cannot repair. A metal change then moves only
+D and adds loads on QN. The flip-flops are not ``dont_touch``, because the
+tree builder stops on a ``dont_touch`` sink. The 46 spare flip-flops lengthen
+each chain by about six flip-flops, and their clock pins add 0.57% to the
+tree's 8,140 sinks.
+
+Every spare is named ``spare_gNN_KIND`` or ``spare_gNN_KIND_K``, with NN the
+group (00 to 22) and K the copy of a kind that a group holds twice, and each
+tie net is named ``spare_gNN_tie_lo``. Scripts find the spares by this prefix.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on this base keeps every cell, spare and fill cell in its place, so
+only V1 to V7 and M2 to M7 may change. Cells, their M1 pins and everything
+below them, the fill and the M8 and M9 power straps stay. A spare is taken
+into use by routing its pins to the new nets and removing the tie net's wire
+to each input that is used. Such a change is signed off with ``[frozen]``
+keeping ``base_layers`` against this base's final layout, which holds the same
+cells in the same places, fill included.
