@@ -48,12 +48,15 @@ HANDOFF_SPEF     := $(HANDOFF_DIR)/orpine_sf.spef
 HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/orpine_sf_$(mode).sdc)
 HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orpine_sf_$(corner).lib)
 HANDOFF_PINS     := $(HANDOFF_DIR)/orpine_sf_pins.csv
+# Spare-cell list, only for a layout with spare groups
+HANDOFF_WITH_SPARES ?=
+HANDOFF_SPARES   := $(if $(HANDOFF_WITH_SPARES),$(HANDOFF_DIR)/orpine_sf_spares.csv)
 HANDOFF_IR_MAP   := $(HANDOFF_DIR)/ir_map
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 
 # Small text views, committed in handoff/ and compared by the sign-off with the ones built here
 HANDOFF_COMMITTED := $(HANDOFF_ROOT)/handoff
-HANDOFF_TEXT      := $(HANDOFF_LEF) $(HANDOFF_SDCS) $(HANDOFF_PINS)
+HANDOFF_TEXT      := $(HANDOFF_LEF) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_SPARES)
 
 .PHONY: handoff handoff-views handoff-text handoff-check handoff-manifest handoff-refresh lef netlist spef sdc liberty \
   pin-order pin-order-case ir-map-handoff
@@ -65,7 +68,7 @@ handoff: handoff-views
 	$(HANDOFF_MANIFEST_COMMAND)
 
 handoff-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_LIBS) \
-  $(HANDOFF_PINS) $(HANDOFF_IR_MAP)/drop.txt
+  $(HANDOFF_PINS) $(HANDOFF_SPARES) $(HANDOFF_IR_MAP)/drop.txt
 handoff-text: $(HANDOFF_TEXT)
 lef: $(HANDOFF_LEF)
 netlist: $(HANDOFF_NETLIST)
@@ -129,6 +132,14 @@ pin-order-case: $(HANDOFF_LAYOUT)
 	  && grep -q '^MISMATCH snp1_valid is north 124 in the layout, north 62 ' $(HANDOFF_WORK)/pins_swapped.log \
 	  && grep -q '^MISMATCH snp2_valid is north 62 in the layout, north 124 ' $(HANDOFF_WORK)/pins_swapped.log
 	@echo "pin-order-case: the check refused the swapped pins"
+
+# Spare-cell list for metal-only changes at the top level
+$(HANDOFF_DIR)/orpine_sf_spares.csv: $(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/handoff_spares.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPARES=$@.part $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_spares.tcl \
+	  > $(HANDOFF_WORK)/spares.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spares.log; exit 1; }
+	grep '^Spares: ' $(HANDOFF_WORK)/spares.log
+	mv $@.part $@
 
 # Netlist without taps and fill
 # The flow's run target pipes its log through tee and so never fails; the fresh file and the script's last line show
@@ -220,6 +231,7 @@ HANDOFF_MANIFEST_COMMAND = python3 $(HANDOFF_SCRIPTS)/handoff_manifest.py --out 
   $(foreach corner,$(HANDOFF_CORNERS),--view 'timing, $(corner)' 'make liberty, scripts/handoff_liberty.tcl' \
     $(HANDOFF_DIR)/orpine_sf_$(corner).lib $(HANDOFF_ODB)) \
   --view 'pin order' 'make pin-order, scripts/handoff_pins.tcl' $(HANDOFF_PINS) $(HANDOFF_ODB) \
+  $(if $(HANDOFF_SPARES),--view 'spare cells' 'make handoff, scripts/handoff_spares.tcl' $(HANDOFF_SPARES) $(HANDOFF_ODB)) \
   $(foreach file,drop.txt regions.csv VDD.png VSS.png,--view 'IR map' 'make ir-map-handoff, scripts/ir_map.py' \
     $(HANDOFF_IR_MAP)/$(file) $(HANDOFF_IR))
 

@@ -1,0 +1,111 @@
+# 1.1 GHz grade with spare-cell groups: the grade's netlist and footprint laid out again from global placement
+
+SPARES_DIR     := $(LAYOUT_ROOT)/spares_1100mhz
+SPARES_ROOT    := $(LAYOUT_ROOT)/build/spares
+SPARES_CONFIG  := $(SPARES_DIR)/config.mk
+SPARES_WORK    := $(SPARES_ROOT)/flow
+SPARES_RESULTS := $(SPARES_WORK)/results/asap7/orpine_sf/base
+SPARES_LOGS    := $(SPARES_WORK)/logs/asap7/orpine_sf/base
+SPARES_SIGNOFF_CONFIG := signoff/orpine_sf_1100mhz_spares.toml
+SPARES_SIGNOFF := $(LAYOUT_ROOT)/build/signoff/orpine_sf_1100mhz_spares
+SPARES_HANDOFF := $(SPARES_ROOT)/handoff
+
+# Scripts by the first layout stage that reads them
+SPARES_EXTRA = LAYOUT_EXTRA_FLOORPLAN="$(GRADE_DIR)/floorplan.tcl" LAYOUT_EXTRA_MACROS="$(GRADE_DIR)/macros.tcl" \
+  LAYOUT_EXTRA_PLACE="$(SPARES_DIR)/post_global_place.tcl $(SPARES_DIR)/spares.tcl" \
+  LAYOUT_EXTRA_CTS="$(wildcard $(SPARES_DIR)/cts*.tcl)" LAYOUT_EXTRA_ROUTE="$(wildcard $(SPARES_DIR)/route*.tcl)"
+
+# The release layout's make, pointed at the base's settings, the grade's netlist and constraints, and its own folder
+SPARES_MAKE = $(MAKE) --no-print-directory LAYOUT_CONFIG=$(SPARES_CONFIG) LAYOUT_WORK=$(SPARES_WORK) \
+  LAYOUT_NETLIST=$(GRADE_NETLIST) LAYOUT_SDC=$(GRADE_SDC) $(SPARES_EXTRA)
+
+.PHONY: spares-floorplan spares-place spares-cts spares-grt spares-route spares-gds spares-final-netlist \
+  spares-timing spares-paths spares-picture spares-layout-check spares-placed-equivalence spares-early \
+  spares-checks spares-signoff spares-signoff-timing spares-handoff spares-handoff-text spares-handoff-refresh \
+  spares-ci spares-grid-estimate
+
+# Layout stages
+spares-floorplan: $(GRADE_NETLIST)
+	$(SPARES_MAKE) floorplan
+
+spares-place: $(GRADE_NETLIST)
+	$(SPARES_MAKE) placed-def
+
+spares-cts: $(GRADE_NETLIST)
+	$(SPARES_MAKE) cts
+
+spares-grt: $(GRADE_NETLIST)
+	$(SPARES_MAKE) grt
+
+spares-route: $(GRADE_NETLIST)
+	$(SPARES_MAKE) route
+
+spares-gds: $(GRADE_NETLIST)
+	$(SPARES_MAKE) gds
+
+spares-final-netlist: spares-gds
+	$(SPARES_MAKE) final-netlist
+
+# Timing and worst path of each class at a saved stage, such as SPARES_STAGE=3_place
+SPARES_STAGE ?= 3_place
+spares-timing: $(GRADE_NETLIST)
+	$(SPARES_MAKE) layout-timing TIMING_STAGE=$(SPARES_STAGE)
+
+spares-paths: $(GRADE_NETLIST)
+	$(SPARES_MAKE) layout-paths TIMING_STAGE=$(SPARES_STAGE)
+	@grep -hE '^(PATHS|FAILING|worst|tns)' $(SPARES_LOGS)/paths_$(SPARES_STAGE).log
+
+spares-picture: spares-gds
+	$(SPARES_MAKE) layout-picture LAYOUT_PICTURE=$(SPARES_ROOT)/layout.png
+
+spares-layout-check: $(GRADE_NETLIST)
+	$(SPARES_MAKE) layout-check
+
+# Placed netlist, spares included, against the patched RTL
+spares-placed-equivalence: $(GRADE_NETLIST) eco1-sources
+	$(SPARES_MAKE) placed-netlist
+	$(MAKE) --no-print-directory equivalence NETLIST=$(SPARES_RESULTS)/3_place.v SYNTH_SOURCES="$(ECO1_RTL)" \
+	  EQ_STAGES=$(GRADE_SYNTH)/stages EQ_DIR=$(realpath build)/eqcheck_spares
+
+# Constraints and taps on the placed design
+spares-early: views spares-place
+	signoff run $(SPARES_SIGNOFF_CONFIG) --early $(SPARES_RESULTS)/3_place.def --out build/signoff/spares-early -j 8
+
+# Slack and electrical checks between layouts
+spares-signoff-timing: views spares-gds
+	signoff run $(SPARES_SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/spares-timing -j 8
+
+# Source checks of the base, for every landing
+spares-ci: views eco1-sources
+	signoff run $(SPARES_SIGNOFF_CONFIG) --only lock,design --out build/signoff/spares-ci -j 8
+
+# Own checks on the base's layout
+# The four-state reset run uses release 1.1's patched testbench, which the grade shares, at the grade's period.
+SPARES_CHECK_VARS = CHECK_RESULTS=$(SPARES_RESULTS) CHECK_WORK=$(SPARES_ROOT)/checks CHECK_IR=$(SPARES_SIGNOFF)/ir \
+  CHECK_PARASITICS=$(SPARES_SIGNOFF)/parasitics CHECK_CONFIG=$(SPARES_CONFIG) CHECK_SDC=$(GRADE_SDC) \
+  SIM_NETLIST=$(SPARES_RESULTS)/6_final.v SIM_NETLIST_BUILD=$(SPARES_ROOT)/tb/netlist SIM_BENCH="$(ECO1_BENCH)" \
+  SIM_PERIOD=0.909
+SPARES_CHECKS = spares-check floorplan-final scan-shift sim-four-state-netlist clock-skew ir-map slvt-share
+
+spares-checks: eco1-sources spares-final-netlist
+	$(MAKE) --no-print-directory $(SPARES_CHECK_VARS) $(SPARES_CHECKS)
+
+# Sign-off of the base, then the own checks on the same layout
+# The frozen check starts from release 1.2's final layout, so the release layouts are built first.
+spares-signoff: views eco1-layout grade-gds spares-final-netlist spares-handoff-text
+	SIGNOFF_CONFIG=$(SPARES_SIGNOFF_CONFIG) SIGNOFF_WORK=$(SPARES_ROOT)/checks SIGNOFF_CHECKS="$(SPARES_CHECKS)" \
+	  SIGNOFF_CHECK_VARS='$(SPARES_CHECK_VARS)' bash scripts/sign_off.sh -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Hand-off views of the base, with the spare-cell list
+SPARES_HANDOFF_MAKE = $(SPARES_MAKE) HANDOFF=$(SPARES_HANDOFF) HANDOFF_SIGNOFF=$(SPARES_SIGNOFF) \
+  HANDOFF_SDC_IN=$(GRADE_SDC) HANDOFF_PERIOD=909 HANDOFF_WITH_SPARES=1 \
+  HANDOFF_COMMITTED=$(LAYOUT_ROOT)/handoff/1100mhz_spares
+
+spares-handoff: spares-final-netlist
+	$(SPARES_HANDOFF_MAKE) handoff
+
+spares-handoff-text: spares-gds
+	$(SPARES_HANDOFF_MAKE) handoff-text
+
+spares-handoff-refresh: spares-gds
+	$(SPARES_HANDOFF_MAKE) handoff-refresh
