@@ -25,6 +25,7 @@ declare -A names=(
   [clock-skew]="clock skew at port registers"
   [ir-map]="IR map at 1.25 times peak"
   [slvt-share]="SLVT share"
+  [spares-check]="spare cells, final"
 )
 read -r -a targets <<< "${SIGNOFF_CHECKS:-layout-check floorplan-final scan-shift sim-four-state-netlist clock-skew ir-map slvt-share}"
 passed=0

@@ -1,0 +1,569 @@
+# Spare-cell check of the spare base
+
+set failures 0
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "  ok    $message"
+  } else {
+    puts "  FAIL  $message"
+    incr ::failures
+  }
+}
+proc fail {message} {
+  puts "  FAIL  $message"
+  incr ::failures
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc buffer_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc term_name {term} {
+  if {[string match *dbBTerm* $term]} {
+    return "port [$term getName]"
+  }
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+proc net_name {net} {
+  return [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+}
+
+# Return the drivers of a net: output pins and input ports
+proc drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+# Return the loads of a net: input pins and output ports
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+# Return the loads that a net reaches through buffers and inverters
+proc leaf_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach load [loads $net] {
+        if {[string match *dbITerm* $load] && [is_buffer [$load getInst]]} {
+          set output [[buffer_output [$load getInst]] getNet]
+          if {$output ne "NULL"} {
+            lappend further $output
+            continue
+          }
+        }
+        lappend found $load
+      }
+    }
+    set nets $further
+  }
+  return $found
+}
+
+# Return the SI pin or scan output that a net reaches through buffers and inverters
+# A flop's QN can also reach functional outputs through buffers, so only scan outputs end a chain.
+proc next_stage {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+        if {[is_buffer [$iterm getInst]]} {
+          set output [[buffer_output [$iterm getInst]] getNet]
+          if {$output ne "NULL"} {
+            lappend further $output
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          return $bterm
+        }
+      }
+    }
+    set nets $further
+  }
+  return ""
+}
+
+# Group mix
+# Each entry is a kind, its cell and its count in every group.
+set mix {
+  sdfh  SDFHx1_ASAP7_75t_L  2
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2  NOR2x1_ASAP7_75t_R  2
+  inv   INVx1_ASAP7_75t_R   2
+  and4  AND4x1_ASAP7_75t_R  1
+  and2  AND2x2_ASAP7_75t_R  1
+  or2   OR2x2_ASAP7_75t_R   1
+  ao21  AO21x1_ASAP7_75t_L  1
+  oa21  OA21x2_ASAP7_75t_R  1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  xor2  XOR2x2_ASAP7_75t_R  1
+  buf   BUFx2_ASAP7_75t_R   1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+  tielo TIELOx1_ASAP7_75t_R 1
+}
+set group_count 23
+set worst_reach_limit 26.0
+set percentile_reach_limit 19.0
+
+if {[catch {
+  puts "Inputs"
+  if {![info exists ::env(SPARE_DB)] || $::env(SPARE_DB) eq ""} {
+    error "SPARE_DB is not set; set it to the layout database"
+  }
+  if {![file isfile $::env(SPARE_DB)]} {
+    error "no database at $::env(SPARE_DB)"
+  }
+  set stage [expr {[info exists ::env(SPARE_STAGE)] ? $::env(SPARE_STAGE) : ""}]
+  if {$stage ni {placed final}} {
+    error "SPARE_STAGE is '$stage', not placed or final"
+  }
+  read_db $::env(SPARE_DB)
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    error "$::env(SPARE_DB) holds no design"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts "  read $::env(SPARE_DB) at stage $stage"
+
+  # Name every cell of the mix
+  set expected [dict create]
+  for {set group 0} {$group < $group_count} {incr group} {
+    set prefix [format "spare_g%02d" $group]
+    foreach {kind cell count} $mix {
+      for {set k 0} {$k < $count} {incr k} {
+        set name [expr {$count > 1 ? "${prefix}_${kind}_$k" : "${prefix}_$kind"}]
+        dict set expected $name [list $group $kind $cell]
+      }
+    }
+  }
+
+  # Find the spares by name
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+      lappend spares $inst
+    }
+  }
+  if {![llength $spares]} {
+    error "no instance is named spare_g*"
+  }
+
+  puts "Groups"
+  set members [dict create]
+  set kind_of [dict create]
+  set kind_count [dict create]
+  set vt_count [dict create L 0 R 0 SL 0]
+  set outside {}
+  set unplaced 0
+  foreach inst $spares {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+      dict incr vt_count $vt
+    } else {
+      dict incr vt_count other
+    }
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+    if {![dict exists $expected $name]} {
+      lappend outside $inst
+      continue
+    }
+    lassign [dict get $expected $name] group kind
+    dict lappend members $group $inst
+    dict set kind_of $name $kind
+    dict incr kind_count $kind
+  }
+  for {set group 0} {$group < $group_count} {incr group} {
+    set label [format %02d $group]
+    if {![dict exists $members $group]} {
+      fail "group $label is missing"
+      continue
+    }
+    set before $failures
+    set present [lmap inst [dict get $members $group] { $inst getName }]
+    dict for {name entry} $expected {
+      lassign $entry owner kind cell
+      if {$owner != $group} {
+        continue
+      }
+      if {$name ni $present} {
+        fail "$name is missing from group $label"
+        continue
+      }
+      set master [[[$block findInst $name] getMaster] getName]
+      if {$master ne $cell} {
+        fail "$name is $master, not $cell"
+      }
+    }
+    if {$failures == $before} {
+      puts "  ok    group $label holds the mix ([llength $present] cells)"
+    }
+  }
+  foreach inst $outside {
+    fail "[$inst getName] ([[$inst getMaster] getName]) is not in the mix"
+  }
+  check {$unplaced == 0} "every spare cell is placed ($unplaced not placed)"
+
+  # Count by kind and threshold voltage
+  puts "Kinds"
+  set total 0
+  foreach {kind cell count} $mix {
+    set found [expr {[dict exists $kind_count $kind] ? [dict get $kind_count $kind] : 0}]
+    check {$found == $count * $group_count} "$kind: $found of [expr {$count * $group_count}] ($cell)"
+    incr total $count
+  }
+  set total [expr {$total * $group_count}]
+  check {[llength $spares] == $total} "[llength $spares] spare cells of $total"
+  puts "  by threshold voltage: [join [lmap {vt count} $vt_count { list $vt $count }] {, }]"
+
+  # Check each group's tie nets
+  puts "Ties"
+  dict for {group cells} $members {
+    set prefix [format "spare_g%02d" $group]
+    set before $failures
+    set low [$block findNet ${prefix}_tie_lo]
+    set high [$block findNet ${prefix}_tie_hi]
+    set loads_in_group 0
+    foreach {net tie pin} [list $low ${prefix}_tielo L $high ${prefix}_tiehi H] {
+      if {$net eq "NULL"} {
+        continue
+      }
+      set sources [drivers $net]
+      if {[llength $sources] != 1 || [term_name [lindex $sources 0]] ne "$tie/$pin"} {
+        fail "[$net getName] is driven by [join [lmap term $sources { term_name $term }] {, }], not by $tie/$pin only"
+      }
+      foreach bterm [$net getBTerms] {
+        fail "[$net getName] reaches port [$bterm getName]"
+      }
+      foreach iterm [$net getITerms] {
+        if {![string match ${prefix}_* [[$iterm getInst] getName]]} {
+          fail "[$net getName] reaches [term_name $iterm] outside the group"
+        } elseif {[$iterm isInputSignal]} {
+          incr loads_in_group
+        }
+      }
+    }
+    if {$low eq "NULL"} {
+      fail "group [format %02d $group] has no tie net ${prefix}_tie_lo"
+    }
+    set tie_high [$block findInst ${prefix}_tiehi]
+    if {$tie_high ne "NULL"} {
+      set net [[$tie_high findITerm H] getNet]
+      if {$net ne "NULL" && $net ne $high} {
+        fail "${prefix}_tiehi output H is on [net_name $net], not open"
+      }
+    }
+    foreach name [list ${prefix}_tielo ${prefix}_tiehi] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+        fail "$name is not dont_touch"
+      }
+    }
+    if {$failures == $before} {
+      puts "  ok    ${prefix}_tie_lo is driven by its TIELO only and has $loads_in_group loads, all in the group;\
+        ties are dont_touch"
+    }
+  }
+
+  # Check the spare gates
+  puts "Gates"
+  dict for {group cells} $members {
+    set prefix [format "spare_g%02d" $group]
+    set ties [list [$block findNet ${prefix}_tie_lo] [$block findNet ${prefix}_tie_hi]]
+    set before $failures
+    set gates 0
+    foreach inst $cells {
+      set name [$inst getName]
+      if {[dict get $kind_of $name] in {sdfh tiehi tielo}} {
+        continue
+      }
+      incr gates
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+          if {$net eq "NULL" || $net ni $ties} {
+            fail "$name input $pin is on [net_name $net], not on its group's tie net"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+          set loaded [loads $net]
+          if {[llength $loaded]} {
+            fail "$name output $pin is loaded by [join [lmap term $loaded { term_name $term }] {, }] on [net_name $net]"
+          }
+        }
+      }
+      if {![$inst isDoNotTouch]} {
+        fail "$name is not dont_touch"
+      }
+    }
+    if {$failures == $before} {
+      puts "  ok    $prefix: $gates gates with every input tied, no output loaded, all dont_touch"
+    }
+  }
+
+  # Collect the scan_en tree
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set enable_nets [dict create]
+  set nets [list $scan_enable]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $enable_nets $net]} {
+      continue
+    }
+    dict set enable_nets $net 1
+    foreach iterm [loads $net] {
+      if {[string match *dbITerm* $iterm] && [is_buffer [$iterm getInst]]} {
+        lappend nets [[buffer_output [$iterm getInst]] getNet]
+      }
+    }
+  }
+
+  # Follow each chain from scan_in through SI and QN to scan_out
+  puts "Chains"
+  set chain_of [dict create]
+  set chain_count 0
+  while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+    incr chain_count
+  }
+  check {$chain_count > 0} "$chain_count scan chains"
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set length 0
+    set spare_flops 0
+    set previous ""
+    set end ""
+    while {$end eq ""} {
+      set hop [expr {$net eq "NULL" ? "" : [next_stage $net]}]
+      if {$previous ne ""} {
+        dict set chain_of [$previous getName] [list $k [expr {$length - 1}] $hop]
+      }
+      if {$hop eq ""} {
+        set end "nothing"
+      } elseif {[string match *dbBTerm* $hop]} {
+        set end [$hop getName]
+      } else {
+        set previous [$hop getInst]
+        if {[dict exists $chain_of [$previous getName]]} {
+          set end "a loop at [$previous getName]"
+          break
+        }
+        if {[string match spare_g* [$previous getName]]} {
+          incr spare_flops
+        }
+        set net [[$previous findITerm QN] getNet]
+        incr length
+      }
+    }
+    check {$end eq "scan_out\[$k\]"} "chain $k runs $length flops ($spare_flops spares) from scan_in\[$k\] to $end"
+  }
+
+  # Check the spare flops
+  puts "Flops"
+  set clock [[$block findBTerm clk] getNet]
+  dict for {group cells} $members {
+    set prefix [format "spare_g%02d" $group]
+    set low [$block findNet ${prefix}_tie_lo]
+    set before $failures
+    set flops 0
+    set levels {}
+    foreach inst $cells {
+      set name [$inst getName]
+      if {[dict get $kind_of $name] ne "sdfh"} {
+        continue
+      }
+      incr flops
+      set net [[$inst findITerm D] getNet]
+      if {$net eq "NULL" || $net ne $low} {
+        fail "$name D is on [net_name $net], not on ${prefix}_tie_lo"
+      }
+      set net [[$inst findITerm SE] getNet]
+      if {$net eq "NULL" || ![dict exists $enable_nets $net]} {
+        fail "$name SE is on [net_name $net], which does not come from scan_en through buffers"
+      }
+      if {[$inst isDoNotTouch]} {
+        fail "$name is dont_touch, so the clock tree would stop at it"
+      }
+
+      # Judge CLK on the clock port, or as a sink of the clock tree
+      set net [[$inst findITerm CLK] getNet]
+      if {$stage eq "placed"} {
+        if {$net eq "NULL" || $net ne $clock} {
+          fail "$name CLK is on [net_name $net], not on the clk port's net"
+        }
+      } else {
+        set depth 0
+        set reason ""
+        while {$reason eq "" && $net ne $clock} {
+          set sources [expr {$net eq "NULL" ? {} : [drivers $net]}]
+          if {[llength $sources] != 1 || [string match *dbBTerm* [lindex $sources 0]]} {
+            set reason "[net_name $net] has [llength $sources] drivers"
+          } elseif {![is_buffer [[lindex $sources 0] getInst]]} {
+            set driver [[lindex $sources 0] getInst]
+            set reason "[net_name $net] is driven by [$driver getName] ([[$driver getMaster] getName])"
+          } elseif {[incr depth] > 32} {
+            set reason "the tree is deeper than 32 levels"
+          } else {
+            set net [[buffer_input [[lindex $sources 0] getInst]] getNet]
+          }
+        }
+        if {$reason ne ""} {
+          fail "$name CLK does not reach clk through buffers and inverters: $reason"
+        } elseif {$depth == 0} {
+          fail "$name CLK is on the clk port's net, not on a clock tree leaf"
+        } else {
+          lappend levels $depth
+        }
+      }
+
+      # Judge its place on a chain and the loads of QN
+      if {![dict exists $chain_of $name]} {
+        fail "$name is on no scan chain"
+        continue
+      }
+      lassign [dict get $chain_of $name] k position next
+      set net [[$inst findITerm QN] getNet]
+      set reached [expr {$net eq "NULL" ? {} : [leaf_loads $net]}]
+      if {$next eq "" || [llength $reached] != 1 || [lindex $reached 0] ne $next} {
+        fail "$name QN (chain $k, stage $position) reaches [join [lmap term $reached { term_name $term }] {, }],\
+          not only the next stage of its chain"
+      }
+    }
+    if {$failures == $before} {
+      set clock_text "CLK on clk"
+      if {$stage eq "final"} {
+        set clock_text "CLK on leaves [tcl::mathfunc::min {*}$levels] to [tcl::mathfunc::max {*}$levels] levels below clk"
+      }
+      puts "  ok    $prefix: $flops flops with D tied, SE on scan_en, $clock_text, on chains, not dont_touch"
+    }
+  }
+
+  # Measure each group
+  puts "Groups by place"
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set spare_area 0.0
+  set centres {}
+  dict for {group cells} $members {
+    set x0 {}
+    set area 0.0
+    foreach inst $cells {
+      set box [$inst getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      }
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+      set master [$inst getMaster]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set x [um [expr {($x0 + $x1) / 2.0}]]
+    set y [um [expr {($y0 + $y1) / 2.0}]]
+    lappend centres [list $x $y]
+    set spare_area [expr {$spare_area + $area}]
+    puts [format "  group %02d centre (%7.2f, %6.2f) um, %2d cells, %6.3f um2, box %.2f x %.2f um" $group $x $y \
+      [llength $cells] $area [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+  }
+  puts [format "  spares take %.2f um2, %.2f%% of the %.1f um2 core" $spare_area [expr {100.0 * $spare_area / $core_area}] \
+    $core_area]
+
+  # Measure the reach from every logic cell to its nearest group
+  puts "Reach"
+  set reach {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+        || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [string match spare_g* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    set nearest Inf
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    lappend reach $nearest
+  }
+  if {![llength $reach] || ![llength $centres]} {
+    error "no logic cells or no groups to measure the reach between"
+  }
+  set reach [lsort -real $reach]
+  set worst [lindex $reach end]
+  set percentile [lindex $reach [expr {int(ceil(0.95 * [llength $reach])) - 1}]]
+  puts "  [llength $reach] logic cells measured to [llength $centres] group centres, x plus y"
+  check {$worst <= $worst_reach_limit} [format "worst reach %.2f um is at most %.1f um" $worst $worst_reach_limit]
+  check {$percentile <= $percentile_reach_limit} \
+    [format "95th percentile reach %.2f um is at most %.1f um" $percentile $percentile_reach_limit]
+} message]} {
+  fail "the check stopped: $message"
+}
+
+if {$failures} {
+  puts "SPARE CHECK FAIL: $failures failures"
+  exit 1
+}
+puts "SPARE CHECK PASS"
+exit 0
