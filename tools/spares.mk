@@ -22,7 +22,7 @@ SPARES_MAKE = $(MAKE) --no-print-directory LAYOUT_CONFIG=$(SPARES_CONFIG) LAYOUT
 .PHONY: spares-floorplan spares-place spares-cts spares-grt spares-route spares-gds spares-final-netlist \
   spares-timing spares-paths spares-picture spares-layout-check spares-placed-equivalence spares-early \
   spares-checks spares-signoff spares-signoff-timing spares-handoff spares-handoff-text spares-handoff-refresh \
-  spares-ci spares-grid-estimate
+  spares-ci spares-grid-estimate spares-displacement
 
 # Layout stages
 spares-floorplan: $(GRADE_NETLIST)
@@ -54,6 +54,10 @@ spares-timing: $(GRADE_NETLIST)
 spares-paths: $(GRADE_NETLIST)
 	$(SPARES_MAKE) layout-paths TIMING_STAGE=$(SPARES_STAGE)
 	@grep -hE '^(PATHS|FAILING|worst|tns)' $(SPARES_LOGS)/paths_$(SPARES_STAGE).log
+
+# Cell places against the grade's placement, near the groups and away from them
+spares-displacement: spares-place grade-place
+	python3 scripts/spare_displacement.py $(GRADE_RESULTS)/3_place.def $(SPARES_RESULTS)/3_place.def
 
 spares-picture: spares-gds
 	$(SPARES_MAKE) layout-picture LAYOUT_PICTURE=$(SPARES_ROOT)/layout.png
@@ -109,3 +113,19 @@ spares-handoff-text: spares-gds
 
 spares-handoff-refresh: spares-gds
 	$(SPARES_HANDOFF_MAKE) handoff-refresh
+
+# Static drop before routing, from the placed layout and release 1.2's power by unit
+# The screen runs on the placed database and must come before the base is routed, so it builds no later stage.
+# Release 1.2's table is already at the grade's clock, so it is not scaled.
+SPARES_GRID_POWER ?= $(LAYOUT_ROOT)/build/signoff/orpine_sf_1100mhz/power/instances.tsv
+spares-grid-estimate: $(GRADE_NETLIST)
+	$(SPARES_MAKE) $(SPARES_RESULTS)/3_place.odb
+	@test -s $(SPARES_GRID_POWER) || { echo "grid: no power table $(SPARES_GRID_POWER); run release 1.2's sign-off first"; exit 1; }
+	@if [ -e $(SPARES_RESULTS)/5_1_grt.odb ]; then echo "grid: note, the base is already routed"; \
+	  ls -l --time-style=+%F.%T $(SPARES_RESULTS)/3_place.odb $(SPARES_RESULTS)/5_1_grt.odb; fi
+	mkdir -p $(SPARES_ROOT)/grid
+	cd $(SPARES_ROOT)/grid && GRID_ODB=$(SPARES_RESULTS)/3_place.odb GRID_POWER=$(SPARES_GRID_POWER) GRID_CLOCK_SCALE=1.0 GRID_OUT=. \
+	  GRID_CONFIG=$(LAYOUT_ROOT)/$(SPARES_SIGNOFF_CONFIG) \
+	  $(LAYOUT_TOOL) -exit -no_init -threads 4 $(LAYOUT_ROOT)/scripts/grid_early.tcl > grid.log 2>&1; \
+	  status=$$?; grep -E '^(Bumps|Power|Drop|ERROR|GRID)' grid.log; [ $$status -eq 0 ] && grep -q '^GRID ESTIMATE PASS' grid.log
+	@date -u +'grid: screened at %F %T UTC' | tee $(SPARES_ROOT)/grid/screened.txt
