@@ -16,6 +16,7 @@ UNITS = [
     ("fill", "Fill input", 0xCC79A7),
     ("config", "Configuration, ranges, BIST", 0x7A4FA0),
     ("other", "Buffers, clock tree, other", 0xC4C4C4),
+    ("spare", "Spare cells, groups ringed", 0xE00000),
 ]
 MACRO_COLOUR = 0x6E7B8B
 PIN_COLOUR = 0x202020
@@ -81,6 +82,7 @@ def main():
     layers["strap"] = add_layer(view, layout, 88, "straps", STRAP_COLOUR, dither=1)
     layers["pin"] = add_layer(view, layout, 90, "pins", PIN_COLOUR)
     layers["text"] = add_layer(view, layout, 100, "text", TEXT_COLOUR)
+    layers["group"] = add_layer(view, layout, 95, "spare groups", 0xE00000, dither=1)
 
     # Draw the die, cells, macros, straps and pins
     top.shapes(layers["die"]).insert(die)
@@ -92,6 +94,9 @@ def main():
             top.shapes(layers[name]).insert(box)
         elif kind == "macro":
             top.shapes(layers["macro"]).insert(box)
+        elif kind == "group":
+            # Ring each spare group well outside its cells, so that it stands out at the picture's scale
+            top.shapes(layers["group"]).insert(box.enlarged(int(2.0 * settings["dbu"][0])))
         elif kind == "strap":
             # Draw the straps as centre lines to keep the cells readable under them
             centre = box.center()
@@ -121,7 +126,8 @@ def main():
     row_height = int(4.5 * micron)
     swatch = int(2.5 * micron)
     legend_top = die.bottom - int(4 * micron)
-    entries = [(unit, label) for unit, label, _ in UNITS]
+    used = {name for kind, name, _ in shapes if kind == "cell"}
+    entries = [(unit, label) for unit, label, _ in UNITS if unit != "spare" or unit in used]
     entries += [("macro", "Snoop cache macros"), ("strap", "M8 and M9 power straps"), ("pin", "Signal pins")]
     for index, (layer_name, label) in enumerate(entries):
         x = die.left + (index % columns) * column_width

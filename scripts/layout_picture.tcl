@@ -13,6 +13,7 @@ puts $out "dbu - [$block getDbUnitsPerMicron]"
 
 # Sort the placed cells by unit name
 set units {
+  {^spare_g\d+_}                                    spare
   {^slice\\?\[\d+\\?\]\.u_port_(in|filter)\.}        port
   {^u_stream\.}                                     stream
   {^u_wrap\.}                                       wrap
@@ -105,6 +106,26 @@ foreach inst $cells {
 foreach name [lsort [array names count]] {
   puts "Picture: $count($name) cells in $name"
 }
+
+# Write the outline of each spare group
+array set group_box {}
+foreach inst $cells {
+  if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[info exists group_box($group)]} {
+    lassign $group_box($group) x0 y0 x1 y1
+    set edges [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  set group_box($group) $edges
+}
+foreach group [lsort [array names group_box]] {
+  puts $out "group $group $group_box($group)"
+}
+puts "Picture: [array size group_box] spare groups"
 
 # Write the signal pins
 set pins 0
