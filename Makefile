@@ -25,6 +25,7 @@ help:
 	@echo "make ci                  checks run on every landing"
 	@echo "make eco1-layout         ECO 1 on the release 1.0 layout, then eco1-gds, eco1-signoff, eco1-handoff"
 	@echo "make grade-gds           1.1 GHz grade to GDS, then grade-signoff, grade-handoff"
+	@echo "make spares-gds          spare base of the grade to GDS, then spares-signoff, spares-handoff"
 	@echo "make sim                 testbench runs on the RTL"
 	@echo "make sim-four-state      reset run in four states"
 	@echo "make model               protocol models (outside CI)"
@@ -62,7 +63,8 @@ placed-equivalence: placed-netlist
 # Checks on every landing
 # Make stops at the first target that fails, so reaching the end means that every target listed passed.
 CI_TARGETS := signoff-ci eco1-ci eco1-probes sim-four-state formal verdict-test synth cells place layout-check placed-equivalence \
-  early grade-ci grade-synth grade-place grade-layout-check grade-placed-equivalence grade-early
+  early grade-ci grade-synth grade-place grade-layout-check grade-placed-equivalence grade-early spares-ci spares-place \
+  spares-layout-check spares-check-placed spares-check-cases spares-placed-equivalence spares-early
 ci: $(CI_TARGETS)
 	@echo "ci: ran $(CI_TARGETS)"
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
