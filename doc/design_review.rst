@@ -396,3 +396,98 @@ threshold voltages are chosen by path, because the stream unit alone is about
 set; and the synthesis script read the release constraints by a fixed path,
 so a change that lets it read the grade's must leave the release 1.0 and 1.1
 netlists byte for byte as released.
+
+Review of the spare base
+------------------------
+
+Rows S1 to S8 come from a review of the spare base's plan, made before any of
+its work, against the Orpine-SF requirements and release 1.2. Each fix below
+is part of the base's plan. Run s1 is the base's first layout run and s2 its
+release rebuild, signoff-13 its sign-off run with ``--record`` and signoff-15
+its release sign-off, in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 22 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - The frozen post-clock-tree hook stitches every SDFH again by clock
+       leaf and takes each SI off its net. Spare scan flip-flops meant to
+       stay off the chains are stitched in with SE still tied, so with
+       ``scan_en`` = 1 they load their tied D, and every chain that holds
+       one fails the scan shift check.
+     - serious
+     - The spare flip-flops are on the chains in the base, with D tied, SE
+       on ``scan_en``, SI stitched like every other flop's and the clock on
+       the tree. A metal change moves only D and adds loads on QN.
+     - scan shift through every chain; the spare check (D tied, on a chain,
+       a sink of the tree)
+     - fixed; 46 spare flip-flops on the 8 chains in run s1
+   * - S2
+     - The floorplan check judges placed utilization within two points of
+       54%, at most 56.0%. Release 1.2 placed at 55.5%, and 40 groups of the
+       first mix (about 2.1 um\ :sup:`2` each, 86 um\ :sup:`2`) give 56.1%,
+       so the check and CI fail.
+     - serious
+     - The count and mix are sized to the 64 um\ :sup:`2` left: 23 groups
+       of 2.100 um\ :sup:`2`, 48.3 um\ :sup:`2` in all. The spares count in
+       the utilization.
+     - the floorplan check on the placed layout, in CI
+     - fixed; placed utilization 55.9% in run s1
+   * - S3
+     - A configuration includes the locked limits file of its own name, and
+       the lock held none for the spare base, so the lock check would fail
+       in CI and at release.
+     - serious
+     - ``signoff/orpine_sf_1100mhz_spares.limits.toml`` is in the lock,
+       with the grade's limits unchanged.
+     - sign-off's lock check, in CI and in every sign-off run
+     - fixed
+   * - S4
+     - A rectangular grid of 40 groups on the 168.4 x 84.2 um core leaves
+       up to about 19 um (x plus y) to a group, not the 15 um first planned.
+     - minor
+     - The specification gives the reach that the chosen lattice yields:
+       24.2 um worst and 17.8 um at the 95th percentile over the free core,
+       with bars of 26 and 19 um.
+     - the spare check's reach figure
+     - fixed; 24.25 and 17.77 um on run s1's final layout
+   * - S5
+     - The gap between macro pairs is about 1 um and lies inside the halos,
+       so the rows are in the 9 um channel within each pair.
+     - minor
+     - One group goes in the channel within each pair.
+     - the spare check's inventory; the layout picture
+     - fixed; groups 19 to 22 in the four channels
+   * - S6
+     - The first mix had no three- or four-input gate and only RVT, while
+       ECO 1's read path took an AND4, a NAND3 and an LVT AO21 to meet
+       setup, and a metal change cannot swap a threshold voltage. The kit's
+       scan flip-flop has only QN.
+     - minor
+     - The mix has an AND4 and an LVT AO21, and the specification derives a
+       spare register's Q and hold path from QN.
+     - the specification's section on spare cells; the next metal-only
+       change
+     - fixed in the mix; not yet used by a change
+   * - S7
+     - Release 1.2's final DEF was to stay byte for byte, but only the 1.0
+       and 1.1 hashes were to be checked.
+     - minor
+     - The release run checks the release 1.2 hash, 0dadf0f3c1e6, too.
+     - the release 1.3 run record
+     - fixed
+   * - S8
+     - The record check needs the new configuration's rows in
+       ``runs/signoff.csv``, which only a ``--record`` run writes.
+     - minor
+     - A ``--record`` run comes before the release run, and its rows are
+       committed.
+     - sign-off's record check in the release run
+     - fixed; rows of signoff-13 committed before the release run

@@ -434,3 +434,52 @@ of 20, the same survivor). The project's own checks add the four-state reset
 run on the grade's netlist at its 0.909 ns period and the scan shift through
 its eight chains. Because the grade changes no RTL, no testbench of a changed
 unit was needed (design review row G3), and ``make model`` was not run again.
+
+The spare base
+--------------
+
+The spare base of release 1.3 has no RTL or testbench change either. Its
+sign-off runs release 1.1's patched testbench on the patched RTL and on the
+base's final netlist, spare cells included, and its equiv and rtl checks
+compare that netlist with the grade's synthesis and the RTL. The scan shift
+check runs through all eight chains, which now hold the 46 spare flip-flops,
+and the four-state reset run uses the base's final netlist at 0.909 ns.
+
+The spare check (``scripts/check_spares.tcl``) reads the layout database,
+because DEF does not carry ``dont_touch``. It finds every spare by its name
+prefix and judges the items below against the figures of the specification's
+section on spare cells. ``make spares-check-placed`` runs it on the placed
+layout in CI and ``make spares-check`` on the final layout among the base's own
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Judged
+   * - Groups and kinds
+     - 23 groups, each with the mix of the specification, and no other cell
+       with the spare prefix
+   * - Ties
+     - each tie net driven by its group's TIELO and loaded only inside its
+       group
+   * - Spare gates
+     - every input on the group's tie net, the output unloaded,
+       ``dont_touch`` set
+   * - Spare flip-flops
+     - D tied, SE on ``scan_en``, on a chain from ``scan_in`` to
+       ``scan_out``, QN loading only the next stage, not ``dont_touch``, and
+       the clock pin on ``clk`` when placed or a sink of the tree, through
+       buffers and inverters only, after the tree
+   * - Reach
+     - worst and 95th-percentile x-plus-y distance from every logic cell to
+       its nearest group centre, at most 26.0 and 19.0 um
+
+``make spares-check-cases`` damages two copies of the placed database and
+requires the check to refuse each with its own failure line, and the
+undamaged database to pass. The cases are ``tests/cases/spare_output_loaded.tcl``,
+which loads the output of ``spare_g05_nand2_0`` with a nearby logic input,
+and ``tests/cases/spare_group_missing.tcl``, which deletes group 11. The check
+also fails when its database or stage is missing or the database holds no
+spares. These cases run in CI.
