@@ -106,7 +106,7 @@ Figures
    * - Power at the peak workload
      - none
      - 31.5 mW (estimate)
-     - 34.7 mW, leakage 1.05 mW (estimate)
+     - 34.7 mW, cells' leakage 17.5 uW (estimate)
    * - Port-register skew, slow corner
      - at most 45.45 ps
      - 8.9 ps (bar 50 ps)

@@ -143,8 +143,10 @@ layout, and all six own checks passed::
     Own checks: 6 passed, 0 failed
     orpine_sf: SIGNED OFF (SIGNOFF PASS and all 6 own checks pass)
 
-Power at the peak workload is 34.7 mW, of which 1.05 mW is leakage and 18.6
-mW the macros at 2.2 mW each (estimate), against 31.5 mW for release 1.1. The
+Power at the peak workload is 34.7 mW, against 31.5 mW for release 1.1. Of
+it, 18.6 mW is the macros, 2.2 mW each as the estimate plus 1.03 mW of
+Liberty leakage for the eight. The standard cells leak 17.5 uW in the release
+run (signoff-10), as the release 1.2 record gives by threshold voltage. The
 static drop is 1.80% at the peak, against the 2.4% bar, and the own IR map at
 1.25 times the peak reads 1.95% on VDD and 2.25% on VSS, against 3%. The port
 registers lie within 13.0 ps of the mean clock arrival at the slow corner,

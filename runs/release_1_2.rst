@@ -137,12 +137,18 @@ derate, so those figures are estimates.
    * - Power at the peak workload
      - 31.46 mW
      - 34.71 mW
-   * - of which macros, leakage
-     - 17.03 mW, 1.05 mW
-     - 18.63 mW, 1.05 mW
-   * - Leakage share of all power, of the cells' power
-     - 3.3%, 7.3%
-     - 3.0%, 6.5%
+   * - of which macros: estimate, Liberty leakage
+     - 16.00 mW, 1.03 mW
+     - 17.60 mW, 1.03 mW
+   * - of which standard cells
+     - 14.42 mW
+     - 16.08 mW
+   * - Standard-cell leakage, SLVT / RVT / LVT
+     - 15.2 uW: 8.0 / 4.8 / 2.4 uW
+     - 17.5 uW: 9.9 / 4.8 / 2.8 uW
+   * - Standard-cell leakage, share of all power, of the cells' power
+     - 0.05%, 0.11%
+     - 0.05%, 0.11%
    * - Static drop at the peak, worst rail (sign-off ir)
      - 1.44%
      - 1.80%
@@ -173,6 +179,16 @@ derate, so those figures are estimates.
    * - Logic cells of the synthesized netlist, own count and sign-off's
      - 29,889 and 29,898
      - 29,364 and 29,373
+
+The power rows are from the per-instance table of each run's power check
+(``power/instances.tsv``), split by ``scripts/power_split.py``, whose total equals the power
+check's own (34.705 and 31.455 mW). The leakage of 1.05 mW given
+in this record before was the macros' Liberty leakage, 1.03 mW for the eight,
+with the standard cells' 17 uW or less, so the shares of 3.0% to 3.3% of all
+power and 6.5% to 7.3% of the cells' power that it gave were the macros'. The
+release 1.1 column reads the table of signoff-11, which timed and measured
+release 1.1's unchanged layout from the release 1.2 checkout and gave the same
+31.46 mW.
 
 The cell counts by threshold voltage, buffers and delay cells are from
 ``scripts/cell_count.py`` on each final netlist; its delay-cell count was

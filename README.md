@@ -56,7 +56,7 @@ record.
 | Die area | at most 15,842 um2 | 15,842 um2 (178 x 89 um) | release 1.1's outline | the same, `[frozen]` held | sign-off goals and frozen |
 | Static drop at 1.25 times peak | at most 3% a rail | 1.69% VDD, 1.80% VSS | at most 3% a rail | 1.95% VDD, 2.25% VSS | `make ir-map` on the release layout |
 | Static drop at peak (sign-off bar) | at most 2.4% | 1.44% (worst rail) | at most 2.4% | 1.80% (worst rail) | sign-off ir |
-| Power at the peak workload | none | 31.5 mW, macros 17.0 mW | none | 34.7 mW, macros 18.6 mW, leakage 1.05 mW | sign-off power |
+| Power at the peak workload | none | 31.5 mW, macros 17.0 mW | none | 34.7 mW, macros 18.6 mW, cells' leakage 17.5 uW | sign-off power |
 | SLVT share | at most 28% of cells | 1.92% | at most 28% of cells | 2.1% (712 of 33,828) | `make slvt-share` on the final netlist |
 | Utilization | 54% | 56.7% final | 54% (release 1.1's core) | 55.5% placed, 56.8% final | floorplan check, sign-off placement |
 | Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 power only | M1 to M7 | M2 to M7 used, M8 and M9 power only | sign-off routing |
