@@ -45,6 +45,7 @@ def main():
     parser.add_argument("before", help="placed DEF without spares")
     parser.add_argument("after", help="placed DEF with spares")
     parser.add_argument("--radius", type=float, default=5.0, help="distance in um that counts as near a group")
+    parser.add_argument("--paths", help="path-class log whose worst paths' ends are measured to the groups")
     args = parser.parse_args()
 
     # Read both layouts and find the group centres
@@ -76,6 +77,32 @@ def main():
     summary("all cells in both layouts", moved)
     summary(f"cells near a group", near)
     summary(f"cells farther away", far)
+
+    # Measure the ends of each class's worst path to the nearest group
+    if args.paths:
+        line_format = re.compile(r"^PATHS (.+?)\s+(-?[\d.]+)\s+\d+\s+(\S+) -> (\S+)$")
+        seen = set()
+        with open(args.paths) as stream:
+            lines = [line.rstrip() for line in stream if line.startswith("PATHS ") and "slack ps" not in line]
+        if not lines:
+            raise SystemExit(f"ERROR: no path classes in {args.paths}")
+        for line in lines:
+            match = line_format.match(line)
+            if not match:
+                raise SystemExit(f"ERROR: cannot read path line: {line}")
+            label, slack, start, end = match.groups()
+            if label in seen:
+                continue
+            seen.add(label)
+            ends = []
+            for pin in (start, end):
+                name = pin.rsplit("/", 1)[0].replace("[", "\\[").replace("]", "\\]") if "/" in pin else None
+                if name is None or name not in after:
+                    ends.append("port")
+                    continue
+                _, x, y = after[name]
+                ends.append(f"{min(abs(x - cx) + abs(y - cy) for cx, cy in centres):5.1f} um")
+            print(f"Path: {label:54s} {float(slack):7.1f} ps  start {ends[0]:>8s}  end {ends[1]:>8s} from a group")
 
 
 if __name__ == "__main__":
