@@ -55,9 +55,12 @@ spares-paths: $(GRADE_NETLIST)
 	$(SPARES_MAKE) layout-paths TIMING_STAGE=$(SPARES_STAGE)
 	@grep -hE '^(PATHS|FAILING|worst|tns)' $(SPARES_LOGS)/paths_$(SPARES_STAGE).log
 
-# Cell places against the grade's placement, near the groups and away from them
+# Cell places against the grade's placement, near the groups and away from them, and how far the worst path of each
+# class ends from a group, from the path classes of SPARES_PATHS_LOG when it is given
+SPARES_PATHS_LOG ?=
 spares-displacement: spares-place grade-place
-	python3 scripts/spare_displacement.py $(GRADE_RESULTS)/3_place.def $(SPARES_RESULTS)/3_place.def
+	python3 scripts/spare_displacement.py $(GRADE_RESULTS)/3_place.def $(SPARES_RESULTS)/3_place.def \
+	  $(if $(SPARES_PATHS_LOG),--paths $(SPARES_PATHS_LOG))
 
 spares-picture: spares-gds
 	$(SPARES_MAKE) layout-picture LAYOUT_PICTURE=$(SPARES_ROOT)/layout.png
