@@ -440,3 +440,81 @@ grade-signoff``, which first rebuilds release 1.1's layout because the
 ``[frozen]`` table starts from it, and handed off by ``make grade-handoff``.
 Its constraints, flow settings and floorplan are in ``grade_1100mhz/``, and it
 reuses the frozen layout scripts of release 1.0 for everything else.
+
+Release 1.3, the spare base of the 1.1 GHz grade
+------------------------------------------------
+
+Release 1.3 is the 1.1 GHz grade laid out again with 23 groups of spare cells
+in its base layers. It has release 1.2's function, synthesized netlist,
+constraints, outline, pins and macro places, so it drops into release 1.2's
+place, and a later fix of it can be made in metal alone, on the same base
+masks.
+
+What stays the same for you: the module name, the outline, the pins and their
+order, the bumps and the layers. The abstract and the pin order view are equal
+to those of release 1.2, and sign-off's ``[frozen]`` table holds ports, pins,
+pin order and outline against release 1.2's final layout. The port budgets,
+the function, the interface's cycle counts, the reset sequence and the BIST are
+those of release 1.2.
+
+What differs: ``make spares-handoff`` writes the views into
+``build/spares/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - Abstract (LEF), pin order
+     - equal, committed in ``handoff/1100mhz_spares/`` and compared by
+       sign-off
+   * - SDC per mode
+     - the same periods and budgets; the reference pins of the port budgets
+       are the base's registers; committed in ``handoff/1100mhz_spares/``
+   * - Spare-cell list
+     - new: ``orpine_sf_spares.csv``, one line a spare with its instance,
+       kind, cell, group, place, orientation and tie nets; committed in
+       ``handoff/1100mhz_spares/``
+   * - GDS, netlist, SPEF
+     - a new placement, clock tree and routing, with the 414 spare cells in
+       the netlist
+   * - Liberty per corner
+     - the base's arcs at 0.909 ns
+   * - IR map
+     - the base's drop at 1.25 times its peak power
+   * - Scan chains
+     - eight chains of 1,023 or 1,024 flip-flops, the 46 spare flip-flops
+       among them, listed in ``scan_chains.txt`` beside the base's layout
+
+The spare flip-flops shift like every other flip-flop, so your scan patterns
+must take the longer chains. In func and capture they load 0 from their tied
+D.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix of this base keeps every cell in its place, spares and fill included,
+and changes only V1 to V7 and M2 to M7. Pick the spares from the list by
+group and place, nearest the logic that the fix touches. Each group holds two
+scan flip-flops, two each of NAND2, NOR2 and inverter, one each of AND4,
+AND2, OR2, AO21 (LVT), OA21, AOI22, XOR2 and buffer, and its two ties (the
+specification, section Spare cells, gives the uses and a spare register's
+hold path). For each spare that the fix takes, route its inputs to the new
+nets, removing the tie net's wire to each input that is used, and route its
+output. A spare flip-flop keeps its SI, SE, clock and scan chain, and only D
+and the loads on QN change.
+
+Write the fix as a script on this base's routed database, as an ECO of its
+own with its own sign-off configuration, the same limits and a ``[frozen]``
+table that keeps ``base_layers`` (the same cells in the same places, fill
+included) against this base's final layout. The spare check of this base
+requires every spare to be unused, so a fix must judge the spares that it
+takes by its own list.
+
+The base is built by ``make spares-gds``, signed off by ``make
+spares-signoff``, which first rebuilds release 1.2's layout because the
+``[frozen]`` table starts from it, and handed off by ``make spares-handoff``.
+Its settings and spare script are in ``spares_1100mhz/``, and it reuses the
+grade's netlist, constraints, floorplan and macro script and the frozen layout
+scripts of release 1.0.
