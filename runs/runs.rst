@@ -372,6 +372,40 @@ placement check, and utilization counts cells, taps and macros.
      - same DEF as g1 (SHA-256 beginning 0dadf0f3c1e6); SIGNED OFF with the release bars, hand-off views built
        (record release_1_2, sign-off run signoff-10)
 
+Spare base
+----------
+
+Each row is one run of the layout flow on the grade's netlist (synth-g1), with the base's settings in
+``spares_1100mhz/``, the grade's constraints and release 1.0's stages. Columns as for the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 18 10 8 6 6 7 7 12 21
+
+   * - Run
+     - Date
+     - Commit and change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2), util.
+     - Note
+   * - s1
+     - 2026-12-20
+     - 42d1d97, 23 spare groups placed after global placement
+     - GDS, whole sign-off
+     - +26.6 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - 5,794, 57.2%
+     - placed utilization 55.9%; no path class lost slack to a group; SIGNED OFF (record spares_01, sign-off run
+       signoff-13)
+
 Sign-off
 --------
 
@@ -437,3 +471,8 @@ Sign-off
      - PASS
      - release 1.0 configuration from the release 1.2 checkout, ``--release``; 30 passed, record compared, seven
        own checks pass (record release_1_2)
+   * - signoff-13
+     - spare run s1, 42d1d97
+     - PASS
+     - ``signoff/orpine_sf_1100mhz_spares.toml``, ``--record``; 30 passed, frozen held against release 1.2, seven
+       own checks pass (record spares_01)

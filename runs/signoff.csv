@@ -31,6 +31,22 @@ orpine_sf_1100mhz,setup_slack_ns,0.018132
 orpine_sf_1100mhz,synth_cells,29373
 orpine_sf_1100mhz,timed_endpoints,53389
 orpine_sf_1100mhz,wire_length_um,287581
+orpine_sf_1100mhz_spares,bench_forwards_per_cycle,1
+orpine_sf_1100mhz_spares,bench_response_latency,5
+orpine_sf_1100mhz_spares,bench_snoops_per_cycle,4
+orpine_sf_1100mhz_spares,cell_area_um2,5794.18
+orpine_sf_1100mhz_spares,core_area_um2,14183.7
+orpine_sf_1100mhz_spares,die_area_um2,15842
+orpine_sf_1100mhz_spares,excepted_endpoints,17988
+orpine_sf_1100mhz_spares,exceptions,4
+orpine_sf_1100mhz_spares,hold_slack_ns,0.010626
+orpine_sf_1100mhz_spares,max_delays_ns,0.8
+orpine_sf_1100mhz_spares,period_ns,0.909
+orpine_sf_1100mhz_spares,power_mw,34.7524
+orpine_sf_1100mhz_spares,setup_slack_ns,0.026623
+orpine_sf_1100mhz_spares,synth_cells,29373
+orpine_sf_1100mhz_spares,timed_endpoints,53527
+orpine_sf_1100mhz_spares,wire_length_um,289568
 orpine_sf_eco1,bench_forwards_per_cycle,1
 orpine_sf_eco1,bench_response_latency,5
 orpine_sf_eco1,bench_snoops_per_cycle,4
