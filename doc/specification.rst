@@ -1122,9 +1122,10 @@ the channels, 23 in all.
 
 Over the free core, sampled every 0.5 um, this lattice gives a worst reach of
 24.2 um, at the south-east corner, and 17.8 um at the 95th percentile. The
-bars leave 1.2 to 1.8 um for the shift of group centres in legalization. A
-rectangular grid of 40 groups would reach about 19 um, but would take 84
-um\ :sup:`2`.
+bars leave 1.2 to 1.8 um for the shift of group centres in legalization. The
+spare check measures 24.25 um and 17.77 um from every logic cell on the final
+layout of release 1.3 (layout run s1). A rectangular grid of 40 groups would
+reach about 19 um, but would take 84 um\ :sup:`2`.
 
 The floorplan check judges placed utilization within two points of 54%, at
 most 56.0%. The grade placed at 55.5% (55.55% exactly, 7,879 um\ :sup:`2` of
@@ -1151,8 +1152,10 @@ and stitching a used spare into a chain later would add shift paths across
 leaves whose hold a metal change cannot repair. A metal change then moves only
 D and adds loads on QN. The flip-flops are not ``dont_touch``, because the
 tree builder stops on a ``dont_touch`` sink. The 46 spare flip-flops lengthen
-each chain by about six flip-flops, and their clock pins add 0.57% to the
-tree's 8,140 sinks.
+each chain by about six flip-flops, to 1,023 or 1,024, and add 0.57% to the
+clock's 8,156 sinks. They cost about 0.08 mW at the peak workload, 0.2% of the
+block's power, in their own clock pins (64 uW) and in the tree (sign-off run
+signoff-13).
 
 Every spare is named ``spare_gNN_KIND`` or ``spare_gNN_KIND_K``, with NN the
 group (00 to 22) and K the copy of a kind that a group holds twice, and each
