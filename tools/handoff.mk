@@ -49,8 +49,11 @@ HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/orpine_sf_$(m
 HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/orpine_sf_$(corner).lib)
 HANDOFF_PINS     := $(HANDOFF_DIR)/orpine_sf_pins.csv
 # Spare-cell list, only for a layout with spare groups
+# Its manifest entry is a variable of its own, because the comma in the generator's text would split the arguments
+# of the make function that picks it.
 HANDOFF_WITH_SPARES ?=
 HANDOFF_SPARES   := $(if $(HANDOFF_WITH_SPARES),$(HANDOFF_DIR)/orpine_sf_spares.csv)
+HANDOFF_SPARES_VIEW = --view 'spare cells' 'make handoff, scripts/handoff_spares.tcl' $(HANDOFF_SPARES) $(HANDOFF_ODB)
 HANDOFF_IR_MAP   := $(HANDOFF_DIR)/ir_map
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 
@@ -231,7 +234,7 @@ HANDOFF_MANIFEST_COMMAND = python3 $(HANDOFF_SCRIPTS)/handoff_manifest.py --out 
   $(foreach corner,$(HANDOFF_CORNERS),--view 'timing, $(corner)' 'make liberty, scripts/handoff_liberty.tcl' \
     $(HANDOFF_DIR)/orpine_sf_$(corner).lib $(HANDOFF_ODB)) \
   --view 'pin order' 'make pin-order, scripts/handoff_pins.tcl' $(HANDOFF_PINS) $(HANDOFF_ODB) \
-  $(if $(HANDOFF_SPARES),--view 'spare cells' 'make handoff, scripts/handoff_spares.tcl' $(HANDOFF_SPARES) $(HANDOFF_ODB)) \
+  $(if $(HANDOFF_SPARES),$(HANDOFF_SPARES_VIEW)) \
   $(foreach file,drop.txt regions.csv VDD.png VSS.png,--view 'IR map' 'make ir-map-handoff, scripts/ir_map.py' \
     $(HANDOFF_IR_MAP)/$(file) $(HANDOFF_IR))
 
