@@ -405,6 +405,19 @@ Each row is one run of the layout flow on the grade's netlist (synth-g1), with t
      - 5,794, 57.2%
      - placed utilization 55.9%; no path class lost slack to a group; SIGNED OFF (record spares_01, sign-off run
        signoff-13)
+   * - s2
+     - 2026-12-20
+     - 7b4e4f6, release 1.3 run in a fresh clone, releases 1.0 to 1.2 rebuilt first
+     - GDS, whole sign-off with the release bars
+     - +26.6 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - 5,794, 57.2%
+     - same DEF as s1 (SHA-256 beginning dc5cb7315ba2); grid screen before routing; SIGNED OFF with the release
+       bars at 7b4e4f6 and again at 67cbed6, hand-off views built (record release_1_3, sign-off runs signoff-15
+       and signoff-18)
 
 Sign-off
 --------
@@ -476,3 +489,28 @@ Sign-off
      - PASS
      - ``signoff/orpine_sf_1100mhz_spares.toml``, ``--record``; 30 passed, frozen held against release 1.2, seven
        own checks pass (record spares_01)
+   * - signoff-14
+     - grade run g2 rebuilt, 7b4e4f6
+     - PASS
+     - release 1.2 configuration from the release 1.3 checkout, ``--release``; 31 passed, record compared, six own
+       checks pass (record release_1_3)
+   * - signoff-15
+     - spare run s2, 7b4e4f6
+     - PASS
+     - release 1.3, ``--release``; 31 passed, record compared, frozen held, seven own checks pass (record
+       release_1_3)
+   * - signoff-16
+     - ECO run eco1-4 rebuilt, 7b4e4f6
+     - PASS
+     - release 1.1 configuration from the release 1.3 checkout, ``--release``; 31 passed, six own checks pass
+       (record release_1_3)
+   * - signoff-17
+     - run 18 rebuilt, 7b4e4f6
+     - PASS
+     - release 1.0 configuration from the release 1.3 checkout, ``--release``; 30 passed, seven own checks pass
+       (record release_1_3)
+   * - signoff-18
+     - spare run s2, 67cbed6
+     - PASS
+     - release 1.3 at the release commit, ``--release``, in the same clone; 31 passed, record compared, frozen held, seven own checks
+       pass, figures as signoff-15 (record release_1_3)
