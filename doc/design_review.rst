@@ -404,7 +404,7 @@ Rows S1 to S8 come from a review of the spare base's plan, made before any of
 its work, against the Orpine-SF requirements and release 1.2. Each fix below
 is part of the base's plan. Run s1 is the base's first layout run and s2 its
 release rebuild, signoff-13 its sign-off run with ``--record`` and signoff-15
-its release sign-off, in the run records.
+and signoff-18 its release sign-offs, in the run records.
 
 .. list-table::
    :header-rows: 1

@@ -491,6 +491,11 @@ The spare flip-flops shift like every other flip-flop, so your scan patterns
 must take the longer chains. In func and capture they load 0 from their tied
 D.
 
+Balance your clock tree to the base's insertion delay, 257 ps at the slow
+corner (sign-off run signoff-18, the release run), against 258 ps in release
+1.2. The base's figures from its release run are in the README and the run
+records.
+
 Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
