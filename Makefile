@@ -15,6 +15,7 @@ include tools/sim.mk
 include tools/eco1.mk
 include tools/grade.mk
 include tools/spares.mk
+include tools/eco2.mk
 include scripts/spares_check.mk
 include scripts/checks.mk
 include formal/formal.mk

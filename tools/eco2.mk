@@ -1,0 +1,135 @@
+# ECO 2 on release 1.3's spare base: fill overrun flag, metal-only
+
+ECO2_ROOT     := $(LAYOUT_ROOT)/build/eco2
+ECO2_PATCH    := $(LAYOUT_ROOT)/eco/eco2/overrun.patch
+ECO2_SRC      := $(ECO2_ROOT)/src
+ECO2_STAGE    := $(ECO2_ROOT)/patched
+ECO2_RTL      := $(addprefix $(ECO2_SRC)/,$(sort $(wildcard rtl/*.v)))
+ECO2_BENCH    := $(ECO2_SRC)/tb/sf_ref_model.sv $(ECO2_SRC)/tb/orpine_sf_tb.sv $(ECO2_SRC)/tb/models/fakeregfile_128x64.v
+ECO2_SYNTH    := $(ECO2_ROOT)/synth
+ECO2_NETLIST  := $(ECO2_SYNTH)/orpine_sf.synth.v
+ECO2_CONFIG   := signoff/orpine_sf_1100mhz_eco2.toml
+
+$(eval $(call content_rule,$(ECO2_PATCH)))
+
+.PHONY: eco2-sources eco2-synth eco2-sim eco2-ci
+
+# Patched RTL and testbench: release 1.1's sources with ECO 1's patch, then this one
+# A file is copied on only when its content differs, so that synthesis is not redone for a new checkout.
+$(ECO2_SRC)/.patched: $(call content,$(ECO2_PATCH)) $(ECO1_SRC)/.patched
+	rm -rf $(ECO2_STAGE)
+	mkdir -p $(ECO2_STAGE)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO2_STAGE)/
+	patch -d $(ECO2_STAGE) -p1 --no-backup-if-mismatch --forward --quiet < $(ECO2_PATCH)
+	cd $(ECO2_STAGE) && find rtl tb -type f | while read -r file; do \
+	  mkdir -p $(ECO2_SRC)/$$(dirname $$file); \
+	  cmp -s $$file $(ECO2_SRC)/$$file || cp $$file $(ECO2_SRC)/$$file; \
+	done
+	touch $@
+
+eco2-sources: $(ECO2_SRC)/.patched
+
+$(ECO2_RTL) $(ECO2_BENCH): $(ECO2_SRC)/.patched ;
+
+# Synthesis of the patched RTL with the grade's script, flavours and constraints; sign-off proves the ECO against it
+$(ECO2_NETLIST): $(ECO2_RTL) tools/synth.tcl $(GRADE_SDC) $(GRADE_SYNTH)/settings.txt
+	mkdir -p $(ECO2_SYNTH)
+	@echo "synth: patched orpine_sf at 1.1 GHz, log in $(ECO2_SYNTH)/synth.log"
+	gatesyn --run-record $(ECO2_SYNTH)/synth.run.json tools/synth.tcl out=$(ECO2_SYNTH) "vt=$(GRADE_FLAVORS)" \
+	    sdc=$(GRADE_SDC) "sources=$(ECO2_RTL)" > $(ECO2_SYNTH)/synth.log 2>&1 \
+	    || { tail -n 40 $(ECO2_SYNTH)/synth.log; exit 1; }
+	@grep -E '^(Warning|ERROR)|FLOW-04[0-2]' $(ECO2_SYNTH)/synth.log || true
+
+eco2-synth: $(ECO2_NETLIST)
+
+# Every run of the patched bench on the patched RTL at the grade's period
+eco2-sim: $(ECO2_SRC)/.patched
+	$(MAKE) --no-print-directory sim SIM_SOURCES="$(ECO2_BENCH) $(ECO2_RTL)" SIM_BUILD=$(ECO2_ROOT)/sim \
+	  SIM_PERIOD=0.909 SIM_RUNS="$(SIM_RUNS) test=defeature"
+
+# Source checks of the patched design, for every landing
+eco2-ci: views eco2-sources
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco2-ci -j 8
+
+# ECO 2 on release 1.3's routed database
+# Three sessions of the layout tool and a splice: the edit on the base database, which writes its connections and
+# the edited layout; the routing of the changed nets with every other wire held; and the routed database from the
+# spliced DEF. The finish stage then makes the final reports, netlist and GDS as the base's were made.
+ECO2_SCRIPTS  := $(LAYOUT_ROOT)/eco/eco2
+ECO2_LIST     := $(ECO2_SCRIPTS)/spares_used.csv
+ECO2_WORK     := $(ECO2_ROOT)/flow
+ECO2_RESULTS  := $(ECO2_WORK)/results/asap7/orpine_sf/base
+ECO2_LOGS     := $(ECO2_WORK)/logs/asap7/orpine_sf/base
+ECO2_OUT      := $(ECO2_ROOT)/edit
+ECO2_SIGNOFF  := $(LAYOUT_ROOT)/build/signoff/orpine_sf_1100mhz_eco2
+ECO2_HANDOFF  := $(ECO2_ROOT)/handoff
+ECO2_BASE_SPARES := $(LAYOUT_ROOT)/handoff/1100mhz_spares/orpine_sf_spares.csv
+# Layers on which the changed nets are routed
+ECO2_BOTTOM_LAYER ?= M2
+ECO2_TOP_LAYER    ?= M4
+ECO2_THREADS      ?= 4
+
+ECO2_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SPARES_CONFIG) WORK_HOME=$(ECO2_WORK) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(GRADE_NETLIST) SDC_FILE=$(GRADE_SDC) \
+  NUM_CORES=$(LAYOUT_CORES) SKIP_REPORT_METRICS=1 ECO2_OUT=$(ECO2_OUT) ECO2_LIST=$(ECO2_LIST)
+
+$(foreach file,eco.tcl route_held.tcl splice.py finish_db.tcl spares_used.csv,\
+  $(eval $(call content_rule,$(ECO2_SCRIPTS)/$(file))))
+$(eval $(call content_rule,$(ECO2_BASE_SPARES)))
+
+.PHONY: eco2-edit eco2-route eco2-layout eco2-gds eco2-final-netlist
+
+ifneq ($(LAYOUT_WORK),$(ECO2_WORK))
+$(ECO2_OUT)/eco2_edited.def: $(SPARES_RESULTS)/6_final.def $(call content,$(ECO2_SCRIPTS)/eco.tcl) \
+    $(call content,$(ECO2_LIST))
+	mkdir -p $(ECO2_OUT) $(ECO2_LOGS)
+	rm -f $@ $(ECO2_OUT)/changed_nets.txt
+	$(ECO2_ORFS) run RUN_SCRIPT=$(ECO2_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco2_edit \
+	  ECO_INPUT=$(SPARES_RESULTS)/6_final.odb > /dev/null
+	@grep -E '^(ECO2|Error|\[ERROR)' $(ECO2_LOGS)/eco2_edit.log | grep -vE '^ECO2: (new net|.*/[A-Z0-9]+ .* -> )' || true
+	@test -s $@ || { echo "ECO 2 wrote no edited layout, see $(ECO2_LOGS)/eco2_edit.log"; exit 1; }
+
+$(ECO2_OUT)/route_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo 'layers=$(ECO2_BOTTOM_LAYER)-$(ECO2_TOP_LAYER) threads=$(ECO2_THREADS)' | cmp -s - $@ \
+	  || echo 'layers=$(ECO2_BOTTOM_LAYER)-$(ECO2_TOP_LAYER) threads=$(ECO2_THREADS)' > $@
+
+$(ECO2_OUT)/eco2_routed_held.def: $(ECO2_OUT)/eco2_edited.def $(call content,$(ECO2_SCRIPTS)/route_held.tcl) \
+    $(ECO2_OUT)/route_settings.txt
+	rm -f $@
+	$(ECO2_ORFS) run RUN_SCRIPT=$(ECO2_SCRIPTS)/route_held.tcl RUN_LOG_NAME_STEM=eco2_route \
+	  ECO2_THREADS=$(ECO2_THREADS) ECO2_BOTTOM_LAYER=$(ECO2_BOTTOM_LAYER) ECO2_TOP_LAYER=$(ECO2_TOP_LAYER) > /dev/null
+	@grep -E '^(ECO2|Error|\[ERROR)|Number of violations|Total wire length' $(ECO2_LOGS)/eco2_route.log || true
+	@test -s $@ || { echo "ECO 2 routed nothing, see $(ECO2_LOGS)/eco2_route.log"; exit 1; }
+
+$(ECO2_OUT)/eco2_spliced.def: $(ECO2_OUT)/eco2_routed_held.def $(call content,$(ECO2_SCRIPTS)/splice.py)
+	python3 $(ECO2_SCRIPTS)/splice.py $(ECO2_OUT)/eco2_edited.def $(ECO2_OUT)/eco2_routed_held.def \
+	  $(ECO2_OUT)/changed_nets.txt $@
+
+$(ECO2_RESULTS)/5_route.odb: $(ECO2_OUT)/eco2_spliced.def $(call content,$(ECO2_SCRIPTS)/finish_db.tcl) \
+    $(call content,$(ECO2_BASE_SPARES))
+	mkdir -p $(ECO2_RESULTS)
+	rm -f $@
+	cp $(SPARES_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+	$(ECO2_ORFS) run RUN_SCRIPT=$(ECO2_SCRIPTS)/finish_db.tcl RUN_LOG_NAME_STEM=eco2_db ECO_OUTPUT=5_route.odb \
+	  ECO2_BASE_SPARES=$(ECO2_BASE_SPARES) > /dev/null
+	@grep -E '^(ECO2|Error|\[ERROR)' $(ECO2_LOGS)/eco2_db.log || true
+	@test -s $@ || { echo "ECO 2 wrote no database, see $(ECO2_LOGS)/eco2_db.log"; exit 1; }
+
+$(ECO2_RESULTS)/6_final.def: $(ECO2_RESULTS)/5_route.odb $(call content,$(LAYOUT_FLOW)/hooks/pre_final_report.tcl)
+	$(ECO2_ORFS) do-finish
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.def
+	$(ECO2_ORFS) do-gds
+endif
+
+eco2-edit: $(ECO2_OUT)/eco2_edited.def
+eco2-route: $(ECO2_OUT)/eco2_spliced.def
+eco2-layout: $(ECO2_RESULTS)/6_final.def
+eco2-gds: $(ECO2_RESULTS)/6_final.gds
+
+# Final netlist again, without taps and fill
+eco2-final-netlist: $(ECO2_RESULTS)/6_final.def
+	$(ECO2_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_6_final \
+	  NETLIST_STAGE=6_final
