@@ -463,7 +463,7 @@ checks.
        with the spare prefix
    * - Ties
      - each tie net driven by its group's TIELO and loaded only inside its
-       group
+       group, the ties and the tie net ``dont_touch``
    * - Spare gates
      - every input on the group's tie net, the output unloaded,
        ``dont_touch`` set
@@ -476,10 +476,38 @@ checks.
      - worst and 95th-percentile x-plus-y distance from every logic cell to
        its nearest group centre, at most 26.0 and 19.0 um
 
-``make spares-check-cases`` damages two copies of the placed database and
+``make spares-check-cases`` damages three copies of the placed database and
 requires the check to refuse each with its own failure line, and the
 undamaged database to pass. The cases are ``tests/cases/spare_output_loaded.tcl``,
 which loads the output of ``spare_g05_nand2_0`` with a nearby logic input,
-and ``tests/cases/spare_group_missing.tcl``, which deletes group 11. The check
-also fails when its database or stage is missing or the database holds no
-spares. These cases run in CI.
+``tests/cases/spare_group_missing.tcl``, which deletes group 11, and
+``tests/cases/spare_tie_net_free.tcl``, which lifts ``dont_touch`` from the
+tie net of group 3. The check also fails when its database or stage is missing
+or the database holds no spares. These cases run in CI.
+
+A metal-only change gives the check its list of used spares in
+``SPARE_CHANGE_LIST``, one line a spare with its instance, kind, group,
+function and every signal pin with the net that it must be on. Each listed
+spare must be a spare of the mix with the listed kind and group, and each of
+its signal pins must be on the listed net. A listed spare with a pin still on
+a tie net fails as still tied, unless the list names its own group's tie net
+for that pin as a constant. Every other spare is judged as in the base, and a
+group's ties and tie net stay ``dont_touch`` while any spare of the group is
+unused. The check then prints the free spares by group and kind. A list line
+that does not parse, an instance outside the mix and a pin that the cell lacks
+each fail the check, and so does a list file that is missing. Without a list
+the check prints the same lines as for release 1.3.
+
+``make spares-check-change-cases`` runs on the base's final layout, because
+a used flip-flop's clock pin is listed on its clock tree leaf. The check must
+refuse ``tests/cases/spare_listed_but_tied.csv``, which names
+``spare_g12_or2`` as used although the base leaves it tied. The case script
+``tests/cases/spare_change_connected.tcl`` then connects a copy of the layout
+as ``tests/cases/spare_change_connected.csv`` lists, with the 11 spares of
+groups 12 and 7 that ECO 2 plans to take. The check must pass on the copy with
+that list, and refuse it with ``tests/cases/spare_change_wrong_net.csv``, which
+puts pin B of ``spare_g07_and2`` on a wrong net, and with
+``tests/cases/spare_change_malformed.csv``, which holds a short line, an
+instance outside the mix and a pin that the AND4 lacks. The copy is connected
+in the database only and is not routed, so these cases cover the check and not
+a routed change. They run outside CI, which stops at placement.

@@ -51,6 +51,40 @@ proc net_name {net} {
   return [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
 }
 
+# Split a line of the change list into its fields
+# A field may be quoted, so that a function text can hold a comma.
+proc csv_fields {line} {
+  set fields {}
+  set field ""
+  set quoted 0
+  set length [string length $line]
+  for {set k 0} {$k < $length} {incr k} {
+    set char [string index $line $k]
+    if {$quoted} {
+      if {$char ne "\""} {
+        append field $char
+      } elseif {[string index $line [expr {$k + 1}]] eq "\""} {
+        append field "\""
+        incr k
+      } else {
+        set quoted 0
+      }
+    } elseif {$char eq "\"" && $field eq ""} {
+      set quoted 1
+    } elseif {$char eq ","} {
+      lappend fields $field
+      set field ""
+    } else {
+      append field $char
+    }
+  }
+  if {$quoted} {
+    error "a quote is not closed"
+  }
+  lappend fields $field
+  return $fields
+}
+
 # Return the drivers of a net: output pins and input ports
 proc drivers {net} {
   set found {}
@@ -192,6 +226,86 @@ if {[catch {
     }
   }
 
+  # Read the change's list of used spares
+  # Without a list every spare must be unused, as in the base.
+  set listed [dict create]
+  set change_list [expr {[info exists ::env(SPARE_CHANGE_LIST)] ? $::env(SPARE_CHANGE_LIST) : ""}]
+  if {$change_list ne ""} {
+    if {![file isfile $change_list]} {
+      error "no change list at $change_list"
+    }
+    set file [open $change_list]
+    set lines [split [read $file] "\n"]
+    close $file
+    set header ""
+    set number 0
+    foreach line $lines {
+      incr number
+      set line [string trimright $line "\r"]
+      if {[string trim $line] eq "" || [string match "#*" $line]} {
+        continue
+      }
+      if {$header eq ""} {
+        set header $line
+        if {$line ne "instance,kind,group,function,connections"} {
+          fail "change list line $number is '$line', not the header instance,kind,group,function,connections"
+        }
+        continue
+      }
+      if {[catch {csv_fields $line} fields]} {
+        fail "change list line $number is not parsed: $fields"
+        continue
+      }
+      if {[llength $fields] != 5} {
+        fail "change list line $number has [llength $fields] fields, not 5: $line"
+        continue
+      }
+      lassign $fields name kind group function connections
+      if {![dict exists $expected $name]} {
+        fail "change list line $number names $name, which is not a spare of the mix"
+        continue
+      }
+      lassign [dict get $expected $name] owner expected_kind
+      set expected_group [format g%02d $owner]
+      if {$expected_kind in {tiehi tielo}} {
+        fail "change list line $number names $name, a tie cell, which a change does not take"
+        continue
+      }
+      if {$kind ne $expected_kind || $group ne $expected_group} {
+        fail "change list line $number lists $name as $kind in $group, not $expected_kind in $expected_group"
+        continue
+      }
+      if {[dict exists $listed $name]} {
+        fail "change list line $number lists $name again"
+        continue
+      }
+      set pins [dict create]
+      set parsed 1
+      foreach connection [regexp -all -inline {\S+} $connections] {
+        if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $connection -> pin net]} {
+          fail "change list line $number: connection '$connection' of $name is not PIN=NET"
+          set parsed 0
+        } elseif {[dict exists $pins $pin]} {
+          fail "change list line $number: pin $pin of $name is listed twice"
+          set parsed 0
+        } else {
+          dict set pins $pin $net
+        }
+      }
+      if {![dict size $pins]} {
+        fail "change list line $number: $name has no connections"
+        set parsed 0
+      }
+      if {$parsed} {
+        dict set listed $name [dict create line $number function $function pins $pins]
+      }
+    }
+    if {$header eq ""} {
+      fail "change list $change_list has no header line"
+    }
+    puts "  read change list $change_list: [dict size $listed] spares listed as used"
+  }
+
   # Find the spares by name
   set spares {}
   foreach inst [$block getInsts] {
@@ -273,6 +387,90 @@ if {[catch {
   check {[llength $spares] == $total} "[llength $spares] spare cells of $total"
   puts "  by threshold voltage: [join [lmap {vt count} $vt_count { list $vt $count }] {, }]"
 
+  # Check each used spare against the change's list
+  # A pin may stay on its own group's tie net only where the list names that net, as a deliberate constant.
+  if {$change_list ne ""} {
+    puts "Used spares"
+    dict for {name entry} $listed {
+      set number [dict get $entry line]
+      set pins [dict get $entry pins]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fail "$name is listed as used (line $number) but is not in the layout"
+        continue
+      }
+      set prefix [format spare_g%02d [lindex [dict get $expected $name] 0]]
+      set own_ties [list ${prefix}_tie_lo ${prefix}_tie_hi]
+      set before $failures
+      set tied {}
+      set found {}
+      dict for {pin net} $pins {
+        set mterm [[$inst getMaster] findMTerm $pin]
+        if {$mterm eq "NULL"} {
+          fail "change list line $number: $name ([[$inst getMaster] getName]) has no pin $pin"
+        } elseif {[$mterm getSigType] in {POWER GROUND}} {
+          fail "change list line $number: $name pin $pin is a supply pin"
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin [$mterm getName]
+        set net [$iterm getNet]
+        set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+        if {[regexp {^spare_g[0-9]+_tie_(lo|hi)$} $actual]
+            && !([dict exists $pins $pin] && [dict get $pins $pin] eq $actual && $actual in $own_ties)} {
+          lappend tied "$pin on $actual"
+        }
+        if {![dict exists $pins $pin]} {
+          fail "$name pin $pin is on [net_name $net] but is not in the change list"
+        } elseif {$actual ne [dict get $pins $pin]} {
+          fail "$name pin $pin is on [net_name $net], not on net [dict get $pins $pin]"
+        } else {
+          lappend found "$pin on $actual"
+        }
+      }
+      if {[llength $tied]} {
+        fail "$name is listed as used but still tied ([join $tied {, }])"
+      }
+      if {$failures == $before} {
+        puts "  ok    $name: [join $found {, }]"
+      }
+    }
+
+    # Count the free spares by group and kind
+    # The ties are not spares and are left out.
+    puts "Free spares"
+    set kinds [lmap {kind cell count} $mix { if {$kind in {tiehi tielo}} continue; set kind }]
+    puts "  [format %-6s group][join [lmap kind $kinds { format %6s $kind }] {}][format %6s free]"
+    set free_by_kind [dict create]
+    set free_total 0
+    set spare_total 0
+    dict for {group cells} $members {
+      set free_by_group [dict create]
+      foreach inst $cells {
+        set kind [dict get $kind_of [$inst getName]]
+        if {$kind in {tiehi tielo}} {
+          continue
+        }
+        incr spare_total
+        if {![dict exists $listed [$inst getName]]} {
+          dict incr free_by_group $kind
+          dict incr free_by_kind $kind
+          incr free_total
+        }
+      }
+      set counts [lmap kind $kinds { expr {[dict exists $free_by_group $kind] ? [dict get $free_by_group $kind] : 0} }]
+      puts "  [format %-6s [format g%02d $group]][join [lmap count $counts { format %6d $count }] {}][format %6d \
+        [tcl::mathop::+ {*}$counts]]"
+    }
+    set counts [lmap kind $kinds { expr {[dict exists $free_by_kind $kind] ? [dict get $free_by_kind $kind] : 0} }]
+    puts "  [format %-6s all][join [lmap count $counts { format %6d $count }] {}][format %6d $free_total]"
+    puts "  [expr {$spare_total - $free_total}] spares used and $free_total free, of $spare_total"
+  }
+
   # Check each group's tie nets
   puts "Ties"
   dict for {group cells} $members {
@@ -310,15 +508,35 @@ if {[catch {
         fail "${prefix}_tiehi output H is on [net_name $net], not open"
       }
     }
-    foreach name [list ${prefix}_tielo ${prefix}_tiehi] {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
-        fail "$name is not dont_touch"
+
+    # Hold the ties while any spare of the group is unused
+    set unused 0
+    foreach inst $cells {
+      if {[dict get $kind_of [$inst getName]] ni {tiehi tielo} && ![dict exists $listed [$inst getName]]} {
+        incr unused
+      }
+    }
+    if {$unused} {
+      foreach name [list ${prefix}_tielo ${prefix}_tiehi] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+          fail "$name is not dont_touch"
+        }
+      }
+      foreach net [list $low $high] {
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+          fail "net [$net getName] is not dont_touch"
+        }
       }
     }
     if {$failures == $before} {
-      puts "  ok    ${prefix}_tie_lo is driven by its TIELO only and has $loads_in_group loads, all in the group;\
-        ties are dont_touch"
+      if {$unused} {
+        puts "  ok    ${prefix}_tie_lo is driven by its TIELO only and has $loads_in_group loads, all in the group;\
+          ties are dont_touch"
+      } else {
+        puts "  ok    ${prefix}_tie_lo is driven by its TIELO only and has $loads_in_group loads, all in the group;\
+          every spare is used, so the ties need not be dont_touch"
+      }
     }
   }
 
@@ -329,9 +547,14 @@ if {[catch {
     set ties [list [$block findNet ${prefix}_tie_lo] [$block findNet ${prefix}_tie_hi]]
     set before $failures
     set gates 0
+    set used 0
     foreach inst $cells {
       set name [$inst getName]
       if {[dict get $kind_of $name] in {sdfh tiehi tielo}} {
+        continue
+      }
+      if {[dict exists $listed $name]} {
+        incr used
         continue
       }
       incr gates
@@ -354,7 +577,8 @@ if {[catch {
       }
     }
     if {$failures == $before} {
-      puts "  ok    $prefix: $gates gates with every input tied, no output loaded, all dont_touch"
+      set used_text [expr {$used ? "; $used used" : ""}]
+      puts "  ok    $prefix: $gates gates with every input tied, no output loaded, all dont_touch$used_text"
     }
   }
 
@@ -423,23 +647,32 @@ if {[catch {
     set low [$block findNet ${prefix}_tie_lo]
     set before $failures
     set flops 0
+    set used 0
     set levels {}
     foreach inst $cells {
       set name [$inst getName]
       if {[dict get $kind_of $name] ne "sdfh"} {
         continue
       }
-      incr flops
-      set net [[$inst findITerm D] getNet]
-      if {$net eq "NULL" || $net ne $low} {
-        fail "$name D is on [net_name $net], not on ${prefix}_tie_lo"
+
+      # Judge D and dont_touch on an unused flop only
+      # A change moves only D of a used flop and adds loads on QN, so SE, CLK and the chain are judged on both.
+      set is_used [dict exists $listed $name]
+      if {$is_used} {
+        incr used
+      } else {
+        incr flops
+        set net [[$inst findITerm D] getNet]
+        if {$net eq "NULL" || $net ne $low} {
+          fail "$name D is on [net_name $net], not on ${prefix}_tie_lo"
+        }
+        if {[$inst isDoNotTouch]} {
+          fail "$name is dont_touch, so the clock tree would stop at it"
+        }
       }
       set net [[$inst findITerm SE] getNet]
       if {$net eq "NULL" || ![dict exists $enable_nets $net]} {
         fail "$name SE is on [net_name $net], which does not come from scan_en through buffers"
-      }
-      if {[$inst isDoNotTouch]} {
-        fail "$name is dont_touch, so the clock tree would stop at it"
       }
 
       # Judge CLK on the clock port, or as a sink of the clock tree
@@ -481,17 +714,22 @@ if {[catch {
       lassign [dict get $chain_of $name] k position next
       set net [[$inst findITerm QN] getNet]
       set reached [expr {$net eq "NULL" ? {} : [leaf_loads $net]}]
-      if {$next eq "" || [llength $reached] != 1 || [lindex $reached 0] ne $next} {
+      if {$is_used} {
+        if {$next eq "" || $next ni $reached} {
+          fail "$name QN (chain $k, stage $position) no longer reaches the next stage of its chain"
+        }
+      } elseif {$next eq "" || [llength $reached] != 1 || [lindex $reached 0] ne $next} {
         fail "$name QN (chain $k, stage $position) reaches [join [lmap term $reached { term_name $term }] {, }],\
           not only the next stage of its chain"
       }
     }
     if {$failures == $before} {
       set clock_text "CLK on clk"
-      if {$stage eq "final"} {
+      if {$stage eq "final" && [llength $levels]} {
         set clock_text "CLK on leaves [tcl::mathfunc::min {*}$levels] to [tcl::mathfunc::max {*}$levels] levels below clk"
       }
-      puts "  ok    $prefix: $flops flops with D tied, SE on scan_en, $clock_text, on chains, not dont_touch"
+      set used_text [expr {$used ? "; $used used, with SE, CLK and chain as the others" : ""}]
+      puts "  ok    $prefix: $flops flops with D tied, SE on scan_en, $clock_text, on chains, not dont_touch$used_text"
     }
   }
 

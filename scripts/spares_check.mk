@@ -5,7 +5,7 @@ SPARES_CHECK_TOOL   = $(LAYOUT_TOOL) -exit -no_init -threads 1
 SPARES_CHECK_SCRIPT = $(LAYOUT_ROOT)/scripts/check_spares.tcl
 SPARES_CASES       := $(LAYOUT_ROOT)/tests/cases
 
-.PHONY: spares-check-placed spares-check spares-check-cases
+.PHONY: spares-check-placed spares-check spares-check-cases spares-check-change spares-check-change-cases
 
 # None of these targets builds the layout, so each one stops on a missing database.
 define spares_need
@@ -13,10 +13,11 @@ define spares_need
 	@mkdir -p $(SPARES_CHECK_WORK)
 endef
 
-# Run the check on a database at a stage and require a pass
+# Run the check on a database at a stage, with a change's list if one is given, and require a pass
 # The log keeps every line, and the group-by-group passes are left off the screen.
+# The list is always set, empty for the base, so that a list in the caller's environment cannot reach a base check.
 define spares_check_pass
-	SPARE_DB=$(1) SPARE_STAGE=$(2) $(SPARES_CHECK_TOOL) $(SPARES_CHECK_SCRIPT) > $(3) 2>&1; \
+	SPARE_DB=$(1) SPARE_STAGE=$(2) SPARE_CHANGE_LIST=$(4) $(SPARES_CHECK_TOOL) $(SPARES_CHECK_SCRIPT) > $(3) 2>&1; \
 	  status=$$?; sed -n '/^Inputs$$/,$$p' $(3) | grep -vE '^  ok    (group [0-9]+ |spare_g)'; \
 	  [ $$status -eq 0 ] && grep -q '^SPARE CHECK PASS$$' $(3) || { echo "spares-check: failed, see $(3)"; exit 1; }
 endef
@@ -28,13 +29,26 @@ define spares_case
 	  $(SPARES_CHECK_TOOL) $(SPARES_CASES)/$(1).tcl > $(SPARES_CHECK_WORK)/$(1)_case.log 2>&1 \
 	  && test -s $(SPARES_CHECK_WORK)/$(1).odb || { tail -20 $(SPARES_CHECK_WORK)/$(1)_case.log; exit 1; }
 	grep '^Damaged: ' $(SPARES_CHECK_WORK)/$(1)_case.log
-	SPARE_DB=$(SPARES_CHECK_WORK)/$(1).odb SPARE_STAGE=placed $(SPARES_CHECK_TOOL) $(SPARES_CHECK_SCRIPT) \
+	SPARE_DB=$(SPARES_CHECK_WORK)/$(1).odb SPARE_STAGE=placed SPARE_CHANGE_LIST= $(SPARES_CHECK_TOOL) $(SPARES_CHECK_SCRIPT) \
 	  > $(SPARES_CHECK_WORK)/$(1).log 2>&1; \
 	  status=$$?; grep -E '^(  FAIL|SPARE CHECK)' $(SPARES_CHECK_WORK)/$(1).log; \
 	  [ $$status -ne 0 ] && grep -qE '^SPARE CHECK FAIL: [0-9]+ failures$$' $(SPARES_CHECK_WORK)/$(1).log \
 	  && grep -q '^  FAIL  $(2)' $(SPARES_CHECK_WORK)/$(1).log \
 	  || { echo "spares-check-cases: the check did not refuse $(1), see $(SPARES_CHECK_WORK)/$(1).log"; exit 1; }
 	@echo "spares-check-cases: the check refused $(1)"
+endef
+
+# Check a final database against a change's list and require every given failure line
+# The expected lines are separated by a bar and must not hold a comma.
+define spares_change_refused
+	SPARE_DB=$(2) SPARE_STAGE=$(SPARES_CHANGE_STAGE) SPARE_CHANGE_LIST=$(SPARES_CASES)/$(1).csv $(SPARES_CHECK_TOOL) $(SPARES_CHECK_SCRIPT) \
+	  > $(SPARES_CHANGE_WORK)/$(1).log 2>&1; \
+	  status=$$?; grep -E '^(  FAIL|SPARE CHECK)' $(SPARES_CHANGE_WORK)/$(1).log; \
+	  [ $$status -ne 0 ] && grep -qE '^SPARE CHECK FAIL: [0-9]+ failures$$' $(SPARES_CHANGE_WORK)/$(1).log \
+	  && echo '$(3)' | tr '|' '\n' | while read -r line; do \
+	    grep -qF -- "  FAIL  $$line" $(SPARES_CHANGE_WORK)/$(1).log || { echo "missing: $$line"; exit 1; }; done \
+	  || { echo "spares-check-change-cases: the check did not refuse $(1), see $(SPARES_CHANGE_WORK)/$(1).log"; exit 1; }
+	@echo "spares-check-change-cases: the check refused $(1)"
 endef
 
 # Placed layout, before the clock tree
@@ -53,4 +67,41 @@ spares-check-cases:
 	$(call spares_check_pass,$(SPARES_RESULTS)/3_place.odb,placed,$(SPARES_CHECK_WORK)/spares_case_clean.log)
 	$(call spares_case,spare_output_loaded,spare_g05_nand2_0 output Y is loaded by )
 	$(call spares_case,spare_group_missing,group 11 is missing$$)
+	$(call spares_case,spare_tie_net_free,net spare_g03_tie_lo is not dont_touch$$)
 	@echo "spares-check-cases: passed"
+
+# A metal-only change's final layout against its list of used spares
+SPARES_CHANGE_DB   ?=
+SPARES_CHANGE_LIST ?=
+spares-check-change:
+	@test -n "$(SPARES_CHANGE_DB)" -a -n "$(SPARES_CHANGE_LIST)" \
+	  || { echo "spares-check-change: set SPARES_CHANGE_DB and SPARES_CHANGE_LIST"; exit 1; }
+	@test -s $(SPARES_CHANGE_LIST) || { echo "spares-check-change: $(SPARES_CHANGE_LIST) is missing"; exit 1; }
+	@test -s $(SPARES_CHANGE_DB) || { echo "spares-check-change: $(SPARES_CHANGE_DB) is missing"; exit 1; }
+	@mkdir -p $(SPARES_CHECK_WORK)
+	$(call spares_check_pass,$(SPARES_CHANGE_DB),final,$(SPARES_CHECK_WORK)/spares_change.log,$(SPARES_CHANGE_LIST))
+
+# Lists of used spares on the base's layout and on a copy with the spares connected
+# The base leaves every spare tied, so a list that names one must fail. The copy takes the listed spares into use,
+# so it must pass with its own list and fail with a wrong net or with lines that do not parse. The refusals read
+# connections only, so they run on the placed layout, which continuous integration builds. The pass needs the routed
+# layout, because the case list gives its flop's clock leaf and chain nets: SPARES_CHANGE_STAGE=final runs it too.
+SPARES_CHANGE_WORK  := $(SPARES_CHECK_WORK)/change
+SPARES_CONNECTED     = $(SPARES_CHANGE_WORK)/spare_change_connected.odb
+SPARES_CHANGE_STAGE ?= placed
+SPARES_CHANGE_BASE   = $(SPARES_RESULTS)/$(if $(filter final,$(SPARES_CHANGE_STAGE)),6_final,3_place).odb
+
+spares-check-change-cases:
+	$(call spares_need,$(SPARES_CHANGE_BASE),$(if $(filter final,$(SPARES_CHANGE_STAGE)),spares-gds,spares-place))
+	@mkdir -p $(SPARES_CHANGE_WORK)
+	$(call spares_change_refused,spare_listed_but_tied,$(SPARES_CHANGE_BASE),spare_g12_or2 is listed as used but still tied)
+	rm -f $(SPARES_CONNECTED)
+	SPARE_CASE_DB=$(SPARES_CHANGE_BASE) SPARE_CASE_OUT=$(SPARES_CONNECTED) \
+	  SPARE_CASE_LIST=$(SPARES_CASES)/spare_change_connected.csv $(SPARES_CHECK_TOOL) $(SPARES_CASES)/spare_change_connected.tcl \
+	  > $(SPARES_CHANGE_WORK)/spare_change_connected_case.log 2>&1 \
+	  && test -s $(SPARES_CONNECTED) || { tail -20 $(SPARES_CHANGE_WORK)/spare_change_connected_case.log; exit 1; }
+	grep '^Connected: ' $(SPARES_CHANGE_WORK)/spare_change_connected_case.log
+	$(call spares_change_refused,spare_change_wrong_net,$(SPARES_CONNECTED),spare_g07_and2 pin B is on net eco2_index_high_zero)
+	$(call spares_change_refused,spare_change_malformed,$(SPARES_CONNECTED),change list line 9 has 4 fields|change list line 10 names spare_g07_nand3|change list line 11: spare_g07_and4 (AND4x1_ASAP7_75t_R) has no pin E)
+	$(if $(filter final,$(SPARES_CHANGE_STAGE)),$(call spares_check_pass,$(SPARES_CONNECTED),final,$(SPARES_CHANGE_WORK)/spare_change_connected.log,$(SPARES_CASES)/spare_change_connected.csv),@echo "spares-check-change-cases: not run here: the connected copy's pass, whose list names the routed layout's clock and chain nets; SPARES_CHANGE_STAGE=final runs it")
+	@echo "spares-check-change-cases: passed"
