@@ -131,14 +131,18 @@ grade-ci: views eco1-sources
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design --out build/signoff/grade-ci -j 8
 
 # Static drop before routing, from the placed layout and an earlier layout's power by unit
-# GRID_POWER names the instance power table of a sign-off run, release 1.1's by default.
+# GRID_POWER names the instance power table of a sign-off run, release 1.1's by default. Its clock tree's power is
+# put on the clock pins by their capacitance, which the typical sequential libraries and the macro's Liberty give.
 GRID_POWER ?= $(LAYOUT_ROOT)/build/signoff/orpine_sf_eco1/power/instances.tsv
 GRID_STAGE ?= 3_place
+GRID_LIBERTY ?= $(foreach flavor,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavor)_TT_nldm_220123.lib) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+GRID_REPORT = grep -E '^(Bumps|Power|Layout|Clock|Drop|ERROR|GRID)' grid.log
 grade-grid-estimate: $(GRADE_NETLIST)
 	$(GRADE_MAKE) $(GRADE_RESULTS)/$(GRID_STAGE).odb
 	@test -s $(GRID_POWER) || { echo "grid: no power table $(GRID_POWER); run release 1.1's sign-off first"; exit 1; }
 	mkdir -p $(GRADE_ROOT)/grid
 	cd $(GRADE_ROOT)/grid && GRID_ODB=$(GRADE_RESULTS)/$(GRID_STAGE).odb GRID_POWER=$(GRID_POWER) GRID_OUT=. \
-	  GRID_CONFIG=$(LAYOUT_ROOT)/$(GRADE_SIGNOFF_CONFIG) \
+	  GRID_CONFIG=$(LAYOUT_ROOT)/$(GRADE_SIGNOFF_CONFIG) GRID_LIBERTY="$(GRID_LIBERTY)" \
 	  $(LAYOUT_TOOL) -exit -no_init -threads 4 $(LAYOUT_ROOT)/scripts/grid_early.tcl > grid.log 2>&1; \
-	  status=$$?; grep -E '^(Bumps|Power|Drop|ERROR|GRID)' grid.log; [ $$status -eq 0 ] && grep -q '^GRID ESTIMATE PASS' grid.log
+	  status=$$?; $(GRID_REPORT); [ $$status -eq 0 ] && grep -q '^GRID ESTIMATE PASS' grid.log

@@ -117,7 +117,7 @@ spares-handoff-text: spares-gds
 spares-handoff-refresh: spares-gds
 	$(SPARES_HANDOFF_MAKE) handoff-refresh
 
-# Static drop before routing, from the placed layout and release 1.2's power by unit
+# Static drop before routing, from the placed layout and release 1.2's power by unit and its clock tree's by clock pin
 # The screen runs on the placed database and must come before the base is routed, so it builds no later stage.
 # Release 1.2's table is already at the grade's clock, so it is not scaled.
 SPARES_GRID_POWER ?= $(LAYOUT_ROOT)/build/signoff/orpine_sf_1100mhz/power/instances.tsv
@@ -128,7 +128,7 @@ spares-grid-estimate: $(GRADE_NETLIST)
 	  ls -l --time-style=+%F.%T $(SPARES_RESULTS)/3_place.odb $(SPARES_RESULTS)/5_1_grt.odb; fi
 	mkdir -p $(SPARES_ROOT)/grid
 	cd $(SPARES_ROOT)/grid && GRID_ODB=$(SPARES_RESULTS)/3_place.odb GRID_POWER=$(SPARES_GRID_POWER) GRID_CLOCK_SCALE=1.0 GRID_OUT=. \
-	  GRID_CONFIG=$(LAYOUT_ROOT)/$(SPARES_SIGNOFF_CONFIG) \
+	  GRID_CONFIG=$(LAYOUT_ROOT)/$(SPARES_SIGNOFF_CONFIG) GRID_LIBERTY="$(GRID_LIBERTY)" \
 	  $(LAYOUT_TOOL) -exit -no_init -threads 4 $(LAYOUT_ROOT)/scripts/grid_early.tcl > grid.log 2>&1; \
-	  status=$$?; grep -E '^(Bumps|Power|Drop|ERROR|GRID)' grid.log; [ $$status -eq 0 ] && grep -q '^GRID ESTIMATE PASS' grid.log
+	  status=$$?; $(GRID_REPORT); [ $$status -eq 0 ] && grep -q '^GRID ESTIMATE PASS' grid.log
 	@date -u +'grid: screened at %F %T UTC' | tee $(SPARES_ROOT)/grid/screened.txt
