@@ -128,7 +128,7 @@ derate, so those figures are estimates.
    * - Port-register skew, sign-off's figure
      - 8.9 ps
      - 13.3 ps
-   * - Clock latency, SS / TT / FF (ps)
+   * - Mean clock arrival at the port registers, SS / TT / FF (ps)
      - 258.6 / 181.8 / 138.9
      - 257.8 / 182.2 / 139.8
    * - Clock skew at all registers, sign-off
@@ -189,6 +189,18 @@ power and 6.5% to 7.3% of the cells' power that it gave were the macros'. The
 release 1.1 column reads the table of signoff-11, which timed and measured
 release 1.1's unchanged layout from the release 1.2 checkout and gave the same
 31.46 mW.
+
+The clock arrival row is sign-off's mean clock arrival over the port
+registers (416 in release 1.2, 413 in release 1.1), which its clocks check
+gives with each corner's port-skew item (``port_skew/func/TT/clk`` and so on)
+and as the figures ``clock_arrival_clk_func_SS_ns``, ``_TT_ns`` and
+``_FF_ns``, which are not among the recorded figures. Signoff-10's report is
+not kept, because every run empties its folder, so release 1.2's figures were
+read again from the report of signoff-14, which signed off the same layout
+(DEF 0dadf0f3c1e6) from the release 1.3 checkout: 0.25784, 0.18217 and
+0.13980 ns, the same in every mode. The TT figure, 182.2 ps, therefore
+stands. The release 1.1 column is the same figure of the release 1.1
+configuration, which signoff-16 gives again on the unchanged layout.
 
 The cell counts by threshold voltage, buffers and delay cells are from
 ``scripts/cell_count.py`` on each final netlist; its delay-cell count was
