@@ -210,9 +210,8 @@ set reset_n [[output_iterm [instance u_reset_select.u_select]] getNet]
 
 # The request decode of the configuration registers
 # The read strobe is a request on any channel that is not a write: no s4_config set, or s4_opcode[0] clear, blocks it.
-# Synthesis keeps the four-channel AND of the s4_config QNs as one gate, and the AND of index bits 34 and 35 clear.
+# Synthesis keeps the four-channel AND of the s4_config QNs as one gate.
 set no_request [gate_output AND4* $config_qn]
-set index_34_35_zero [gate_output AND2* [list $index_qn(34) $index_qn(35)]]
 
 # The port filters' branch of the filter enable
 # Its QN feeds the read mux, one scan input, and one buffer whose tree reaches the port filters' response registers.
@@ -246,8 +245,8 @@ set port_branch [lindex $port_branch 0]
 #                                          with the reset
 # ports     = filter_en & ~flag            INV, then OR2 on the QN branch that feeds the port filters' buffer
 # bit 16    = old D | ~rst & flag & read & index == 1
-#             NOR2 (index bit 32 set and the flag), AND4 (bits 33 to 37 clear), NOR2 (read strobe), AND4 with the
-#             group's TIEHI on its fourth input, and the LVT AO21 as the last gate, which takes the reset and the old
+#             NOR2 (index bit 32 set and the flag), AND4 (bits 33 to 35 and 37 clear), NOR2 (read strobe), AND4
+#             of these three with bit 36 clear, and the LVT AO21 as the last gate, which takes the reset and the old
 #             D; the old D carries bit 16's other read values and already holds the reset and the read strobe, so
 #             its paths, the reset's among them, gain one gate
 set g12_reset [nearest_copy $reset_n 1 [instance spare_g12_nor2_0] 4]
@@ -269,20 +268,18 @@ set change [list \
      [list A [$filter_en_qn getName] B eco2_overrun Y eco2_filter_en_ports_n]] \
   [list spare_g12_nor2_1 nor2 "fill_overrun and index bit 32 set" \
      [list A [$index_qn(32) getName] B [$flag_qn getName] Y eco2_status_overrun]] \
-  [list spare_g12_and4 and4 "index bits 33 to 37 clear" \
-     [list A [$index_qn(33) getName] B [$index_qn(36) getName] C [$index_qn(37) getName] \
-        D [$index_34_35_zero getName] Y eco2_index_high_zero]] \
+  [list spare_g12_and4 and4 "index bits 33 to 35 and 37 clear" \
+     [list A [$index_qn(33) getName] B [$index_qn(34) getName] C [$index_qn(35) getName] \
+        D [$index_qn(37) getName] Y eco2_index_high_zero]] \
   [list spare_g07_nor2_0 nor2 "read strobe" [list A [$opcode0_near getName] B [$no_request getName] Y eco2_read]] \
   [list spare_g07_and4 and4 "STATUS read while fill_overrun is set" \
-     [list A eco2_read B eco2_status_overrun C eco2_index_high_zero D spare_g07_tie_hi Y eco2_status_term]] \
+     [list A eco2_read B eco2_status_overrun C eco2_index_high_zero D [$index_qn(36) getName] Y eco2_status_term]] \
   [list spare_g07_ao21 ao21 "cfg_data bit 16 next state; the reset and the old value enter here" \
      [list A1 eco2_status_term A2 [$g07_reset_n getName] B [$cfg16_d getName] Y eco2_cfg_data16_d]] \
 ]
 
-# Pins that leave a functional net: the port branch's buffer and the bit 16 register's D; and the group's TIEHI,
-# which the specification leaves open until a change needs a 1, on the group's high tie net
+# Pins that leave a functional net: the port branch's buffer and the bit 16 register's D
 set moves [list \
-  [list spare_g07_tiehi H spare_g07_tie_hi] \
   [list [[$port_branch getInst] getName] [[$port_branch getMTerm] getName] eco2_filter_en_ports_n] \
   [list [$cfg16 getName] D eco2_cfg_data16_d] \
 ]
@@ -352,7 +349,7 @@ proc net_named {name} {
   global block
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    if {![string match eco2_* $name] && ![regexp {^spare_g[0-9]+_tie_hi$} $name]} {
+    if {![string match eco2_* $name]} {
       error "ECO2: no net $name"
     }
     set net [odb::dbNet_create $block $name]
