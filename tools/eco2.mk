@@ -64,9 +64,11 @@ ECO2_OUT      := $(ECO2_ROOT)/edit
 ECO2_SIGNOFF  := $(LAYOUT_ROOT)/build/signoff/orpine_sf_1100mhz_eco2
 ECO2_HANDOFF  := $(ECO2_ROOT)/handoff
 ECO2_BASE_SPARES := $(LAYOUT_ROOT)/handoff/1100mhz_spares/orpine_sf_spares.csv
-# Layers on which the changed nets are routed
+# Layers on which the changed nets are routed, and the layers that the change may alter: a net that gains or loses
+# a pin is routed again whole, and the old wiring of those it touches reaches M6
 ECO2_BOTTOM_LAYER ?= M2
 ECO2_TOP_LAYER    ?= M4
+ECO2_CHANGE_LAYERS = V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
 ECO2_THREADS      ?= 4
 
 ECO2_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -86,7 +88,7 @@ $(ECO2_OUT)/eco2_edited.def: $(SPARES_RESULTS)/6_final.def $(call content,$(ECO2
 	mkdir -p $(ECO2_OUT) $(ECO2_LOGS)
 	rm -f $@ $(ECO2_OUT)/changed_nets.txt
 	$(ECO2_ORFS) run RUN_SCRIPT=$(ECO2_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco2_edit \
-	  ECO_INPUT=$(SPARES_RESULTS)/6_final.odb > /dev/null
+	  ECO_INPUT=$(SPARES_RESULTS)/6_final.odb ECO2_CHANGE_LAYERS='$(ECO2_CHANGE_LAYERS)' > /dev/null
 	@grep -E '^(ECO2|Error|\[ERROR)' $(ECO2_LOGS)/eco2_edit.log | grep -vE '^ECO2: (new net|.*/[A-Z0-9]+ .* -> )' || true
 	@test -s $@ || { echo "ECO 2 wrote no edited layout, see $(ECO2_LOGS)/eco2_edit.log"; exit 1; }
 
@@ -133,3 +135,45 @@ eco2-gds: $(ECO2_RESULTS)/6_final.gds
 eco2-final-netlist: $(ECO2_RESULTS)/6_final.def
 	$(ECO2_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_6_final \
 	  NETLIST_STAGE=6_final
+
+# Own checks on the ECO layout
+# The spare check takes the change's list; the four-state reset run uses the patched bench at the grade's period.
+ECO2_CHECK_VARS = CHECK_RESULTS=$(ECO2_RESULTS) CHECK_WORK=$(ECO2_ROOT)/checks CHECK_IR=$(ECO2_SIGNOFF)/ir \
+  CHECK_PARASITICS=$(ECO2_SIGNOFF)/parasitics CHECK_CONFIG=$(SPARES_CONFIG) CHECK_SDC=$(GRADE_SDC) \
+  SIM_NETLIST=$(ECO2_RESULTS)/6_final.v SIM_NETLIST_BUILD=$(ECO2_ROOT)/tb/netlist SIM_BENCH="$(ECO2_BENCH)" \
+  SIM_PERIOD=0.909 SPARES_CHECK_WORK=$(ECO2_ROOT)/checks SPARES_CHANGE_DB=$(ECO2_RESULTS)/6_final.odb \
+  SPARES_CHANGE_LIST=$(ECO2_LIST)
+ECO2_CHECKS = spares-check-change floorplan-final scan-shift sim-four-state-netlist clock-skew ir-map slvt-share
+
+.PHONY: eco2-checks eco2-signoff eco2-handoff eco2-handoff-text eco2-handoff-refresh eco2-signoff-timing eco2-probes
+
+eco2-checks: eco2-sources eco2-final-netlist
+	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) $(ECO2_CHECKS)
+
+# Sign-off of the ECO, then the own checks on the same layout
+# The frozen check starts from release 1.3's final layout, so the base is built first.
+eco2-signoff: views eco2-synth eco2-gds eco2-final-netlist eco2-handoff-text
+	SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_WORK=$(ECO2_ROOT)/checks SIGNOFF_CHECKS="$(ECO2_CHECKS)" \
+	  SIGNOFF_CHECK_VARS='$(ECO2_CHECK_VARS)' bash scripts/sign_off.sh -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Slack, electrical and frozen checks between layouts
+eco2-signoff-timing: views eco2-gds
+	signoff run $(ECO2_CONFIG) --only slack,electrical,frozen,goals --out build/signoff/eco2-timing -j 8
+
+# Hand-off views of release 1.4: those of the base, with the list of used spares, the free ones, and the masks
+# that change against release 1.3's GDS
+# The layout is made by the targets above, so the hand-off's own make takes it as it is.
+ECO2_HANDOFF_MAKE = $(MAKE) --no-print-directory -o $(ECO2_RESULTS)/6_final.def -o $(ECO2_RESULTS)/6_final.gds \
+  -o $(ECO2_RESULTS)/5_route.odb LAYOUT_CONFIG=$(SPARES_CONFIG) LAYOUT_WORK=$(ECO2_WORK) \
+  LAYOUT_NETLIST=$(GRADE_NETLIST) LAYOUT_SDC=$(GRADE_SDC) HANDOFF=$(ECO2_HANDOFF) HANDOFF_SIGNOFF=$(ECO2_SIGNOFF) \
+  HANDOFF_SDC_IN=$(GRADE_SDC) HANDOFF_PERIOD=909 HANDOFF_CHANGE_LIST=$(ECO2_LIST) \
+  HANDOFF_MASK_BASE=$(SPARES_RESULTS)/6_final.gds HANDOFF_COMMITTED=$(LAYOUT_ROOT)/handoff/1100mhz_eco2
+
+eco2-handoff: eco2-gds eco2-final-netlist spares-gds
+	$(ECO2_HANDOFF_MAKE) handoff
+
+eco2-handoff-text: eco2-gds spares-gds
+	$(ECO2_HANDOFF_MAKE) handoff-text
+
+eco2-handoff-refresh: eco2-gds spares-gds
+	$(ECO2_HANDOFF_MAKE) handoff-refresh

@@ -54,12 +54,25 @@ HANDOFF_PINS     := $(HANDOFF_DIR)/orpine_sf_pins.csv
 HANDOFF_WITH_SPARES ?=
 HANDOFF_SPARES   := $(if $(HANDOFF_WITH_SPARES),$(HANDOFF_DIR)/orpine_sf_spares.csv)
 HANDOFF_SPARES_VIEW = --view 'spare cells' 'make handoff, scripts/handoff_spares.tcl' $(HANDOFF_SPARES) $(HANDOFF_ODB)
+# List of the spares that a metal-only change takes, the free spares by group and kind, and the masks that change
+# against the layout that the change started from, only for such a change
+HANDOFF_CHANGE_LIST ?=
+HANDOFF_MASK_BASE   ?=
+HANDOFF_MASK_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+# a Python with the klayout module
+HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_USED     := $(if $(HANDOFF_CHANGE_LIST),$(HANDOFF_DIR)/orpine_sf_spares_used.csv $(HANDOFF_DIR)/orpine_sf_spares_free.csv)
+HANDOFF_MASKS    := $(if $(HANDOFF_MASK_BASE),$(HANDOFF_DIR)/orpine_sf_masks.csv)
+HANDOFF_USED_VIEW = --view 'used spares' 'make handoff, scripts/handoff_spares_used.tcl' \
+  $(HANDOFF_DIR)/orpine_sf_spares_used.csv $(HANDOFF_ODB) \
+  --view 'free spares' 'make handoff, scripts/handoff_spares_used.tcl' $(HANDOFF_DIR)/orpine_sf_spares_free.csv $(HANDOFF_ODB)
+HANDOFF_MASKS_VIEW = --view 'masks that change' 'make handoff, scripts/mask_diff.py' $(HANDOFF_MASKS) $(HANDOFF_GDS)
 HANDOFF_IR_MAP   := $(HANDOFF_DIR)/ir_map
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 
 # Small text views, committed in handoff/ and compared by the sign-off with the ones built here
 HANDOFF_COMMITTED := $(HANDOFF_ROOT)/handoff
-HANDOFF_TEXT      := $(HANDOFF_LEF) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_SPARES)
+HANDOFF_TEXT      := $(HANDOFF_LEF) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_SPARES) $(HANDOFF_USED) $(HANDOFF_MASKS)
 
 .PHONY: handoff handoff-views handoff-text handoff-check handoff-manifest handoff-refresh lef netlist spef sdc liberty \
   pin-order pin-order-case ir-map-handoff
@@ -71,7 +84,7 @@ handoff: handoff-views
 	$(HANDOFF_MANIFEST_COMMAND)
 
 handoff-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_LIBS) \
-  $(HANDOFF_PINS) $(HANDOFF_SPARES) $(HANDOFF_IR_MAP)/drop.txt
+  $(HANDOFF_PINS) $(HANDOFF_SPARES) $(HANDOFF_USED) $(HANDOFF_MASKS) $(HANDOFF_IR_MAP)/drop.txt
 handoff-text: $(HANDOFF_TEXT)
 lef: $(HANDOFF_LEF)
 netlist: $(HANDOFF_NETLIST)
@@ -142,6 +155,25 @@ $(HANDOFF_DIR)/orpine_sf_spares.csv: $(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/handof
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPARES=$@.part $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_spares.tcl \
 	  > $(HANDOFF_WORK)/spares.log 2>&1 || { tail -20 $(HANDOFF_WORK)/spares.log; exit 1; }
 	grep '^Spares: ' $(HANDOFF_WORK)/spares.log
+	mv $@.part $@
+
+# Spares that a change takes, as the layout connects them, and the free ones by group and kind
+$(HANDOFF_DIR)/orpine_sf_spares_free.csv: $(HANDOFF_DIR)/orpine_sf_spares_used.csv ;
+$(HANDOFF_DIR)/orpine_sf_spares_used.csv: $(HANDOFF_LAYOUT) $(HANDOFF_CHANGE_LIST) $(HANDOFF_SCRIPTS)/handoff_spares_used.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_ODB=$(HANDOFF_ODB) SPARE_CHANGE_LIST=$(HANDOFF_CHANGE_LIST) HANDOFF_SPARES_USED=$@.part \
+	  HANDOFF_SPARES_FREE=$(HANDOFF_DIR)/orpine_sf_spares_free.csv.part \
+	  $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/handoff_spares_used.tcl > $(HANDOFF_WORK)/spares_used.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/spares_used.log; exit 1; }
+	mv $(HANDOFF_DIR)/orpine_sf_spares_free.csv.part $(HANDOFF_DIR)/orpine_sf_spares_free.csv
+	mv $@.part $@
+
+# Masks that change: each layer of the GDS against the start layout's
+$(HANDOFF_DIR)/orpine_sf_masks.csv: $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_MASK_BASE) $(HANDOFF_SCRIPTS)/mask_diff.py
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(HANDOFF_KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/mask_diff.py $(HANDOFF_MASK_BASE) $(LAYOUT_RESULTS)/6_final.gds \
+	  $(HANDOFF_MASK_LAYERS) $@.part > $(HANDOFF_WORK)/masks.log 2>&1 || { tail -20 $(HANDOFF_WORK)/masks.log; exit 1; }
+	tail -1 $(HANDOFF_WORK)/masks.log
 	mv $@.part $@
 
 # Netlist without taps and fill
@@ -235,6 +267,8 @@ HANDOFF_MANIFEST_COMMAND = python3 $(HANDOFF_SCRIPTS)/handoff_manifest.py --out 
     $(HANDOFF_DIR)/orpine_sf_$(corner).lib $(HANDOFF_ODB)) \
   --view 'pin order' 'make pin-order, scripts/handoff_pins.tcl' $(HANDOFF_PINS) $(HANDOFF_ODB) \
   $(if $(HANDOFF_SPARES),$(HANDOFF_SPARES_VIEW)) \
+  $(if $(HANDOFF_USED),$(HANDOFF_USED_VIEW)) \
+  $(if $(HANDOFF_MASKS),$(HANDOFF_MASKS_VIEW)) \
   $(foreach file,drop.txt regions.csv VDD.png VSS.png,--view 'IR map' 'make ir-map-handoff, scripts/ir_map.py' \
     $(HANDOFF_IR_MAP)/$(file) $(HANDOFF_IR))
 
