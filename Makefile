@@ -17,6 +17,7 @@ include tools/grade.mk
 include tools/spares.mk
 include tools/eco2.mk
 include scripts/spares_check.mk
+include scripts/eco_paths.mk
 include scripts/checks.mk
 include formal/formal.mk
 

@@ -26,6 +26,7 @@ declare -A names=(
   [ir-map]="IR map at 1.25 times peak"
   [slvt-share]="SLVT share"
   [spares-check]="spare cells, final"
+  [spares-check-change]="spare cells, with the change's list"
 )
 read -r -a targets <<< "${SIGNOFF_CHECKS:-layout-check floorplan-final scan-shift sim-four-state-netlist clock-skew ir-map slvt-share}"
 passed=0

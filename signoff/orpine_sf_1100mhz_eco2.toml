@@ -146,3 +146,29 @@ sources.VSS = [
   ["M9", 175.0, 68.0], ["M9", 175.0, 75.0], ["M9", 175.0, 82.0],
 ]
 
+
+# hand-off text views, built again from the ECO layout by make eco2-handoff-text; the abstract, constraints and pin
+# order equal release 1.3's, and the lists of used and free spares and the masks that change are the ECO's own
+[[rebuilt]]
+committed = "handoff/1100mhz_eco2/orpine_sf.lef"
+built = "build/eco2/handoff/orpine_sf.lef"
+
+[[rebuilt]]
+committed = "handoff/1100mhz_eco2/orpine_sf_*.sdc"
+built = "build/eco2/handoff/orpine_sf_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/1100mhz_eco2/orpine_sf_pins.csv"
+built = "build/eco2/handoff/orpine_sf_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/1100mhz_eco2/orpine_sf_spares_used.csv"
+built = "build/eco2/handoff/orpine_sf_spares_used.csv"
+
+[[rebuilt]]
+committed = "handoff/1100mhz_eco2/orpine_sf_spares_free.csv"
+built = "build/eco2/handoff/orpine_sf_spares_free.csv"
+
+[[rebuilt]]
+committed = "handoff/1100mhz_eco2/orpine_sf_masks.csv"
+built = "build/eco2/handoff/orpine_sf_masks.csv"

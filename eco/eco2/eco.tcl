@@ -210,8 +210,10 @@ set reset_n [[output_iterm [instance u_reset_select.u_select]] getNet]
 
 # The request decode of the configuration registers
 # The read strobe is a request on any channel that is not a write: no s4_config set, or s4_opcode[0] clear, blocks it.
-# Synthesis keeps the four-channel AND of the s4_config QNs as one gate.
+# Synthesis keeps the four-channel AND of the s4_config QNs as one gate, and the AND of index bits 34 and 35 clear,
+# whose net stays on M2 to M5; the QN nets of bits 34 and 35 reach M7, which the change leaves alone.
 set no_request [gate_output AND4* $config_qn]
+set index_34_35_zero [gate_output AND2* [list $index_qn(34) $index_qn(35)]]
 
 # The port filters' branch of the filter enable
 # Its QN feeds the read mux, one scan input, and one buffer whose tree reaches the port filters' response registers.
@@ -245,9 +247,9 @@ set port_branch [lindex $port_branch 0]
 #                                          with the reset
 # ports     = filter_en & ~flag            INV, then OR2 on the QN branch that feeds the port filters' buffer
 # bit 16    = old D | ~rst & flag & read & index == 1
-#             NOR2 (index bit 32 set and the flag), AND4 (bits 33 to 35 and 37 clear), NOR2 (read strobe), AND4
-#             of these three with bit 36 clear, and the LVT AO21 as the last gate, which takes the reset and the old
-#             D; the old D carries bit 16's other read values and already holds the reset and the read strobe, so
+#             NOR2 (index bit 32 set and the flag), AND4 (bits 33 to 37 clear), NOR2 (read strobe), AND4 of these
+#             three with the decode on two inputs, and the LVT AO21 as the last gate, which takes the reset and the
+#             old D; the old D carries bit 16's other read values and already holds the reset and the read strobe, so
 #             its paths, the reset's among them, gain one gate
 set g12_reset [nearest_copy $reset_n 1 [instance spare_g12_nor2_0] 4]
 set g07_reset_n [nearest_copy $reset_n 0 [instance spare_g07_ao21] 4]
@@ -268,12 +270,12 @@ set change [list \
      [list A [$filter_en_qn getName] B eco2_overrun Y eco2_filter_en_ports_n]] \
   [list spare_g12_nor2_1 nor2 "fill_overrun and index bit 32 set" \
      [list A [$index_qn(32) getName] B [$flag_qn getName] Y eco2_status_overrun]] \
-  [list spare_g12_and4 and4 "index bits 33 to 35 and 37 clear" \
-     [list A [$index_qn(33) getName] B [$index_qn(34) getName] C [$index_qn(35) getName] \
-        D [$index_qn(37) getName] Y eco2_index_high_zero]] \
+  [list spare_g12_and4 and4 "index bits 33 to 37 clear" \
+     [list A [$index_qn(33) getName] B [$index_qn(36) getName] C [$index_qn(37) getName] \
+        D [$index_34_35_zero getName] Y eco2_index_high_zero]] \
   [list spare_g07_nor2_0 nor2 "read strobe" [list A [$opcode0_near getName] B [$no_request getName] Y eco2_read]] \
   [list spare_g07_and4 and4 "STATUS read while fill_overrun is set" \
-     [list A eco2_read B eco2_status_overrun C eco2_index_high_zero D [$index_qn(36) getName] Y eco2_status_term]] \
+     [list A eco2_read B eco2_status_overrun C eco2_index_high_zero D eco2_index_high_zero Y eco2_status_term]] \
   [list spare_g07_ao21 ao21 "cfg_data bit 16 next state; the reset and the old value enter here" \
      [list A1 eco2_status_term A2 [$g07_reset_n getName] B [$cfg16_d getName] Y eco2_cfg_data16_d]] \
 ]
@@ -388,8 +390,56 @@ foreach item $moves {
   connect {*}$item
 }
 
+# Layers of a net's wiring: each wire's metal, and each via's two metals and the cut between them
+# The kit names the cut between Mn and Mn+1 Vn.
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      lappend layers $bottom [[$via getTopLayer] getName] [string map {M V} $bottom]
+    } else {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
 # Remove the wiring of every net that gained or lost a pin
+# Its old wiring goes from every layer that it used, so each must be one that the change may alter; M1 may only
+# carry the landing of a V1 via on a pin, never a wire of its own.
 set changed [lsort -unique $changed]
+set allowed $::env(ECO2_CHANGE_LAYERS)
+foreach name $changed {
+  set net [$block findNet $name]
+  set own_m1 0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M1"} {
+        incr own_m1
+      }
+    }
+  }
+  set outside [lmap layer [wire_layers $net] {expr {$layer in $allowed || $layer eq "M1" ? [continue] : $layer}}]
+  if {[llength $outside] || $own_m1} {
+    error "ECO2: net $name has wiring on [join $outside { }] [expr {$own_m1 ? "and $own_m1 M1 wires" : ""}], outside the layers that the change may alter: $allowed"
+  }
+}
 set stream [open [file join $out_dir changed_nets.txt] w]
 foreach name $changed {
   set net [$block findNet $name]

@@ -8,7 +8,7 @@ spare_g12_nor2_0,nor2,g12,fill_overrun reset at the last gate,A=eco2_overrun_hol
 spare_g12_inv_0,inv,g12,fill_overrun in true polarity,A=scan_chain_3_191 Y=eco2_overrun
 spare_g12_or2,or2,g12,port filters' enable; low while fill_overrun is set,A=_08041_ B=eco2_overrun Y=eco2_filter_en_ports_n
 spare_g12_nor2_1,nor2,g12,fill_overrun and index bit 32 set,A=_02751_ B=scan_chain_3_191 Y=eco2_status_overrun
-spare_g12_and4,and4,g12,index bits 33 to 35 and 37 clear,A=_02752_ B=_02753_ C=_02754_ D=_02756_ Y=eco2_index_high_zero
+spare_g12_and4,and4,g12,index bits 33 to 37 clear,A=_02752_ B=_02755_ C=_02756_ D=_12355_ Y=eco2_index_high_zero
 spare_g07_nor2_0,nor2,g07,read strobe,A=net507 B=_12343_ Y=eco2_read
-spare_g07_and4,and4,g07,STATUS read while fill_overrun is set,A=eco2_read B=eco2_status_overrun C=eco2_index_high_zero D=_02755_ Y=eco2_status_term
+spare_g07_and4,and4,g07,STATUS read while fill_overrun is set,A=eco2_read B=eco2_status_overrun C=eco2_index_high_zero D=eco2_index_high_zero Y=eco2_status_term
 spare_g07_ao21,ao21,g07,cfg_data bit 16 next state; the reset and the old value enter here,A1=eco2_status_term A2=net2766 B=_15832_ Y=eco2_cfg_data16_d
