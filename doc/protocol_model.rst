@@ -87,9 +87,13 @@ in that cycle: a snoop, a fill (line and way), ``fwd_ready``, an L1 eviction and
   and the drop rules;
 * the removal at the edge ending f+4, which wins the write port;
 * a forward queue of 2 entries, an output register and acceptance on ``fwd_ready``;
-* the stream unit with one register in each of two sets, affinity by leading matching bits, the update at the edge ending f+3,
-  the swap and ``stream_on``;
-* a wrap tracker of two slots, one for each L1 way;
+* the stream unit with one register in each of two sets, affinity by leading matching bits, the swap and ``stream_on``.
+  The update at the edge ending f+3 writes the line held in the fill address register, which is loaded from F1 whenever
+  F1 holds a fill;
+* a wrap tracker of two slots, one for each L1 way, and a slot count. The slot bit and the full count are read in cycle
+  f+2 and written at the edge ending f+3, and the count wraps past full as the counter does;
+* STATUS.fill_overrun, set at the edge that ends a cycle in which F1 and F2 both hold a fill, after which every snoop
+  passes;
 * an L1 of two ways, which installs a fill two cycles after it was presented (rule 2) and kills a line when a forward is
   accepted (rules 3 and 4);
 * the defeature bits, with ``stream_off`` taken into S3 together with ``stream_on`` in cycle s+2, and ``cache_off`` gating
@@ -97,8 +101,9 @@ in that cycle: a snoop, a fill (line and way), ``fwd_ready``, an L1 eviction and
   invalidate passed only because of ``cache_off`` is dropped. The stream unit, the wrap tracker and the snoop cache run
   the same whatever the bits are.
 
-Fills are at most every second cycle. The fabric sends a snoop only while fewer than 2 snoops are in S1 to S4, the queue and
-the output register together. The model starts from any L1 contents with every table empty and the stream filter off.
+Fills are at most every second cycle, except in the runs of the next section. The fabric sends a snoop only while fewer
+than 2 snoops are in S1 to S4, the queue and the output register together. The model starts from any L1 contents with
+every table empty and the stream filter off.
 
 Either defeature bit can change in any cycle, as software may write CTRL at any time, so the bits are inputs and the
 model holds no register for them. A bit is offered at 1 only in a cycle that reads it: ``stream_off`` while S2 holds a
@@ -114,7 +119,8 @@ Checks:
 * A filtered invalidate never concerns a line that the L1 holds, or will hold from a fill presented in or before the
   cycle of the decision (S4). The check is made after every forward accepted up to that cycle has been applied.
 * A line in the snoop cache is never held by the L1, except while a fill of that line is in F1 to F4.
-* While the stream filter is on, every L1 line whose fill has left F3 matches a valid register of one of the sets.
+* While the stream filter is on and STATUS.fill_overrun is 0, every L1 line whose fill has left F3 matches a valid
+  register of one of the sets.
 * A passed snoop never meets a full queue.
 
 Each proof source is checked in a run of its own, with two lines: the snoop cache with the stream unit off, and the stream
@@ -141,6 +147,96 @@ The model cannot tell in which cycle the decision reads a defeature bit. A bit o
 cycle, so a decision that reads ``cache_off`` in S3, or ``stream_off`` in S1 or S3, has exactly the behaviours of the
 right one. The read cycles are part of the register timing, which the testbench checks against the Orpine-SF
 specification, section Configuration.
+
+Fills in consecutive cycles
+---------------------------
+
+The agent must leave at least one cycle between fills, and the slice must stay safe when it does not. Two fills in
+consecutive cycles (f and f+1) meet in F1 and F2. The stream unit keeps one fill address register, so the update of the
+first fill at the edge ending f+3 writes the second fill's line into the register that the first fill's affinity chose,
+and the first line is lost. The wrap tracker reads a slot bit and the full count in F2 and writes them in F3, so the
+second fill does not see the first one's write. Two fills into one slot are counted twice, and when the count is full
+the wrap completes at the edges ending f+3 and f+4. The second swap leaves only the second line in the history set and
+empties the active set. Either way an L1 line is left in no stream register. The snoop caches lose nothing, because
+each fill's removal has its own write cycle (f+4 and f+5).
+
+The slice therefore sets STATUS.fill_overrun at the edge ending f+2, and from cycle f+3 every port passes every snoop
+until the next reset. The constants below select this behaviour. The two that follow the RTL structure default to the
+RTL, and with fills at least two cycles apart they give exactly the results of an update and a tracker access in F3
+alone. The earlier pipeline runs reach the same state counts as before these constants were added.
+
++------------------------+---------+--------------------------------------------------------------------------------+
+| Constant               | Default | Effect                                                                         |
++========================+=========+================================================================================+
+| ``CONSECUTIVE_FILLS``  | false   | The agent may present a fill in the cycle after another.                       |
++------------------------+---------+--------------------------------------------------------------------------------+
+| ``OVERRUN_SAME_WAY``   | false   | The second fill of such a pair may go into the way that the first is filling,  |
+|                        |         | which then never installs the first line.                                      |
++------------------------+---------+--------------------------------------------------------------------------------+
+| ``OVERRUN_FLAG``       | true    | STATUS.fill_overrun is set and passes every snoop from the next cycle.         |
++------------------------+---------+--------------------------------------------------------------------------------+
+| ``OVERRUN_DELAY``      | 0       | The flag is set this many cycles later than in the RTL.                        |
++------------------------+---------+--------------------------------------------------------------------------------+
+| ``ONE_FILL_ADDRESS``   | true    | The stream update uses the fill address register. With false, each fill's own  |
+|                        |         | line.                                                                          |
++------------------------+---------+--------------------------------------------------------------------------------+
+| ``TRACKER_READ_IN_F2`` | true    | The tracker is read in F2 and written in F3. With false, both in F3.           |
++------------------------+---------+--------------------------------------------------------------------------------+
+| ``CHECK_STREAM``       | true    | The stream register check is made.                                             |
++------------------------+---------+--------------------------------------------------------------------------------+
+
+The cycles of a pair are:
+
++--------------------------------------------------------------------+------------------------------------------+
+| Event                                                              | Cycle                                    |
++====================================================================+==========================================+
+| Fills at the pins                                                  | f and f+1                                |
++--------------------------------------------------------------------+------------------------------------------+
+| Fill address register loaded                                       | edges ending f+1 and f+2                 |
++--------------------------------------------------------------------+------------------------------------------+
+| Tracker read                                                       | f+2 and f+3                              |
++--------------------------------------------------------------------+------------------------------------------+
+| STATUS.fill_overrun set                                            | edge ending f+2                          |
++--------------------------------------------------------------------+------------------------------------------+
+| Stream update, tracker write and any swap                          | edges ending f+3 and f+4                 |
++--------------------------------------------------------------------+------------------------------------------+
+| Snoop cache removals                                               | edges ending f+4 and f+5                 |
++--------------------------------------------------------------------+------------------------------------------+
+| First decision (S4) with the flag at 1                             | f+3, snoop at the pins in f-1            |
++--------------------------------------------------------------------+------------------------------------------+
+| First decision that can read stream state written by the pair      | f+6, snoop in f+2 (S2 compare in f+4)    |
++--------------------------------------------------------------------+------------------------------------------+
+| First unsafe decision without the flag, double count (case 9)      | f+7, snoop in f+3                        |
++--------------------------------------------------------------------+------------------------------------------+
+| First unsafe decision without the flag, lost line (case 8)         | f+8, snoop in f+4                        |
++--------------------------------------------------------------------+------------------------------------------+
+
+The flag acts three cycles before any decision can read what the pair wrote. The run with ``OVERRUN_DELAY`` at 1
+passes for that reason, so the model does not show that the flag's edge is critical. The edge is still part of the
+register behaviour, which the testbench checks cycle by cycle. No later edge was run.
+
+Five runs cover the pair. The stream unit passes with the flag (``pipeline_overrun_flag_stream``), with the pair
+allowed into one way. The snoop cache passes with consecutive fills and without the flag
+(``pipeline_consecutive_fills_snoop_cache``), which shows that both removals land and that the dropped inserts are
+safe. Without the flag the stream unit fails with the filtered invalidate, once through the fill address register
+(``pipeline_overrun_lost_line``, case 8) and once through the tracker (``pipeline_overrun_double_count``, case 9). The
+second run sets ``ONE_FILL_ADDRESS`` to false so that only the tracker can lose a line. Its trace refills one line
+into one way twice, for which the fill address register gives the same result. Both failing runs turn the stream
+check off, so that they fail at the ports rather than on the register contents.
+
+Left out, in addition to the pipeline model's own list:
+
+* The affinity scores. The RTL scores a fill in F2 against the registers of that cycle and applies the choice in F3.
+  The model chooses in F3. With one register per set there is no choice to make, because a valid register is always
+  widened and an empty one is taken.
+* Reset. The model starts from reset once and never resets again, so it does not show the flag being cleared.
+* The stream unit and the tracker after the flag is set. The model holds them at their reset state, because no
+  decision reads them until the next reset. This only removes states, and the RTL keeps updating them.
+* The pair into one way in the snoop cache run. With ``OVERRUN_SAME_WAY`` set, that run took 4,085,378 states and
+  298 s, beside another run, which is too close to the limit.
+* A third fill in consecutive cycles. With two L1 ways and rule 1, a third fill can follow a pair only by replacing a
+  line that is being filled, which the model allows only for the second fill of a pair.
+* A tracker of more than two slots. The one-bit count wraps past full as the design's 10-bit count does.
 
 Decisions taken to write the models
 -----------------------------------
@@ -169,50 +265,70 @@ again.
 #. While a defeature bit is 1, only the decision ignores its proof. The stream registers take every fill and the snoop
    caches remove every refilled line, because a line refilled while the bit is 1 would otherwise be proven absent as
    soon as the bit is cleared (cases 6 and 7). The read cycle of a bit does not matter for safety.
+#. Fills in consecutive cycles are a fault of the agent, which the slice survives but does not repair. The stream
+   registers and the wrap tracker may then have lost a line, and only a reset rebuilds them, so STATUS.fill_overrun
+   holds until reset and passes every snoop (cases 8 and 9).
+#. An agent that breaks the fill spacing may also put the second fill into the way of the first. Rule 1 holds for
+   every other fill. This is the only way in which one slot gets two fills in consecutive cycles.
+#. The stream check is made only while the flag is 0, because after an overrun the stream registers are known to be
+   incomplete and only the pass-all keeps the responses safe.
 
 Results
 -------
 
-Runs of ``model/check.sh`` with 2 threads, final timing unless the run name says otherwise. The times are from several
-runs on a shared machine, some of them beside other checks. Two threads search in parallel, so the state count at which
-a failing run stops, and the counterexample that it finds first, can change from run to run.
+The figures below are from one run of ``model/check.sh``, the script that ``make model`` runs, on 2026-12-21 with 2
+threads per verifier and no other verifier on the machine. The time is the verifier's own, without generating and
+compiling it. Two threads search in parallel, so the state count at which a failing run stops, and the counterexample
+that it finds first, can change from run to run.
 
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| Run                                     | Result                          | States             | Time     |
-+=========================================+=================================+====================+==========+
-| messages_one_port                       | pass                            | 2,299,912          | 45-55 s  |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| messages_two_ports                      | pass                            | 3,463,474          | 76-100 s |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| messages_insert_when_queued             | fails as expected (case 1)      | about 500          | < 1 s    |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| messages_without_rule_3                 | fails as expected (case 4)      | about 11,000       | < 1 s    |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| messages_without_rule_4                 | fails as expected (case 5)      | about 1,000        | < 1 s    |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| pipeline_snoop_cache                    | pass                            | 1,230,684          | 83-87 s  |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| pipeline_stream                         | pass                            | 531,883            | 52-57 s  |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| pipeline_original_snoop_cache           | fails as expected (case 1 or 3) | about 50,000       | 1-2 s    |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| pipeline_original_stream                | fails as expected (case 2)      | about 110,000      | 4-6 s    |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| pipeline_no_pin_compare_snoop_cache     | fails as expected (case 3)      | 50,000 to 80,000   | 1-3 s    |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| pipeline_insert_when_queued             | fails as expected (case 1)      | 50,000 to 65,000   | 2-3 s    |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| pipeline_insert_when_queued_cache_check | fails as expected (case 1)      | about 7,000        | < 1 s    |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| pipeline_no_removal_while_cache_off     | fails as expected (case 6)      | 200,000 to 260,000 | 10-23 s  |
-+-----------------------------------------+---------------------------------+--------------------+----------+
-| pipeline_no_update_while_stream_off     | fails as expected (case 7)      | about 18,000       | < 1 s    |
-+-----------------------------------------+---------------------------------+--------------------+----------+
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| Run                                      | Result                            | States      | Time    | States/s  |
++==========================================+===================================+=============+=========+===========+
+| messages_one_port                        | pass                              | 2,299,912   | 33 s    | 70,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| messages_two_ports                       | pass                              | 3,463,474   | 72 s    | 48,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| messages_insert_when_queued              | fails as expected (case 1)        | 501         | < 1 s   |           |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| messages_without_rule_3                  | fails as expected (case 4)        | 11,586      | < 1 s   |           |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| messages_without_rule_4                  | fails as expected (case 5)        | 1,141       | < 1 s   |           |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_snoop_cache                     | pass                              | 1,230,684   | 74 s    | 17,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_stream                          | pass                              | 531,883     | 47 s    | 11,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_original_snoop_cache            | fails as expected (case 1 or 3)   | 55,341      | 3 s     | 18,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_original_stream                 | fails as expected (case 2)        | 113,933     | 6 s     | 19,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_no_pin_compare_snoop_cache      | fails as expected (case 3)        | 69,571      | 2 s     | 35,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_insert_when_queued              | fails as expected (case 1)        | 53,720      | 2 s     | 27,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_insert_when_queued_cache_check  | fails as expected (case 1)        | 7,072       | < 1 s   |           |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_no_removal_while_cache_off      | fails as expected (case 6)        | 208,237     | 10 s    | 21,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_no_update_while_stream_off      | fails as expected (case 7)        | 16,316      | < 1 s   |           |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_overrun_flag_stream             | pass                              | 807,822     | 77 s    | 10,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_consecutive_fills_snoop_cache   | pass                              | 1,985,454   | 131 s   | 15,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_overrun_flag_one_cycle_late     | pass                              | 1,039,642   | 106 s   | 10,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_overrun_lost_line               | fails as expected (case 8)        | 469,790     | 23 s    | 20,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
+| pipeline_overrun_double_count            | fails as expected (case 9)        | 854,421     | 46 s    | 19,000    |
++------------------------------------------+-----------------------------------+-------------+---------+-----------+
 
-The whole script takes about 7 minutes. The defeature bits cost the passing pipeline runs 14% more states in the snoop
-cache run and 3% in the stream run, and about 1.7 times the time, mostly for the extra rule instances. The final timing
-passes every check, the original timing fails in both models, and the pipeline model fails when either unit stops while
-its defeature bit is 1.
+The whole script took 13 minutes in that run. Fills in consecutive cycles cost the snoop cache run 61% more states
+(1,985,454 against 1,230,684) and the stream run with the flag 52% more (807,822 against 531,883). The defeature bits
+cost the passing pipeline runs 14% more states in the snoop cache run and 3% in the stream run, and about 1.7 times the
+time, mostly for the extra rule instances. The final timing passes every check, the original timing fails in both
+models, and the pipeline model fails when either unit stops while its defeature bit is 1 and when fills come in
+consecutive cycles without the overrun flag.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -290,3 +406,26 @@ Case 7: wrap completed while stream_off is 1 (stream update kept)
   * Cycle s >= f+4: invalidate X, outside the must-pass window.
   * Expected: forwarded = 1, because X joined the kept set before the swap. A slice whose stream registers skip the
     update while stream_off is 1 keeps only Y's register, proves X absent and answers forwarded = 0 while the L1 holds X.
+
+Cases 8 and 9 come from the runs without the overrun flag. In both, f is the cycle of the first of two fills in
+consecutive cycles. With the flag, STATUS.fill_overrun is 1 from cycle f+3 and every snoop at the pins in cycle f-1 or
+later is forwarded until the next reset, while a snoop at the pins in cycle f-2 or earlier is decided normally.
+
+Case 8: fills in consecutive cycles, first line lost (fill address register)
+  The stream filter is on, X matches no register of either set, and neither X nor Y is in the L1. In the model's trace
+  the fill of X is also the one that completes the first wrap.
+
+  * Cycle f: fill of X. Cycle f+1: fill of Y into another slot.
+  * Cycle s >= f+4: invalidate X, outside its must-pass window.
+  * Expected: forwarded = 1. Without the flag, the update of X at the edge ending f+3 writes Y, X is in no register,
+    and the invalidate is filtered at s+4 while the L1 holds X.
+
+Case 9: two fills into one slot (wrap tracker)
+  Every slot but one has been refilled since the last swap or reset, so the tracker count is full. Z is in the L1 from
+  one of those fills.
+
+  * Cycles f and f+1: fills into the remaining slot (one set and way), for example of one line twice.
+  * Cycle s >= f+3: invalidate Z.
+  * Expected: forwarded = 1. Without the flag, both fills read the slot as new and the count as full, and the wrap
+    completes at the edges ending f+3 and f+4. After the second swap the history set holds only the second fill's
+    line, and the invalidate is filtered at s+4 while the L1 holds Z.

@@ -9,7 +9,7 @@ time_limit=${MODEL_TIMEOUT:-300}
 threads=2
 failures=0
 count=0
-total=14
+total=19
 
 mkdir -p "$build_dir" || exit 1
 cd "$build_dir" || exit 1
@@ -121,6 +121,23 @@ run pipeline_no_removal_while_cache_off sf_pipeline.m \
 run pipeline_no_update_while_stream_off sf_pipeline.m \
   "stream registers hold every L1 line" \
   LINES=2 SNOOP_CACHE=false UPDATE_WHILE_STREAM_OFF=false
+
+echo "Pipeline model, fills in consecutive cycles"
+run pipeline_overrun_flag_stream sf_pipeline.m "" \
+  LINES=2 SNOOP_CACHE=false CONSECUTIVE_FILLS=true OVERRUN_SAME_WAY=true
+run pipeline_consecutive_fills_snoop_cache sf_pipeline.m "" \
+  LINES=2 STREAM_UNIT=false CONSECUTIVE_FILLS=true OVERRUN_FLAG=false
+run pipeline_overrun_flag_one_cycle_late sf_pipeline.m "" \
+  LINES=2 SNOOP_CACHE=false CONSECUTIVE_FILLS=true OVERRUN_SAME_WAY=true OVERRUN_DELAY=1
+
+echo "Pipeline model, fills in consecutive cycles without the overrun flag, expected to fail"
+run pipeline_overrun_lost_line sf_pipeline.m \
+  "filtered invalidate of a line that the L1 holds or will hold" \
+  LINES=2 SNOOP_CACHE=false CONSECUTIVE_FILLS=true OVERRUN_FLAG=false CHECK_STREAM=false
+run pipeline_overrun_double_count sf_pipeline.m \
+  "filtered invalidate of a line that the L1 holds or will hold" \
+  LINES=2 SNOOP_CACHE=false CONSECUTIVE_FILLS=true OVERRUN_SAME_WAY=true ONE_FILL_ADDRESS=false \
+  OVERRUN_FLAG=false CHECK_STREAM=false
 
 if [ $failures -ne 0 ]; then
   echo "Model checks FAILED: $failures of $count runs"

@@ -30,6 +30,28 @@ const
   UPDATE_WHILE_STREAM_OFF: true;
   REMOVE_WHILE_CACHE_OFF: true;
 
+  -- Check that the stream registers hold every L1 line
+  CHECK_STREAM: true;
+
+  -- Update the stream registers from one fill address register, loaded whenever F1 holds a fill,
+  -- instead of from the line of the fill in F3
+  ONE_FILL_ADDRESS: true;
+
+  -- Read the wrap tracker in F2 and write it in F3, instead of both in F3
+  TRACKER_READ_IN_F2: true;
+
+  -- Let the agent present fills in consecutive cycles
+  CONSECUTIVE_FILLS: false;
+
+  -- Let the second fill of such a pair go into the way that the first is filling
+  OVERRUN_SAME_WAY: false;
+
+  -- Set STATUS.fill_overrun when F1 and F2 both hold a fill, and pass every snoop while it is 1
+  OVERRUN_FLAG: true;
+
+  -- Set the flag this many cycles later than the design does
+  OVERRUN_DELAY: 0;
+
 type
   line_t: 0..LINES-1;
   line_or_none_t: 0..LINES;
@@ -40,6 +62,8 @@ type
   queue_count_t: 0..QUEUE_DEPTH;
   queue_slot_t: 0..QUEUE_DEPTH-1;
   history_t: 1..3;
+  tracker_count_t: 0..1;
+  overrun_wait_t: 0..OVERRUN_DELAY;
   score_t: 0..ADDRESS_BITS;
   l1_state_t: enum { EMPTY, FILLING, READABLE };
 
@@ -127,6 +151,16 @@ var
   active_set: set_t;
   stream_on: boolean;
   tracker: array [way_t] of boolean;
+  tracker_count: tracker_count_t;
+  fill_address: line_t;
+
+  -- Tracker read in F2, as it reaches F3
+  tracker_write: boolean;
+  wrap_complete: boolean;
+
+  -- STATUS.fill_overrun
+  fill_overrun: boolean;
+  overrun_wait: overrun_wait_t;
 
   -- L1, one set of two ways
   l1: array [way_t] of l1_way_t;
@@ -257,9 +291,15 @@ ruleset snoop_line: line_or_none_t; fill_line: line_or_none_t; fill_way: way_t;
        | (s1.valid ? 1 : 0) + (s2.valid ? 1 : 0) + (s3.valid ? 1 : 0) + (s4.valid ? 1 : 0)
          + queue_count + (OUTPUT_CREDIT & output_valid ? 1 : 0) < QUEUE_DEPTH)
     -- Fills at most every second cycle, rule 1 for the way and the line
+    -- An overrunning agent may also put the second fill of a pair into the way that the first is filling, so that
+    -- the first line is never installed.
     & (fill_line = LINES
-       | (!fill[1].valid & l1[fill_way].state = EMPTY
-          & !exists w: way_t do l1[w].state != EMPTY & l1[w].line = fill_line end))
+       | ((CONSECUTIVE_FILLS | !fill[1].valid)
+          & (l1[fill_way].state = EMPTY
+             | (OVERRUN_SAME_WAY & l1[fill_way].state = FILLING & !fill[2].valid))
+          & !exists w: way_t do
+               l1[w].state != EMPTY & l1[w].line = fill_line & !(OVERRUN_SAME_WAY & w = fill_way)
+             end))
     & (fill_line != LINES | fill_way = 0)
     -- Agent evicts a readable line
     & (evict = 2 | l1[evict].state = READABLE)
@@ -287,7 +327,10 @@ ruleset snoop_line: line_or_none_t; fill_line: line_or_none_t; fill_way: way_t;
       next_s4: snoop_stage_t;
       next_recent: recent_t;
       history: set_t;
-      count: 0..2;
+      slot_new: boolean;
+      complete: boolean;
+      next_tracker_write: boolean;
+      next_wrap_complete: boolean;
   begin
     -- Compare snoops with fills in flight
     must1 := s1.valid & fill_in_flight(s1.line, 4);
@@ -300,8 +343,9 @@ ruleset snoop_line: line_or_none_t; fill_line: line_or_none_t; fill_way: way_t;
       endif;
     endif;
 
-    -- Decide S4
-    filtered := s4.valid & !s4.must_pass & !must4 & (s4.stream_proof | (s4.lookup = HIT & cache_off = 0));
+    -- Decide S4, passing every snoop after a fill overrun
+    filtered := s4.valid & !s4.must_pass & !must4 & !fill_overrun
+                & (s4.stream_proof | (s4.lookup = HIT & cache_off = 0));
 
     -- Accept the forward at the pins
     accepted := output_valid & ready;
@@ -447,30 +491,96 @@ ruleset snoop_line: line_or_none_t; fill_line: line_or_none_t; fill_way: way_t;
       next_s4.must_pass := s3.must_pass | must3;
     endif;
 
+    -- Read the slot bit and the full count in F2
+    -- The F3 write lands at the same edge, so a fill in F2 does not see the one ahead of it.
+    next_tracker_write := false;
+    next_wrap_complete := false;
+    if STREAM_UNIT & TRACKER_READ_IN_F2 & fill[2].valid then
+      next_tracker_write := !tracker[fill[2].way];
+      next_wrap_complete := next_tracker_write & tracker_count = 1;
+    endif;
+
     -- Update the stream registers and the wrap tracker at the end of F3
-    if STREAM_UNIT & fill[3].valid then
+    if STREAM_UNIT & fill[3].valid & !fill_overrun then
       if UPDATE_WHILE_STREAM_OFF | stream_off = 0 then
-        stream_update(fill[3].line);
-      endif;
-      if !tracker[fill[3].way] then
-        count := 0;
-        for w: way_t do
-          if tracker[w] then count := count + 1; endif;
-        end;
-        if count = 1 then
-          history := 1 - active_set;
-          for r: register_t do
-            undefine stream[history][r];
-            stream[history][r].valid := false;
-          end;
-          active_set := history;
-          for w: way_t do
-            tracker[w] := false;
-          end;
-          stream_on := true;
+        -- After fills in consecutive cycles the register already holds the second line here
+        if ONE_FILL_ADDRESS then
+          stream_update(fill_address);
         else
-          tracker[fill[3].way] := true;
+          stream_update(fill[3].line);
         endif;
+      endif;
+      if TRACKER_READ_IN_F2 then
+        slot_new := tracker_write;
+        complete := wrap_complete;
+      else
+        slot_new := !tracker[fill[3].way];
+        complete := slot_new & tracker_count = 1;
+      endif;
+      if complete then
+        history := 1 - active_set;
+        for r: register_t do
+          undefine stream[history][r];
+          stream[history][r].valid := false;
+        end;
+        active_set := history;
+        for w: way_t do
+          tracker[w] := false;
+        end;
+        tracker_count := 0;
+        stream_on := true;
+      elsif slot_new then
+        tracker[fill[3].way] := true;
+        -- Wrap past the full count, as the counter does
+        tracker_count := (tracker_count + 1) % 2;
+      endif;
+    endif;
+    tracker_write := next_tracker_write;
+    wrap_complete := next_wrap_complete;
+
+    -- Set the overrun flag when F1 and F2 both hold a fill
+    if OVERRUN_FLAG then
+      if overrun_wait > 0 then
+        if overrun_wait = 1 then
+          fill_overrun := true;
+        endif;
+        overrun_wait := overrun_wait - 1;
+      elsif fill[1].valid & fill[2].valid & !fill_overrun then
+        if OVERRUN_DELAY = 0 then
+          fill_overrun := true;
+        else
+          overrun_wait := OVERRUN_DELAY;
+        endif;
+      endif;
+    endif;
+
+    -- Hold the stream unit and the wrap tracker at reset while the flag is 1
+    -- No decision reads them until the next reset, so holding them only spares the search the states that differ
+    -- there. The design keeps updating them.
+    if fill_overrun then
+      for s: set_t do
+        for r: register_t do
+          undefine stream[s][r];
+          stream[s][r].valid := false;
+        end;
+      end;
+      active_set := 0;
+      stream_on := false;
+      for w: way_t do
+        tracker[w] := false;
+      end;
+      tracker_count := 0;
+      tracker_write := false;
+      wrap_complete := false;
+      undefine fill_address;
+    endif;
+
+    -- Load the fill address from F1, and drop it while no fill in F2 or F3 reads it
+    if STREAM_UNIT & ONE_FILL_ADDRESS & !fill_overrun then
+      if fill[1].valid then
+        fill_address := fill[1].line;
+      elsif !fill[2].valid then
+        undefine fill_address;
       endif;
     endif;
 
@@ -607,6 +717,12 @@ ruleset way0: line_or_none_t; way1: line_or_none_t do
     end;
     active_set := 0;
     stream_on := false;
+    tracker_count := 0;
+    undefine fill_address;
+    tracker_write := false;
+    wrap_complete := false;
+    fill_overrun := false;
+    overrun_wait := 0;
 
     if way0 != LINES then
       l1[0].state := READABLE;
@@ -631,7 +747,7 @@ invariant "snoop cache and L1 share no line"
   end;
 
 invariant "stream registers hold every L1 line"
-  stream_on ->
+  CHECK_STREAM & stream_on & !fill_overrun ->
   forall w: way_t do
     l1[w].state = EMPTY
     | fill_in_flight(l1[w].line, 3)
