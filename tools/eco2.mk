@@ -137,12 +137,14 @@ eco2-final-netlist: $(ECO2_RESULTS)/6_final.def
 	  NETLIST_STAGE=6_final
 
 # Own checks on the ECO layout
-# The spare check takes the change's list; the four-state reset run uses the patched bench at the grade's period.
+# The spare check takes the change's list; the four-state reset run uses the patched bench at the grade's period,
+# with a probe that requires fill_overrun and the port filters' enable known after each reset.
 ECO2_CHECK_VARS = CHECK_RESULTS=$(ECO2_RESULTS) CHECK_WORK=$(ECO2_ROOT)/checks CHECK_IR=$(ECO2_SIGNOFF)/ir \
   CHECK_PARASITICS=$(ECO2_SIGNOFF)/parasitics CHECK_CONFIG=$(SPARES_CONFIG) CHECK_SDC=$(GRADE_SDC) \
   SIM_NETLIST=$(ECO2_RESULTS)/6_final.v SIM_NETLIST_BUILD=$(ECO2_ROOT)/tb/netlist SIM_BENCH="$(ECO2_BENCH)" \
   SIM_PERIOD=0.909 SPARES_CHECK_WORK=$(ECO2_ROOT)/checks SPARES_CHANGE_DB=$(ECO2_RESULTS)/6_final.odb \
-  SPARES_CHANGE_LIST=$(ECO2_LIST)
+  SPARES_CHANGE_LIST=$(ECO2_LIST) SIM_FOUR_STATE_PROBE=$(ECO2_SCRIPTS)/four_state_probe.sv \
+  SIM_FOUR_STATE_PROBE_TOP=eco2_four_state_probe
 ECO2_CHECKS = spares-check-change floorplan-final scan-shift sim-four-state-netlist clock-skew ir-map slvt-share
 
 .PHONY: eco2-checks eco2-signoff eco2-handoff eco2-handoff-text eco2-handoff-refresh eco2-signoff-timing eco2-probes

@@ -68,15 +68,22 @@ SIM_NETLIST ?= $(SIM_ROOT)/build/flow/results/asap7/orpine_sf/base/6_final.v
 SIM_NETLIST_BUILD ?= $(SIM_ROOT)/build/tb/netlist
 SIM_BENCH = $(SIM_ROOT)/tb/sf_ref_model.sv $(SIM_ROOT)/tb/orpine_sf_tb.sv $(SIM_ROOT)/tb/models/fakeregfile_128x64.v
 
+# A probe may wrap the bench as its top, to watch the netlist's own nets; its summary line must then show a pass.
+SIM_FOUR_STATE_PROBE ?=
+SIM_FOUR_STATE_PROBE_TOP ?=
+
 sim-four-state-netlist:
 	@test -s $(SIM_NETLIST) || { echo "ERROR: no netlist $(SIM_NETLIST)"; exit 1; }
 	@echo "Netlist: $(SIM_NETLIST)"
 	mkdir -p $(SIM_NETLIST_BUILD)
 	bash $(SIM_ROOT)/scripts/cell_models.sh $(SIM_NETLIST_BUILD)/cells > $(SIM_NETLIST_BUILD)/cells.log
-	cd $(SIM_ROOT) && poppy sim $(SIM_BENCH) $(SIM_NETLIST) $$(for model in $(SIM_NETLIST_BUILD)/cells/*.v; do echo -v $$model; done) \
-	  --top orpine_sf_tb -nospecify +test=reset +period_ns=$(SIM_PERIOD) > $(SIM_NETLIST_BUILD)/four_state.log 2>&1; \
-	  status=$$?; tail -3 $(SIM_NETLIST_BUILD)/four_state.log; \
-	  [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_NETLIST_BUILD)/four_state.log | tail -1)" = "BENCH PASS" ]
+	cd $(SIM_ROOT) && poppy sim $(SIM_BENCH) $(SIM_FOUR_STATE_PROBE) $(SIM_NETLIST) \
+	  $$(for model in $(SIM_NETLIST_BUILD)/cells/*.v; do echo -v $$model; done) \
+	  --top $(if $(SIM_FOUR_STATE_PROBE),$(SIM_FOUR_STATE_PROBE_TOP),orpine_sf_tb) -nospecify +test=reset \
+	  +period_ns=$(SIM_PERIOD) > $(SIM_NETLIST_BUILD)/four_state.log 2>&1; \
+	  status=$$?; tail -4 $(SIM_NETLIST_BUILD)/four_state.log; \
+	  [ $$status -eq 0 ] && [ "$$(grep -v -e '^- ' -e '^probe: ' $(SIM_NETLIST_BUILD)/four_state.log | tail -1)" = "BENCH PASS" ] \
+	  $(if $(SIM_FOUR_STATE_PROBE),&& grep -qE '^probe: .* at [1-9][0-9]* edges after reset with 0 unknown$$' $(SIM_NETLIST_BUILD)/four_state.log)
 
 sim-clean:
 	rm -rf $(SIM_BUILD)
