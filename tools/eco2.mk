@@ -47,6 +47,10 @@ eco2-sim: $(ECO2_SRC)/.patched
 	$(MAKE) --no-print-directory sim SIM_SOURCES="$(ECO2_BENCH) $(ECO2_RTL)" SIM_BUILD=$(ECO2_ROOT)/sim \
 	  SIM_PERIOD=0.909 SIM_RUNS="$(SIM_RUNS) test=defeature"
 
+# The defeature run against deliberately broken RTL, on ECO 2's patched sources
+eco2-probes: eco2-sources
+	PROBE_SOURCES=$(ECO2_SRC) PROBE_WORK=$(ECO2_ROOT)/probes bash tests/cases/defeature_probes.sh
+
 # Source checks of the patched design, for every landing
 eco2-ci: views eco2-sources
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco2-ci -j 8

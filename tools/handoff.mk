@@ -169,7 +169,8 @@ $(HANDOFF_DIR)/orpine_sf_spares_used.csv: $(HANDOFF_LAYOUT) $(HANDOFF_CHANGE_LIS
 	mv $@.part $@
 
 # Masks that change: each layer of the GDS against the start layout's
-$(HANDOFF_DIR)/orpine_sf_masks.csv: $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_MASK_BASE) $(HANDOFF_SCRIPTS)/mask_diff.py
+# The database is named too: the hand-off of a layout made by other rules takes its GDS as old.
+$(HANDOFF_DIR)/orpine_sf_masks.csv: $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_ODB) $(HANDOFF_MASK_BASE) $(HANDOFF_SCRIPTS)/mask_diff.py
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	$(HANDOFF_KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/mask_diff.py $(HANDOFF_MASK_BASE) $(LAYOUT_RESULTS)/6_final.gds \
 	  $(HANDOFF_MASK_LAYERS) $@.part > $(HANDOFF_WORK)/masks.log 2>&1 || { tail -20 $(HANDOFF_WORK)/masks.log; exit 1; }
