@@ -12,6 +12,47 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def [file join $out_dir eco2_spliced.def]
 set block [ord::get_db_block]
 
+# Supply ports last, as in the base's database
+# Reading a DEF creates its ports in the DEF's order, which writes VDD and VSS first, while the base's database made
+# them after the signal ports; the abstract lists ports in the database's order, so the supply ports are made again
+# at the end with the same shapes.
+set supply_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set io [$bterm getIoType]
+  set type [$bterm getSigType]
+  set special [$bterm isSpecial]
+  set pins {}
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend pins [list [$bpin getPlacementStatus] $boxes]
+  }
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType $io
+  $bterm setSigType $type
+  if {$special} {
+    $bterm setSpecial
+  }
+  foreach pin $pins {
+    lassign $pin status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus $status
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+  }
+  incr supply_ports
+}
+puts "ECO2: $supply_ports supply ports made again after the signal ports"
+
 # Spares that the change takes
 set used {}
 set stream [open $::env(ECO2_LIST)]

@@ -3,12 +3,13 @@
 
 set -uo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
-source_dir=$root/build/eco1/src
-work=$root/build/eco1/probes
+# Release 1.1's patched sources by default; PROBE_SOURCES and PROBE_WORK run the probes on a later patch's sources
+source_dir=${PROBE_SOURCES:-$root/build/eco1/src}
+work=${PROBE_WORK:-$root/build/eco1/probes}
 failures=0
 
 if [ ! -d "$source_dir/rtl" ]; then
-  echo "ERROR: no patched sources in $source_dir; run make eco1-sources"
+  echo "ERROR: no patched sources in $source_dir; run make eco1-sources (or eco2-sources)"
   echo "DEFEATURE PROBES FAIL"
   exit 1
 fi
