@@ -6,7 +6,9 @@ requirements alone, by working concrete cases through it. Rows R1 to R11 come
 from that review. The architecture then changed, and the changed plan got the
 same review, which gave rows C1 to C4. Release 1.1's change got it too, which
 gave rows E1 to E7, and so did the plan of the 1.1 GHz grade, which gave rows
-G1 to G3 below. Each fix below is part of the plan. The
+G1 to G3 below. The plans of the spare base and of release 1.4 gave rows S1 to
+S8 and a second set of rows E1 to E12, each in a section of its own. Each fix
+below is part of the plan. The
 testbench runs named in the table are described in the Orpine-SF test plan, and
 the synthesis and layout runs (synth-1, place-1) in the run records.
 
@@ -491,3 +493,164 @@ and signoff-18 its release sign-offs, in the run records.
        committed.
      - sign-off's record check in the release run
      - fixed; rows of signoff-13 committed before the release run
+
+Review of the ECO 2 plan
+------------------------
+
+Rows E1 to E12 come from a review of the plan of release 1.4 (ECO 2, the fill
+overrun flag in spares and metal alone on release 1.3), made before its model
+runs, RTL patch and layout work, against the Orpine-SF requirements and
+release 1.3. They are numbered within this section, apart from release 1.1's
+rows. Cycle f is that of the first of two fills in consecutive cycles. Each fix
+below is part of the ECO's plan. Sign-off run signoff-19 is the ECO's sign-off
+with ``--record``, and signoff-20 and signoff-21 the release run's sign-offs of
+the ECO and of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 22 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - The plan had no model step, although the change is a pipeline rule.
+       The pipeline model allowed a fill only while F1 was empty, updated the
+       stream registers with each fill's own line, and read and wrote the
+       tracker in one step. It could show neither the lost line nor the double
+       count, nor whether the flag comes in time.
+     - serious
+     - The pipeline model was extended to work as the RTL does, with one fill
+       address register, the tracker read in F2 and written in F3, fills in
+       consecutive cycles and the flag, and was run before the RTL patch. Its
+       two counterexamples became directed cases.
+     - ``make model`` (``pipeline_overrun_flag_stream``,
+       ``pipeline_consecutive_fills_snoop_cache``,
+       ``pipeline_overrun_flag_one_cycle_late``,
+       ``pipeline_overrun_lost_line``, ``pipeline_overrun_double_count``);
+       run ``directed``
+     - fixed; the runs without the flag fail as expected and the others pass
+   * - E2
+     - Routing the changed nets on the routed database moves neighbouring
+       wires and trunks. ECO 1 routed 34 nets and its sign-off counted 38 as
+       rerouted, so layers that the change means to leave could change and
+       the ``[frozen]`` layers fail. A change made through DEF instead loses
+       ``dont_touch``, which DEF does not carry.
+     - serious
+     - The changed nets are routed in a session from the DEF in which every
+       other net is held as special wiring, and their wiring is spliced back.
+       ``dont_touch`` is set again from release 1.3's spare list, and the
+       ``[frozen]`` layer list names every layer that the change leaves
+       alone.
+     - sign-off's frozen check (``base_layers`` and layers), with
+       nets_rerouted equal to the changed nets; the spare check with the
+       change's list
+     - fixed; checked in signoff-19 and signoff-20
+   * - E3
+     - The locked testbench fails any fills closer than two cycles, the
+       design file already holds 12 runs, and after an overrun the reference
+       model's stream registers and tracker no longer match the slice's.
+     - minor
+     - The spacing check stays, except for the marked second fill of an
+       overrun case. The overrun cases go into the existing run
+       ``directed``. The reference model skips STREAM and STATUS.stream_on
+       after an overrun until reset, and says so in one log line.
+     - sign-off's bench check; ``make eco2-sim``
+     - fixed; every run passes on the patched RTL
+   * - E4
+     - The plan stated the outcome as the first cycle in which corrupted
+       state decides a snoop. That cycle is internal, and no check at the
+       ports can be written from it.
+     - minor
+     - The interface gives the outcome at the ports: every snoop sampled in
+       cycle f-1 or later is forwarded until the next reset. The internal
+       derivation stays in the specification and the model.
+     - run ``directed``, snoops sampled in f-2 and f-1 on every kind of line
+     - fixed in the interface
+   * - E5
+     - The plan offered two set timings for the flag, so the read latency of
+       STATUS bit 16 and the first forwarded snoop were both open.
+     - minor
+     - The flag is set when F1 and F2 both hold a fill, at the edge ending
+       f+2, and reads 1 from cycle f+3.
+     - the interface; run ``directed``, STATUS reads sampled in f-2 and f-1,
+       and copies with the flag a cycle early and a cycle late, which fail
+     - fixed
+   * - E6
+     - The plan gave lost snoop-cache removals as a reason for the flag. Both
+       removals land, each in its own write-port cycle (edges ending f+4 and
+       f+5).
+     - minor
+     - The reason was corrected. The snoop-cache cases use lines that entered
+       the caches through invalidates forwarded and applied to the L1.
+     - run ``directed``; ``pipeline_consecutive_fills_snoop_cache``
+     - fixed in the specification
+   * - E7
+     - A gate at each port's decision lands on the S4 compare with the fill
+       pins (+27.6 ps in layout run s1). A gate ahead of the read multiplexer
+       would make CTRL.filter_en read 0 while the flag is set.
+     - minor
+     - Only the port filters' branch of the filter_en register's QN is gated,
+       before its buffer tree.
+     - sign-off's slack check; the paths through the change
+       (``make eco2-paths``) in the ECO's record
+     - fixed; checked in signoff-19
+   * - E8
+     - ``rst_n`` reaches the flag's reset and the read-back under the 800 ps
+       bound of the capture mode. ECO 1's first run, eco1-1, missed that
+       bound by 50 ps.
+     - minor
+     - The reset enters only at the last gate of each function, and the
+       ``rst_n`` paths through the change are listed.
+     - sign-off's slack check in capture mode; a first mapping with an AOI22
+       and a NOR2 after the old D missed by 8 ps, and the AO21 mapping meets
+       the bound
+     - fixed; checked in signoff-19
+   * - E9
+     - STATUS bits 31:16 were constant 0, so bit 16's read path held no
+       STATUS term to tap. The index registers that the plan named lie far
+       west, and synthesis had merged the F2 valid registers of the units into
+       one.
+     - minor
+     - The decode is built in group g12 from port 0's S4 index bits, which
+       lie beside it, merged nets are found by the function of their fan-in,
+       and the read-back takes about five gates and the LVT AO21 in two
+       groups.
+     - the ECO's record; sign-off's equiv and rtl checks
+     - fixed; checked in signoff-19
+   * - E10
+     - A column of used spares in the shared spare list would change release
+       1.3's committed hand-off view.
+     - minor
+     - Release 1.3's list keeps its format, and the used spares and the free
+       ones are hand-off views of their own.
+     - release 1.3's sign-off in the release run (signoff-21)
+     - fixed; checked in the release run
+   * - E11
+     - The lock holds none of the make rules that the base's build reads, so
+       a change to them could alter the base under the ECO unseen.
+     - minor
+     - No lock change. The release run checks the final DEF hashes of the
+       earlier releases, which such a change would alter.
+     - the release run's hashes
+     - stated; checked in the release run
+   * - E12
+     - Sign-off's ``[[rebuilt]]`` check needs the ECO's hand-off text views
+       committed before the release run.
+     - minor
+     - The views are committed together with the ``--record`` rows of
+       signoff-19.
+     - sign-off's rebuilt check in signoff-20
+     - fixed; checked in the release run
+
+These cases were worked through and found correct. A third fill in f+2 sets
+nothing new, because the first pair has already set the flag. A pair sampled
+at D0 and D1 would set the flag at D2, where the reset wins. Every path into
+the flag's D passes at least one gate, as a spare register needs for hold. The
+flag's QN stays on its scan chain and gains three loads, which only slow the
+shift path, whose setup has the 10 ns shift period. The
+snoop caches' insert drop rule sees both fills of the pair in F1 to F4, so no
+insert of either line survives.

@@ -384,6 +384,55 @@ in cycle f. An invalidate sampled in cycle s passes whenever a fill of the
 same 38-bit line address was presented in a cycle f with s-3 <= f <= s+4. This
 window is enough only because of ordering rule 5.
 
+Fills in consecutive cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An agent that presents two fills in consecutive cycles breaks the spacing rule,
+and the slice can then no longer prove that a line is absent. From release 1.4
+the slice detects such a pair and stops filtering until its next reset. Let f
+be the cycle of the first fill of the first such pair, so that the second is
+presented in f+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - At the ports
+     - Outcome
+   * - Snoop sampled in cycle f-2 or earlier
+     - decided as usual
+   * - Snoop sampled in cycle f-1 or later, until reset
+     - answered with ``rspP_forwarded`` = 1 and offered on ``fwd_*``, on every
+       channel, whatever its opcode and line
+   * - STATUS read sampled in cycle f-2 or earlier
+     - bit 16 (fill_overrun) as it was, 0 after a reset
+   * - STATUS read sampled in cycle f-1 or later, until reset
+     - bit 16 reads 1
+   * - Both fills of the pair
+     - taken, with the must-pass window above for snoops of their lines
+   * - CTRL write while fill_overrun is 1
+     - applied, and CTRL.filter_en reads back the written value, but every
+       snoop still passes
+   * - STREAM and STATUS.stream_on while fill_overrun is 1
+     - not specified until the next reset
+
+The flag is set at the edge ending f+2 and reads 1 from cycle f+3. A read
+sampled in cycle s returns the value of cycle s+4, and a snoop sampled in s is
+decided in s+4, so both see the flag from s = f-1. A third fill in f+2 or any
+later pair changes nothing further. Only a reset of the slice clears the flag,
+because only a reset rebuilds the state that the pair may have corrupted. To
+restore filtering after a fill overrun, reset the slice, and with it
+invalidate the whole L1 as under Reset.
+
+While the flag is 1 the slice behaves as with CTRL.filter_en at 0. The forward
+channel then carries at most one snoop a cycle, and the channels wait for
+credits accordingly. Responses, credits, configuration answers and BIST work
+as usual.
+
+Releases 1.3 and earlier have no such flag. There the outcome of two fills in
+consecutive cycles is not defined, and an invalidate of a line that the L1
+holds can be filtered.
+
 Credits
 -------
 
@@ -433,7 +482,8 @@ Register map
 All registers are 32 bits. Bits not listed read 0 and ignore writes, and
 indices not listed read 0 and ignore writes. Write unused bits as 0, because a
 later release can use them. Release 1.1 uses CTRL bits 2 and 3, which
-release 1.0 ignored.
+release 1.0 ignored. Release 1.4 uses STATUS bit 16, which earlier releases
+read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -540,6 +590,12 @@ Here r is 0 to 3, so the ranges take indices 0x10 to 0x1F.
      - bist_fail[7:0]
      - bit 8 + m is set when macro m failed the last BIST. Macro m belongs to
        port m/2, even m being the snoop copy and odd m the fill copy
+   * - STATUS
+     - 16
+     - fill_overrun
+     - from release 1.4, read only. Set when two fills came in consecutive
+       cycles, and cleared only by a reset. While it is 1 every snoop passes
+       (see Fills)
    * - BIST
      - 0
      - start
@@ -598,7 +654,8 @@ With rules 3 and 4, a snoop-cache hit proves that the line is not in the L1.
    must-pass window s-3 <= f <= s+4 rests on this rule.
 
 The agent also presents fills at most every second cycle, sends a snoop only
-with a credit, and sends slice packets on channel 0 only.
+with a credit, and sends slice packets on channel 0 only. Fills in consecutive
+cycles have the outcome given under Fills.
 
 Reset
 -----
@@ -630,6 +687,12 @@ After reset all registers hold their reset values, stream_on is 0 and the
 snoop caches run their init walk from cycle R to R+127. Snoops are answered
 and forwarded normally from cycle R, but with CTRL.filter_en at 0 nothing is
 filtered until software enables it.
+
+From release 1.4 a reset also clears STATUS.fill_overrun, from D2 (D0 in test
+mode) on. Fills sampled at D0 and D1 are discarded and never set it, so a
+STATUS read sampled in cycle R returns bit 16 as 0, unless fills are presented
+in both R and R+1. Such a pair sets the flag as under Fills, and that read
+then returns 1.
 
 Memory BIST
 -----------
@@ -697,6 +760,13 @@ Where requests meet
      - The lookup sees the row as it was before the write.
    * - Two fills two cycles apart
      - The second sees the first's stream update and tracker bit.
+   * - Two fills in consecutive cycles, f and f+1, from release 1.4
+     - Every snoop sampled in f-1 or later is forwarded, and STATUS.fill_overrun
+       reads 1 in every read sampled in f-1 or later, until the next reset. A
+       snoop sampled in f-2 or earlier is decided as usual.
+   * - A CTRL write of filter_en while STATUS.fill_overrun is 1
+     - The write is applied and reads back, and every snoop still passes.
+       Order is free, because the outcome is the same either way.
    * - A swap and the completing fill's stream update
      - The fill goes into the set that becomes history and is kept. The
        cleared set becomes active.
@@ -753,3 +823,6 @@ Where requests meet
    * - Reset and traffic in flight
      - Everything held is discarded, as under Reset. The first snoop and fill
        taken are those of cycle R.
+   * - Reset while STATUS.fill_overrun is 1, with fills at D0 and D1
+     - The flag is 0 from D2 and the pair sets nothing. A STATUS read sampled
+       in cycle R returns bit 16 as 0.

@@ -29,6 +29,8 @@ Fills come from the agent on one channel, at most one every second cycle. A
 fill updates the stream registers, marks its L1 slot in the wrap tracker and
 removes its line from all four snoop caches. Every snoop in flight is compared
 with every fill whose effects it cannot yet see, and such a snoop is passed.
+From release 1.4, two fills in consecutive cycles set STATUS.fill_overrun,
+after which every snoop passes until the next reset (see Fill overrun).
 
 Slice packets on channel 0 read and write the configuration registers and start
 the memory built-in self-test (BIST). Their answers leave on ``cfg_*``.
@@ -42,7 +44,8 @@ Filter rules
 A port filters a snoop, that is, answers it as not forwarded and drops it, when
 all of the following hold in its decision stage S4:
 
-* it is a snoop with opcode 0 (invalidate), and CTRL.filter_en is 1,
+* it is a snoop with opcode 0 (invalidate), CTRL.filter_en is 1, and, from
+  release 1.4, STATUS.fill_overrun is 0, both as they stand in cycle s+4,
 * no must-pass condition holds (see below),
 * at least one of the three filters proves the line absent from the L1.
 
@@ -379,6 +382,92 @@ Every lookup whose S1 falls in cycle f+5 or later, that is every snoop sampled
 at f+4 or later, sees all of the fill's effects. A fill therefore reaches every
 lookup within 5 cycles, as the Orpine-SF requirements ask.
 
+Fill overrun
+------------
+
+The fill pipeline relies on the agent's spacing of fills in two places. The
+stream unit keeps one copy of the fill address, ``fill_addr_f2``, which is
+loaded whenever F1 holds a fill and which the update at the edge ending f+3
+writes. The wrap tracker reads a slot's bit and the full count in F2 and writes
+them in F3. With fills two or more cycles apart, each update finds its own
+fill's line in that copy, and each fill's tracker read sees every earlier
+fill's write.
+
+Two fills in consecutive cycles, f and f+1, meet in F1 and F2. The copy holds
+the first line from the edge ending f+1 and the second from the edge ending
+f+2, so the first fill's update at the edge ending f+3 puts the second line
+into the register that the first fill's scores chose. The first line is then
+in no stream register. The second fill reads the tracker in cycle f+3, before
+the first fill's write lands, so two fills into one slot both find it new and
+count it twice. When the count was full, both complete the wrap and the sets
+swap at the edges ending f+3 and f+4. After the second swap the history set
+holds only the second fill's line and the active set is empty, so every other
+line in the L1 is unprotected. With the count not yet full, the double count
+makes the next wrap complete while one slot is still unrefilled, and a line
+left in that slot from before the last swap is in no register. The double
+count needs both fills in one L1 slot, which only an agent outside the rules
+presents, because the second fill replaces a line that is still being filled.
+The snoop caches lose nothing, because each fill reads
+its own fill-copy row and writes its removal in a write-port cycle of its own,
+at the edges ending f+4 and f+5.
+
+From release 1.4, ``sf_fill_in`` sets ``fill_overrun`` at the edge ending a
+cycle in which F1 and F2 both hold a fill, that is the edge ending f+2, and
+holds it until the slice is reset. The slice cannot tell when its stream
+registers and tracker cover the L1 again, whereas a reset, with the whole L1
+invalidated by the agent, starts both from a known state. The port filters
+take ``filter_en & ~fill_overrun`` as their enable, while ``sf_cfg`` stores
+CTRL.filter_en as written, reads it back, and returns the flag as STATUS bit
+16. The stream unit, the tracker and the snoop caches keep
+running after an overrun, but STREAM and STATUS.stream_on are not specified
+until the next reset. A third fill in f+2, or any later pair, changes nothing
+further.
+
+The cycles of a pair, from the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Event
+     - Cycle
+   * - Fills at the pins
+     - f and f+1
+   * - ``fill_addr_f2`` loaded with the first and the second line
+     - edges ending f+1 and f+2
+   * - Tracker read of the slot bit and the full count
+     - f+2 and f+3
+   * - ``fill_overrun`` set
+     - edge ending f+2, reads 1 from f+3
+   * - Stream updates, tracker writes and any swap
+     - edges ending f+3 and f+4
+   * - Snoop-cache removals
+     - edges ending f+4 and f+5
+   * - First decision (S4) with the flag at 1
+     - f+3, snoop sampled in f-1
+   * - First decision that can read stream registers written by the pair
+     - f+6, snoop sampled in f+2, whose S2 compare is in f+4
+   * - First decision that can read the second swap
+     - f+7, snoop sampled in f+3
+   * - First wrong decision without the flag, double count
+     - f+7, invalidate of an older L1 line sampled in f+3
+   * - First wrong decision without the flag, lost line
+     - f+8, invalidate of the first fill's line sampled in f+4
+
+The lost line shows first at f+4 because an invalidate of the first fill's
+line sampled in f+3 or earlier still lies in its must-pass window
+s-3 <= f <= s+4. The flag acts on decisions from cycle f+3, three cycles
+before the first decision that can read what the pair wrote, and the pipeline
+model in Protocol models, section Fills in consecutive cycles, also passes with
+the flag one cycle late. The rule of the Orpine-SF interface, that every snoop
+sampled in cycle f-1 or later is forwarded, is therefore exact behaviour of
+the register, which the testbench checks cycle by cycle, and not a limit that
+safety sets.
+
+Passing every snoop costs filtering until the next reset, never correctness.
+The change takes one register and ten gates, and release 1.4 makes it from
+spare cells in metal alone (see Release 1.4 on the base).
+
 Forward queues and merge
 ------------------------
 
@@ -437,6 +526,15 @@ match, the removal's use of the write port, the insert buffer and the insert
 history. The models' sizes, runs and what they leave out are given in Protocol
 models.
 
+For release 1.4 the pipeline model was changed to work as the RTL does, with
+one fill address register and the tracker read in F2 and written in F3, and it
+was run with fills in consecutive cycles before the RTL patch was written.
+Without the overrun flag it fails twice, once on a lost line and once on a
+double count in the tracker (cases 8 and 9 of Protocol models). With the flag
+every run passes, also with the flag set one cycle late, and the snoop cache
+passes with consecutive fills and no flag. The model has no reset, so the
+flag's clear is covered only by the testbench.
+
 Configuration
 -------------
 
@@ -452,6 +550,15 @@ s >= w+1, the new stream_off when s >= w+3, and the new range_en when
 s >= w+4. A snoop sampled at w+1 or w+2 sees the new filter_en and cache_off
 with the old stream_off, and its response leaves in cycle w+6 or w+7, after
 the write's answer.
+
+From release 1.4, STATUS bit 16 is ``fill_overrun`` (see Fill overrun). The
+register itself lies in ``sf_fill_in``, and ``sf_cfg`` only reads it. The four
+port filters get ``filter_en & ~fill_overrun`` in place of filter_en, so the
+flag passes every snoop in the same cycle s+4 in which filter_en is read. The
+CTRL register is unchanged. A CTRL write while the flag is 1 is stored and read
+back as usual, but no snoop is filtered again until a reset clears the flag. A
+STATUS read sampled in cycle s returns the flag of cycle s+4, so it reads 1
+from s = f-1, the same cycle from which snoops pass.
 
 Reset and the first cycle after reset
 -------------------------------------
@@ -483,6 +590,11 @@ response has not left get none, and queued forwards are lost. The agent shares
 ``rst_n`` with the slice, so its credit counters return to 12 with it, and it
 must invalidate its whole L1 whenever the slice is reset. Every reset of the
 agent also resets the slice.
+
+From release 1.4 the reset is also the only way to clear ``fill_overrun``. A
+pair of fills sampled at D0 and D1 would set it at D2, where the reset takes
+priority and the fills are discarded, so the flag reads 0 in cycle R unless
+fills come in R and R+1.
 
 Memory BIST
 -----------
@@ -1171,3 +1283,146 @@ into use by routing its pins to the new nets and removing the tie net's wire
 to each input that is used. Such a change is signed off with ``[frozen]``
 keeping ``base_layers`` against this base's final layout, which holds the same
 cells in the same places, fill included.
+
+Release 1.4 showed three more rules for such a change:
+
+* A net that gains or loses a pin is routed again whole, and the tie nets of
+  the groups used count among them. The masks that change are therefore the
+  layers of the new wiring together with every layer that the old wiring of
+  those nets used, which can lie well above the layers on which the change is
+  routed. The change names its layers first, and its edit stops on a touched
+  net whose old wiring leaves them.
+* Routing the changed nets on the routed database lets the router move
+  neighbouring wires and trunks (ECO 1 routed 34 nets, and its sign-off counted
+  38 as rerouted). The changed nets are instead routed in a session of their
+  own, from the edited layout in DEF with every other net held as special
+  wiring, and only their new wiring is spliced back into the edited DEF.
+* A new V1 via lands on a cell's M1 pin. The M1 mask does not change, but
+  sign-off's frozen comparison counts a via on both of its metals, so its
+  layer list cannot hold M1. The mask comparison of the hand-off shows M1
+  unchanged instead. DEF carries no ``dont_touch``, so the change's final
+  database sets it again on every unused spare gate, tie cell and tie net,
+  from this base's list of spares.
+
+Release 1.4 on the base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 (ECO 2) adds ``fill_overrun`` (see Fill overrun) to release 1.3
+in spare cells and metal alone. The patched RTL is synthesized with the
+grade's script and constraints only as the reference that equivalence proves
+the layout against. The layout is release 1.3's final database, changed by
+``eco/eco2/eco.tcl``. The change takes 11 spares, one flip-flop and ten gates,
+from group g12 near ``sf_fill_in`` and group g07 near the read multiplexer of
+``sf_cfg``, and no tie cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Function
+     - Spare, cell
+     - Inputs
+   * - ``fill_overrun`` register
+     - ``spare_g12_sdfh_0``, SDFHx1 (LVT)
+     - D from the reset NOR2 below. Only QN is used, and the QN net stays on
+       its scan chain
+   * - F1 and F2 both valid, inverted
+     - ``spare_g12_nand2_0``, NAND2x1
+     - the true copies of the F1 and F2 valid bits nearest the group
+   * - hold term, low while the flag is set or being set
+     - ``spare_g12_and2``, AND2x2
+     - the NAND2 and the flag's QN
+   * - flag's next state, reset at the last gate
+     - ``spare_g12_nor2_0``, NOR2x1
+     - the hold term and an active-high copy of the internal reset
+   * - flag in true polarity
+     - ``spare_g12_inv_0``, INVx1
+     - the flag's QN
+   * - port filters' enable, inverted
+     - ``spare_g12_or2``, OR2x2
+     - the QN branch of the filter_en register that feeds the port filters'
+       buffer tree, and the flag
+   * - register index bit 32 set and the flag
+     - ``spare_g12_nor2_1``, NOR2x1
+     - QN of index bit 32 and the flag's QN
+   * - register index bits 33 to 37 clear
+     - ``spare_g12_and4``, AND4x1
+     - QNs of bits 33, 36 and 37, and the existing AND of bits 34 and 35
+       clear
+   * - read strobe
+     - ``spare_g07_nor2_0``, NOR2x1
+     - channel 0's opcode bit 0, inverted, and the existing AND of the four
+       channels' inverted configuration requests
+   * - STATUS read while the flag is set
+     - ``spare_g07_and4``, AND4x1
+     - the read strobe, the bit 32 and flag term, and the index decode on two
+       inputs
+   * - next state of ``cfg_data[16]``
+     - ``spare_g07_ao21``, AO21x1 (LVT)
+     - A1 the STATUS term, A2 an active-low copy of the internal reset, B the
+       old D
+
+The register index is ``addr[37:32]`` of port 0's S4 stage, and STATUS is
+index 1. The old D of ``cfg_data[16]`` holds every other read value of bit 16
+and already carries the reset and the read strobe. Every path into the flag's
+D passes at least one gate, three from the valid bits, as a spare register
+needs for hold. The synthesis of the patched RTL maps the same function
+differently: the flag's
+next state as an AO32 of the reset, F1, F2 and the flag, the pass-all as an
+inverter and an OR2 into each port's OR4, and the read-back as an OA332, an
+AO32 and an inverter. The hand mapping is the same function in the cells that
+the groups hold, and equivalence compares the two.
+
+The port filters' enable is cut on the QN branch of the filter_en register
+that feeds their buffer tree, before the tree and apart from the read
+multiplexer's load and the scan input. CTRL.filter_en therefore reads back as
+written, and no gate lands on the decision in S4, whose compare with the fill
+pins is the tightest input path (+27.6 ps at the slow corner in layout run s1).
+
+The reset enters each function at its last gate only, the NOR2 for the flag
+and the AO21 for ``cfg_data[16]``. The paths of the old D, which include the
+reset's path in capture mode, gain one gate. ``rst_n`` has a maximum delay of
+800 ps in the capture and shift modes. A first mapping of the read-back, with
+an AOI22 and a NOR2 after the old D, put two gates on that path and missed the
+bound by 8 ps in both modes in a timing sign-off of its layout. The AO21
+mapping meets it.
+
+``eco/eco2/eco.tcl`` finds every net by query and writes the connections that
+it derives. It stops when they differ from the committed list of spares used
+(``eco/eco2/spares_used.csv``), so the list is both the record and the guard.
+
+* Register, port and spare nets are found from their instance names: the F1
+  and F2 valid bits, the filter_en register, ``cfg_data[16]``, the S4 index
+  bits 32 to 37 and opcode bit 0 of port 0, the S4 configuration bits of all
+  four ports, and the reset select's output.
+* Nets that synthesis merged are found by the function of their fan-in: the
+  four-channel AND of the configuration bits' QNs, and the AND of index bits 34
+  and 35 clear. The latter is tapped because the QN nets of bits 34 and 35
+  reach M7, which the change leaves alone.
+* Copies of a signal through buffers and inverters are followed with their
+  polarity, and the copy whose driver lies nearest the spare is taken. Reset
+  copies are taken only among the reset tree's nets of four loads or fewer,
+  so that each tapped net stays small.
+* The filter_en register's QN loads are told apart by the registers that each
+  reaches: the buffer whose tree reaches only the port filters is the port
+  branch, and the load that reaches only ``cfg_data`` is the read branch.
+
+Every net that gained or lost a pin, 26 in all (10 new, 14 existing and the
+tie nets of g12 and g07), is routed again whole on M2 to M4, in a session from
+the edited DEF in which every other net is held as special wiring, and its
+wiring is spliced into the edited DEF. The old wiring of the touched nets
+reaches M6 (among them filter_en's QN and the old D of ``cfg_data[16]``), so
+the masks that change are V1 to V5 and M2 to M6. The edit is given these
+layers and stops on a touched net whose old wiring leaves them. With only V1
+to M3 allowed it stopped. The change draws no M1 shape of its own, and each
+new V1 via lands on a cell's M1 pin. Sign-off's ``[frozen]`` table holds the
+cells, their places and the fill through ``base_layers``, and M7, V6, V7, M8,
+V8, M9 and V9 through its layer list. The hand-off's mask comparison, an XOR
+of every GDS layer against release 1.3's GDS (``orpine_sf_masks.csv``), shows
+which masks change and that M1 and every layer below it do not.
+
+The ECO's final database sets ``dont_touch`` again on every unused spare gate,
+tie cell and tie net, from release 1.3's list of spares. The spare flip-flops
+stay without it, as in the base. The spare check, given the change's list,
+counts 11 spares used and 357 of 368 free, 8 in g12 and 13 in g07 (sign-off
+run signoff-19).

@@ -170,7 +170,8 @@ Runs
        after the fill passes, one sampled in the cycle after its forward was
        taken and one later are filtered, and one after a new fill of X
        passes. Case 5: the invalidate sampled in the acceptance cycle passes
-       and the one sampled a cycle later is filtered.
+       and the one sampled a cycle later is filtered. From release 1.4 the
+       run ends with the fill overrun cases of Release 1.4.
    * - ``defeature``
      - A first wrap turns the stream filter on. With range 0 off and on, each
        setting of stream_off and cache_off at filter_en 1, and both bits at
@@ -362,6 +363,11 @@ cases.
    * - 5, taken forward applied before a filtered response (rule 4)
      - ``directed``, protocol case 5 and the C2 case, and ``random``, seeds 1
        and 2
+   * - 8, fills in consecutive cycles, first line lost
+     - ``directed`` from release 1.4, the pair in mid-traffic, with the first
+       fill's line invalidated from f+4
+   * - 9, two fills into one slot
+     - ``directed`` from release 1.4, the pair into the last slot of a wrap
 
 Mutants and the formal check
 ----------------------------
@@ -498,16 +504,248 @@ that does not parse, an instance outside the mix and a pin that the cell lacks
 each fail the check, and so does a list file that is missing. Without a list
 the check prints the same lines as for release 1.3.
 
-``make spares-check-change-cases`` runs on the base's final layout, because
-a used flip-flop's clock pin is listed on its clock tree leaf. The check must
-refuse ``tests/cases/spare_listed_but_tied.csv``, which names
+``make spares-check-change-cases`` runs on the base's placed layout in CI. The
+check must refuse ``tests/cases/spare_listed_but_tied.csv``, which names
 ``spare_g12_or2`` as used although the base leaves it tied. The case script
 ``tests/cases/spare_change_connected.tcl`` then connects a copy of the layout
-as ``tests/cases/spare_change_connected.csv`` lists, with the 11 spares of
-groups 12 and 7 that ECO 2 plans to take. The check must pass on the copy with
-that list, and refuse it with ``tests/cases/spare_change_wrong_net.csv``, which
-puts pin B of ``spare_g07_and2`` on a wrong net, and with
+as ``tests/cases/spare_change_connected.csv`` lists, with 11 spares of groups
+12 and 7 in a first mapping of ECO 2, which differs from the committed list of
+spares used in the hold term of the flag and in the read-back of bit 16. The
+check must refuse the copy with ``tests/cases/spare_change_wrong_net.csv``,
+which puts pin B of ``spare_g07_and2`` on a wrong net, and with
 ``tests/cases/spare_change_malformed.csv``, which holds a short line, an
-instance outside the mix and a pin that the AND4 lacks. The copy is connected
-in the database only and is not routed, so these cases cover the check and not
-a routed change. They run outside CI, which stops at placement.
+instance outside the mix and a pin that the AND4 lacks. It must pass on the
+copy with the case's own list, which names the flip-flop's clock tree leaf and
+chain nets, so that part runs only on the final layout, with
+``SPARES_CHANGE_STAGE=final``, outside CI. The copy is connected in the
+database only and is not routed, so these cases cover the check and not a
+routed change. The routed change is checked on the ECO's final layout (see
+Release 1.4).
+
+Release 1.4
+-----------
+
+Release 1.4 (ECO 2) adds the fill overrun flag, and one patch changes the RTL,
+the testbench and the reference model together. ``make eco2-sim`` runs the
+twelve runs of the patched testbench on the patched RTL at 0.909 ns, and
+sign-off runs them on the patched RTL and on the ECO's final netlist. The
+overrun cases are part of the run ``directed``, so the number of runs stays
+at twelve. ``make eco2-probes`` runs the two broken copies of release 1.1 (see
+Release 1.0 RTL) on the ECO's patched sources, and CI runs it too.
+
+The testbench still fails any fill presented less than two cycles after the
+previous one, except the second fill of an overrun case, which the case marks
+as it presents it. The reference model sets its own flag when fills come in
+two consecutive cycles, passes every snoop while it is set, returns it as
+STATUS bit 16 and clears it on reset. It has no cycle model of the lost update
+or the double count, so from an overrun until the next reset it does not check
+STREAM or STATUS.stream_on, and it logs one line when it stops checking them.
+Every other field is still checked against it.
+
+Fill overrun cases
+~~~~~~~~~~~~~~~~~~
+
+Cycle f is that of the first fill of the pair. Each case checks its
+responses at the ports and its register reads by value, under a mask, in the
+cycle of the answer. In ``make eco2-sim`` the cases checked 503 responses and
+register reads, apart from the checks of every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - set-up
+     - Reset, range 0 and filter_en set, and a wrap that turns the stream
+       filter on. Three lines are filled, invalidated while the L1 holds them
+       and forwarded, so that every port's snoop cache holds them. A STATUS
+       read.
+     - The lines pass while the L1 holds them and are filtered once
+       inserted. Bit 16 reads 0.
+   * - fills two cycles apart
+     - For 40 cycles, a fill every second cycle, with invalidates of range,
+       stream-proven and snoop-cache lines and of a line that the L1 holds on
+       every channel, and STATUS reads between them on channel 0.
+     - Bit 16 reads 0 throughout. The range, stream-proven and snoop-cache
+       lines are filtered, and the held line passes.
+   * - pair in mid-traffic, protocol case 8
+     - Fills of two new lines X and Y in f and f+1, after fills two cycles
+       apart. Invalidates of range, stream-proven and snoop-cache lines on
+       every channel in every cycle from f-4 to f+6, STATUS reads sampled in
+       f-2 and f-1, and invalidates of X on channel 0 from f+4 (of Y at f+5).
+       Then 40 cycles of fills, STATUS reads and invalidates of X and Y.
+     - Invalidates sampled in f-2 and earlier are filtered as their proofs
+       give, and every snoop sampled in f-1 or later is forwarded, X from f+4
+       included. Bit 16 reads 0 when sampled in f-2 and 1 from f-1 on.
+   * - CTRL writes with the flag set
+     - CTRL writes of filter_en 1, 0 and 1 in cycle w, each with invalidates
+       on channels 1 to 3 from w-3 to w+6, a CTRL read sampled in w+1 and a
+       STATUS read in w+2.
+     - Every invalidate is forwarded. CTRL.filter_en reads back the value
+       written, and bit 16 stays 1.
+   * - reset with the flag set
+     - A reset alone in mid-traffic, with snoops on every channel and a fill
+       in every cycle of reset, and a pair of fills sampled at D0 and D1. In
+       cycle R a STATUS read, range invalidates and a fill. Then the range and
+       CTRL are written again, and after the init walk a line is inserted into
+       the snoop caches.
+     - The STATUS read sampled in R returns bit 16 as 0, and the range lines
+       of cycle R pass, since filter_en is 0 after reset. Once CTRL is
+       written, range lines are filtered again, the inserted line is filtered
+       on its snoop-cache hit, and bit 16 still reads 0.
+   * - fills in R and R+1
+     - A reset, then in cycle R a STATUS read and range invalidates, and fills
+       in R and R+1. Then the range and CTRL are written, and the init walk
+       runs out.
+     - The STATUS read sampled in R returns bit 16 as 1. CTRL.filter_en reads
+       1 after its write, and range lines are forwarded, also after the walk.
+   * - pair into the last slot, protocol case 9
+     - A reset, range 0 and filter_en set, and 1,023 of the 1,024 slots
+       refilled in random order with range invalidates beside the fills. Then
+       a pair of fills into the remaining slot, with invalidates of lines
+       refilled before the pair on channels 1 to 3 from f-4 to f+12 and for
+       40 cycles after, and a range invalidate and a STATUS read sampled in
+       f-2 and in f-1.
+     - The reference model counts 1,023 slots and stream_on 0 before the
+       pair. Every
+       invalidate of a line that the L1 holds is forwarded. The range line is
+       filtered in f-2 and forwarded in f-1, and bit 16 reads 0 in f-2 and 1
+       from f-1 on.
+
+Broken copies of the patched RTL show that the cases can fail. Each copy
+below made ``directed`` fail with the first error given. They were made by
+hand and run once with the patched testbench, and they are not kept in the
+repository, so no make rule runs them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Broken RTL
+     - First error in ``directed``
+   * - flag never set
+     - invalidates sampled in f-1 answered as filtered
+   * - flag not gating the port filters
+     - invalidates sampled in f-1 answered as filtered
+   * - STATUS bit 16 not read
+     - the STATUS read sampled in f-1 returns bit 16 as 0
+   * - flag cleared by a write of filter_en
+     - invalidates after a CTRL write with the flag set answered as filtered
+   * - the RTL without the patch, as in releases 1.1 to 1.3
+     - invalidates sampled in f-1 answered as filtered
+   * - flag set a cycle early
+     - invalidates sampled in f-2 answered as forwarded
+   * - flag set a cycle late
+     - invalidates sampled in f-1 answered as filtered
+   * - flag set by fills two cycles apart
+     - invalidates in the case of fills two cycles apart answered as forwarded
+   * - flag not cleared by reset
+     - the STATUS read sampled in cycle R returns bit 16 as 1
+   * - F1 valid bit not reset
+     - the STATUS read sampled in cycle R returns bit 16 as 1
+
+One copy passes. In it the flag's set term wins over the reset at D2, so a pair
+of fills sampled at D0 and D1 sets the flag at D2. The internal reset lasts at
+least four edges, so the flag is cleared at D3, and the slice drives every
+output low until reset ends. No check at the ports can see the difference.
+
+Not covered by a directed case: three or more fills in consecutive cycles; an
+overrun during BIST, or during the init walk other than by fills in R and R+1;
+a reset in test mode with the flag set; case 8 with the first fill completing
+the first wrap, as in the model's trace; and case 9 with the tracker count
+below 1,023, where the double count shows only one wrap later.
+
+Model runs
+~~~~~~~~~~
+
+``make model`` runs the pipeline model of Protocol models with fills in
+consecutive cycles. These runs belong to the change, and their state counts
+and times are in Protocol models, section Results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Run
+     - Expected
+   * - ``pipeline_overrun_flag_stream``
+     - pass, with the pair allowed into one way
+   * - ``pipeline_consecutive_fills_snoop_cache``
+     - pass without the flag, since both removals land
+   * - ``pipeline_overrun_flag_one_cycle_late``
+     - pass
+   * - ``pipeline_overrun_lost_line``
+     - fails as expected, case 8
+   * - ``pipeline_overrun_double_count``
+     - fails as expected, case 9
+
+Layout checks of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-checks`` runs the project's own checks on the ECO's final layout.
+The spare check takes the committed list of spares used in
+``SPARE_CHANGE_LIST`` and judges it as described under The spare base. On the
+ECO it counts 11 spares used and 357 of 368 free, 8 in g12 and 13 in g07
+(sign-off run signoff-19). The four-state reset run uses the patched
+testbench on the ECO's final netlist, with a probe
+(``eco/eco2/four_state_probe.sv``) that requires ``fill_overrun`` and the port
+filters' enable to be known at every edge after each reset. The probe was
+seen to fail on a copy of the netlist with the flag's D left open.
+
+``make eco2-paths`` reports, for every net that the change touched, the worst
+setup path through it at the slow corner and the worst hold path at the fast
+corner, in the func, capture and shift modes, on release 1.3's final layout
+and on the ECO's. Each session reads one layout's DEF and the router's SPEF at
+one corner. A net that the change made reads ``absent`` before it, and a net
+with no constrained path, such as a tie net, reads ``unconstrained``. The
+table goes to ``build/eco2/paths/paths.csv`` and ``paths.txt``, with each
+worst path's full report beside it, and its figures are quoted in the ECO's
+run record. ``make eco2-paths-cases`` requires the script to refuse a missing
+SPEF and the SPEF of the other layout, and ``make eco2-paths-signoff`` compares
+the worst capture-mode setup path to ``cfg_data[16]`` with sign-off's report.
+
+The mask comparison is the hand-off view ``orpine_sf_masks.csv``, which ``make
+eco2-handoff-text`` builds with ``scripts/mask_diff.py``. It XORs every GDS
+layer and datatype of the ECO's GDS against release 1.3's and lists each
+drawn layer as changed or the same. V1 to V5 and M2 to M6 must change, and M1
+and every layer below it, M7 and above must stay the same. The view is
+committed, and sign-off's rebuilt check fails when the built view differs.
+
+Rows of the ECO 2 review and their runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are rows E1 to E12 of the Orpine-SF design review, section Review of the
+ECO 2 plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Row
+     - Run
+   * - E1
+     - ``make model``, the runs above, and ``directed``, protocol cases 8
+       and 9
+   * - E2
+     - sign-off's frozen check and nets_rerouted, and the spare check with the
+       change's list
+   * - E3
+     - sign-off's bench check and ``make eco2-sim``
+   * - E4, E5
+     - ``directed``, snoops and STATUS reads sampled in f-2 and f-1, and the
+       copies with the flag a cycle early and late
+   * - E6
+     - ``directed``, snoop-cache lines, and
+       ``pipeline_consecutive_fills_snoop_cache``
+   * - E7, E8
+     - sign-off's slack check in every mode, and ``make eco2-paths``
+   * - E9
+     - sign-off's equiv and rtl checks
+   * - E10
+     - release 1.3's sign-off in the release run (signoff-21)
+   * - E11
+     - the release run's DEF hashes
+   * - E12
+     - sign-off's rebuilt check in the release run (signoff-20)
