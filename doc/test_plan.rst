@@ -531,7 +531,12 @@ twelve runs of the patched testbench on the patched RTL at 0.909 ns, and
 sign-off runs them on the patched RTL and on the ECO's final netlist. The
 overrun cases are part of the run ``directed``, so the number of runs stays
 at twelve. ``make eco2-probes`` runs the two broken copies of release 1.1 (see
-Release 1.0 RTL) on the ECO's patched sources, and CI runs it too.
+Release 1.0 RTL) on the ECO's patched sources, and three broken copies of the
+flag in the run ``directed``: ``tests/cases/overrun_never_set.patch`` (the
+flag is never set), ``overrun_no_gate.patch`` (the flag does not reach the
+port filters) and ``overrun_no_status.patch`` (STATUS bit 16 reads 0). Each
+must fail with its own error line; CI runs it too. The other broken copies
+listed below were run once by hand and are not kept.
 
 The testbench still fails any fill presented less than two cycles after the
 previous one, except the second fill of an overrun case, which the case marks
