@@ -183,3 +183,13 @@ eco2-handoff-text: eco2-gds spares-gds
 
 eco2-handoff-refresh: eco2-gds spares-gds
 	$(ECO2_HANDOFF_MAKE) handoff-refresh
+
+# Picture of the ECO layout with the nets that it routed and the spares that it takes
+# The layout tool reads the wires, which the viewer's Tcl can't walk.
+.PHONY: eco2-picture
+eco2-picture: eco2-gds
+	mkdir -p $(ECO2_ROOT)/picture
+	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(ECO2_RESULTS)/6_final.def LAYOUT_SHAPES=$(ECO2_ROOT)/picture/layout.shapes \
+	  LAYOUT_CHANGED_NETS=$(ECO2_OUT)/changed_nets.txt LAYOUT_USED_SPARES=$(ECO2_LIST) \
+	  $(LAYOUT_TOOL) -exit -no_init -threads 1 $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+	python3 $(LAYOUT_ROOT)/scripts/layout_picture.py $(ECO2_ROOT)/picture/layout.shapes $(ECO2_ROOT)/layout.png
