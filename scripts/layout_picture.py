@@ -83,6 +83,8 @@ def main():
     layers["pin"] = add_layer(view, layout, 90, "pins", PIN_COLOUR)
     layers["text"] = add_layer(view, layout, 100, "text", TEXT_COLOUR)
     layers["group"] = add_layer(view, layout, 95, "spare groups", 0xE00000, dither=1)
+    layers["wire"] = add_layer(view, layout, 96, "changed nets", 0x000000)
+    layers["used"] = add_layer(view, layout, 97, "spares taken", 0x00C000, frame=0x006000)
 
     # Draw the die, cells, macros, straps and pins
     top.shapes(layers["die"]).insert(die)
@@ -94,6 +96,11 @@ def main():
             top.shapes(layers[name]).insert(box)
         elif kind == "macro":
             top.shapes(layers["macro"]).insert(box)
+        elif kind == "wire":
+            # Widen the changed nets' wires so that they show at the picture's scale
+            top.shapes(layers["wire"]).insert(box.enlarged(int(0.15 * settings["dbu"][0])))
+        elif kind == "used":
+            top.shapes(layers["used"]).insert(box.enlarged(int(0.3 * settings["dbu"][0])))
         elif kind == "group":
             # Ring each spare group well outside its cells, so that it stands out at the picture's scale
             top.shapes(layers["group"]).insert(box.enlarged(int(2.0 * settings["dbu"][0])))
@@ -129,6 +136,11 @@ def main():
     used = {name for kind, name, _ in shapes if kind == "cell"}
     entries = [(unit, label) for unit, label, _ in UNITS if unit != "spare" or unit in used]
     entries += [("macro", "Snoop cache macros"), ("strap", "M8 and M9 power straps"), ("pin", "Signal pins")]
+    kinds = {kind for kind, _, _ in shapes}
+    if "wire" in kinds:
+        entries.append(("wire", "Nets that the change routed"))
+    if "used" in kinds:
+        entries.append(("used", "Spares that the change takes"))
     for index, (layer_name, label) in enumerate(entries):
         x = die.left + (index % columns) * column_width
         y = legend_top - (index // columns) * row_height

@@ -127,6 +127,52 @@ foreach group [lsort [array names group_box]] {
 }
 puts "Picture: [array size group_box] spare groups"
 
+# Write the wiring of the nets that a change routed, and the spares that it takes, when their lists are given
+# LAYOUT_CHANGED_NETS names one net a line; LAYOUT_USED_SPARES is a change's list, whose first column is the spare.
+if {[info exists ::env(LAYOUT_CHANGED_NETS)] && $::env(LAYOUT_CHANGED_NETS) ne ""} {
+  set stream [open $::env(LAYOUT_CHANGED_NETS)]
+  set wires 0
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "Picture: no net $name in the layout"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {![$shape isVia]} {
+        puts $out "wire $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        incr wires
+      }
+    }
+  }
+  close $stream
+  puts "Picture: $wires wire segments of the changed nets"
+}
+if {[info exists ::env(LAYOUT_USED_SPARES)] && $::env(LAYOUT_USED_SPARES) ne ""} {
+  set stream [open $::env(LAYOUT_USED_SPARES)]
+  set used 0
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "instance,*" $line]} {
+      continue
+    }
+    set inst [$block findInst [lindex [split $line ,] 0]]
+    if {$inst eq "NULL"} {
+      error "Picture: no spare [lindex [split $line ,] 0] in the layout"
+    }
+    set box [$inst getBBox]
+    puts $out "used [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    incr used
+  }
+  close $stream
+  puts "Picture: $used spares taken"
+}
+
 # Write the signal pins
 set pins 0
 foreach term [$block getBTerms] {
