@@ -58,7 +58,8 @@ eco2-ci: views eco2-sources
 # ECO 2 on release 1.3's routed database
 # Three sessions of the layout tool and a splice: the edit on the base database, which writes its connections and
 # the edited layout; the routing of the changed nets with every other wire held; and the routed database from the
-# spliced DEF. The finish stage then makes the final reports, netlist and GDS as the base's were made.
+# spliced DEF. The finish stage then makes the final reports, netlist and GDS as the base's were made. The chains
+# are the base's, so its chain list is copied beside the layout.
 ECO2_SCRIPTS  := $(LAYOUT_ROOT)/eco/eco2
 ECO2_LIST     := $(ECO2_SCRIPTS)/spares_used.csv
 ECO2_WORK     := $(ECO2_ROOT)/flow
@@ -118,6 +119,7 @@ $(ECO2_RESULTS)/5_route.odb: $(ECO2_OUT)/eco2_spliced.def $(call content,$(ECO2_
 	mkdir -p $(ECO2_RESULTS)
 	rm -f $@
 	cp $(SPARES_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+	cp $(SPARES_RESULTS)/scan_chains.txt $(ECO2_RESULTS)/scan_chains.txt
 	$(ECO2_ORFS) run RUN_SCRIPT=$(ECO2_SCRIPTS)/finish_db.tcl RUN_LOG_NAME_STEM=eco2_db ECO_OUTPUT=5_route.odb \
 	  ECO2_BASE_SPARES=$(ECO2_BASE_SPARES) > /dev/null
 	@grep -E '^(ECO2|Error|\[ERROR)' $(ECO2_LOGS)/eco2_db.log || true
