@@ -31,6 +31,22 @@ orpine_sf_1100mhz,setup_slack_ns,0.018132
 orpine_sf_1100mhz,synth_cells,29373
 orpine_sf_1100mhz,timed_endpoints,53389
 orpine_sf_1100mhz,wire_length_um,287581
+orpine_sf_1100mhz_eco2,bench_forwards_per_cycle,1
+orpine_sf_1100mhz_eco2,bench_response_latency,5
+orpine_sf_1100mhz_eco2,bench_snoops_per_cycle,4
+orpine_sf_1100mhz_eco2,cell_area_um2,5794.18
+orpine_sf_1100mhz_eco2,core_area_um2,14183.7
+orpine_sf_1100mhz_eco2,die_area_um2,15842
+orpine_sf_1100mhz_eco2,excepted_endpoints,17992
+orpine_sf_1100mhz_eco2,exceptions,4
+orpine_sf_1100mhz_eco2,hold_slack_ns,0.010626
+orpine_sf_1100mhz_eco2,max_delays_ns,0.8
+orpine_sf_1100mhz_eco2,period_ns,0.909
+orpine_sf_1100mhz_eco2,power_mw,34.7587
+orpine_sf_1100mhz_eco2,setup_slack_ns,0.028501
+orpine_sf_1100mhz_eco2,synth_cells,29661
+orpine_sf_1100mhz_eco2,timed_endpoints,53530
+orpine_sf_1100mhz_eco2,wire_length_um,289830
 orpine_sf_1100mhz_spares,bench_forwards_per_cycle,1
 orpine_sf_1100mhz_spares,bench_response_latency,5
 orpine_sf_1100mhz_spares,bench_snoops_per_cycle,4
