@@ -523,3 +523,55 @@ spares-signoff``, which first rebuilds release 1.2's layout because the
 Its settings and spare script are in ``spares_1100mhz/``, and it reuses the
 grade's netlist, constraints, floorplan and macro script and the frozen layout
 scripts of release 1.0.
+
+Release 1.4, ECO 2 on the spare base
+------------------------------------
+
+Release 1.4 is release 1.3 with one fix made in metal alone: the slice now
+notices an agent that presents fills in two consecutive cycles, which the
+interface forbids, and then passes every snoop until the next reset. The
+fix takes 11 of the base's spare cells, one flip-flop and ten gates in groups
+g12 and g07, and reroutes 26 nets. No cell is added, removed, moved or
+resized, and the fill stays as it was.
+
+What changes for you:
+
+- STATUS bit 16, ``fill_overrun``, read only, reset 0. It is set when two
+  fills are presented in consecutive cycles f and f+1, reads 1 from cycle f+3
+  and is cleared only by a reset of the slice. While it is 1, every snoop is
+  forwarded, as with CTRL.filter_en at 0, and CTRL.filter_en still reads back
+  what was written. At the ports, every snoop sampled in cycle f-1 or later is
+  forwarded until the next reset. The interface, section Fills in consecutive
+  cycles, gives the outcome cycle by cycle. An agent that keeps the rule never
+  sees the bit set; software that finds it set should reset the slice, the
+  only way to rebuild the stream registers and the wrap tracker.
+- The masks that change against release 1.3 are V1 to V5 and M2 to M6: ten
+  masks. Every net that gained or lost a pin was routed again whole, on M2 to
+  M4, with every other net held, and the old wiring of the nets that it
+  touches reached M6. M1, V6 to V9, M7 to M9 and every base layer stay as in
+  release 1.3: sign-off's ``[frozen]`` table holds ``base_layers`` and M7, V6,
+  V7, M8, V8, M9, V9 and Pad, and the mask comparison of the hand-off
+  (``orpine_sf_masks.csv``, an XOR of each GDS layer against release 1.3's)
+  shows M1 and every other layer but those ten unchanged. Sign-off can't hold
+  M1 itself, because it counts each new V1 via, which lands on a cell's M1
+  pin, as a change on both of its metals.
+- Two new views, ``orpine_sf_spares_used.csv`` (the spares that the fix takes,
+  with each pin's net) and ``orpine_sf_spares_free.csv`` (the free spares by
+  group and kind: 357 of 368 gates and flip-flops, the ties aside), for the
+  next metal-only fix.
+
+What stays the same: the module name, the outline, the pins and their order,
+the bumps, the clock tree, the port budgets and every other cycle count of the
+interface. The abstract, the pin order view and the constraints per mode are
+byte for byte those of release 1.3, committed in ``handoff/1100mhz_eco2/`` and
+compared by sign-off. The used spare flip-flop stays on its scan chain, so the
+chains keep their lengths (1,023 or 1,024) and order; in capture it now loads
+the flag instead of 0.
+
+``make eco2-gds`` makes the layout from release 1.3's routed database (which
+``make spares-gds`` builds), ``make eco2-signoff`` signs it off with its own
+checks, and ``make eco2-handoff`` writes the views into
+``build/eco2/handoff/``. The fix itself is ``eco/eco2/``: the RTL and
+testbench patch applied after ECO 1's, the edit script, which finds the nets
+by query and stops when they differ from the committed list of taken spares,
+the routing session that holds every other net, the splice, and the list.
