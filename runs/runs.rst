@@ -419,6 +419,83 @@ Each row is one run of the layout flow on the grade's netlist (synth-g1), with t
        bars at 7b4e4f6 and again at 67cbed6, hand-off views built (record release_1_3, sign-off runs signoff-15
        and signoff-18)
 
+ECO 2 on the spare base
+-----------------------
+
+Each row is one run of ECO 2 on release 1.3's routed database (spare run s2): the edit, the routing of the changed
+nets on M2 to M4 with every other net held, the splice and the finish stage. Slack and the checks named are from
+``signoff run --only slack,electrical,frozen,goals`` unless a whole sign-off run is named. No run added, removed,
+moved or resized a cell; area and utilization are release 1.3's, 5,794 um2 and 57.2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 24 12 8 8 8 8 18
+
+   * - Run
+     - Date
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Nets routed
+     - DRC
+     - Note
+   * - e2-1
+     - 2026-12-21
+     - first mapping, OA21 hold term
+     - detailed route
+     - not run
+     - not run
+     - 26
+     - 3
+     - end-of-line faults between two OA21 pins, on M2 to M4 and M2 to M6 (record eco2_01)
+   * - e2-2
+     - 2026-12-21
+     - NAND2 and AND2 hold term
+     - GDS
+     - -8.0
+     - +10.6
+     - 27
+     - 0
+     - rst_n bound missed through the AOI22 and NOR2; frozen M1 counts V1 vias (record eco2_01)
+   * - e2-3
+     - 2026-12-21
+     - LVT AO21 last gate, TIEHI on an AND4 input
+     - GDS
+     - +28.0
+     - +10.6
+     - 27
+     - 0
+     - goal cells_added 1, the TIEHI (record eco2_01)
+   * - e2-4
+     - 2026-12-21
+     - no tie; index bits 34 and 35 by their QNs
+     - GDS
+     - not read
+     - not read
+     - not recorded
+     - 0
+     - frozen failed on M7 and V6 (record eco2_01)
+   * - e2-5
+     - 2026-12-21
+     - the AND of bits 34 and 35, old-wiring guard
+     - GDS
+     - +28.5
+     - +10.6
+     - 26
+     - 0
+     - frozen and goals passed; abstract's supply ports reordered (record eco2_01)
+   * - e2-6
+     - 2026-12-21
+     - supply ports after the signal ports
+     - GDS, whole sign-off
+     - +28.5 (sign-off)
+     - +10.6 (sign-off)
+     - 26
+     - 0
+     - DEF SHA-256 beginning fde54c9e7634; SIGNOFF PASS, 30 passed; scan shift passed once its chain list was
+       copied (record eco2_01, sign-off run signoff-19)
+
 Sign-off
 --------
 
@@ -514,3 +591,9 @@ Sign-off
      - PASS
      - release 1.3 at the release commit, ``--release``, in the same clone; 31 passed, record compared, frozen held, seven own checks
        pass, figures as signoff-15 (record release_1_3)
+   * - signoff-19
+     - ECO run e2-6, 38343d2
+     - PASS
+     - ``signoff/orpine_sf_1100mhz_eco2.toml``, ``--record``; 30 passed, frozen held against release 1.3 with
+       base_layers, goals met, 26 nets rerouted; six own checks pass, the scan shift after its chain list was
+       copied (record eco2_01)
