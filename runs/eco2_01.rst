@@ -229,9 +229,9 @@ worst after the change, against release 1.3:
      -
 
 Sign-off (signoff-19) read setup +28.5 ps at SS in func and capture (release
-1.3: +26.6 ps), +44.7 ps in shift (+66.8 ps; the rst_n bound through the
-AO21), and hold +10.6 ps at FF in every mode, as in release 1.3: the worst
-paths lie elsewhere. Power is 34.76 mW (+0.01), static drop at peak 1.86%
+1.3: +26.6 ps) and +44.7 ps in shift (+66.8 ps); the rst_n bound through the
+AO21 is +44.7 ps in both capture and shift. Hold is +10.6 ps at FF in every
+mode, as in release 1.3: the worst paths lie elsewhere. Power is 34.76 mW (+0.01), static drop at peak 1.86%
 and at 1.25 times peak 1.98% and 2.32%, as in release 1.3. Clock latency at
 SS is 256.9 ps, port-register skew 13.4 ps by the own check (sign-off's
 port_skew 11.5 ps).
