@@ -495,6 +495,16 @@ moved or resized a cell; area and utilization are release 1.3's, 5,794 um2 and 5
      - 0
      - DEF SHA-256 beginning fde54c9e7634; SIGNOFF PASS, 30 passed; scan shift passed once its chain list was
        copied (record eco2_01, sign-off run signoff-19)
+   * - e2-7
+     - 2026-12-21
+     - 1628b20, release 1.4 run in a fresh clone, releases 1.0 to 1.3 rebuilt first
+     - GDS, whole sign-off with the release bars
+     - +28.5 (sign-off)
+     - +10.6 (sign-off)
+     - 26
+     - 0
+     - same DEF as e2-6; SIGNED OFF with the release bars, hand-off views built (record release_1_4, sign-off
+       run signoff-20)
 
 Sign-off
 --------
@@ -597,3 +607,13 @@ Sign-off
      - ``signoff/orpine_sf_1100mhz_eco2.toml``, ``--record``; 30 passed, frozen held against release 1.3 with
        base_layers, goals met, 26 nets rerouted; six own checks pass, the scan shift after its chain list was
        copied (record eco2_01)
+   * - signoff-20
+     - ECO run e2-7, 1628b20
+     - PASS
+     - release 1.4, ``--release``; 31 passed, record compared, frozen held with base_layers, goals met, seven own
+       checks pass (record release_1_4)
+   * - signoff-21
+     - spare run s2 rebuilt, 1628b20
+     - PASS
+     - release 1.3 configuration from the release 1.4 checkout, ``--release``; 31 passed, record compared, seven
+       own checks pass (record release_1_4)

@@ -6,11 +6,11 @@ snoops a cycle from the fabric, and forwards to the L1's single tag port only
 those that it cannot prove useless. Range registers, two sets of ten stream
 registers and a snoop cache per channel provide the proofs. The block is one
 flat level, `orpine_sf`, on ASAP7, with eight `fakeregfile_128x64` macros, in
-two speed grades: 1.0 GHz (releases 1.0 and 1.1) and 1.1 GHz (release 1.2, and
-release 1.3 with spare cells for metal-only fixes), each signed off by the
-machine's `signoff` command.
+two speed grades: 1.0 GHz (releases 1.0 and 1.1) and 1.1 GHz (release 1.2,
+release 1.3 with spare cells for metal-only fixes, and release 1.4, the first
+such fix), each signed off by the machine's `signoff` command.
 
-![Floorplan of the release 1.3 layout at 1.1 GHz, cells coloured by unit, the 23 spare groups ringed in red](doc/layout_1100mhz_spares.png)
+![Floorplan of the release 1.4 layout at 1.1 GHz, cells coloured by unit, the 23 spare groups ringed in red, the 11 spares that ECO 2 takes in green and the 26 nets that it routed in black](doc/layout_1100mhz_eco2.png)
 
 ## Releases
 
@@ -20,6 +20,7 @@ machine's `signoff` command.
 | 1.1 | d7f4fb5 | ECO 1: CTRL.stream_off and CTRL.cache_off switch off one proof each | [runs/release_1_1.rst](runs/release_1_1.rst), [doc/release_1_1.rst](doc/release_1_1.rst) |
 | 1.2 | 288409b | 1.1 GHz grade: release 1.1's function and footprint, laid out again at 0.909 ns | [runs/release_1_2.rst](runs/release_1_2.rst), [doc/release_1_2.rst](doc/release_1_2.rst) |
 | 1.3 | 67cbed6 | spare base of the 1.1 GHz grade: release 1.2's netlist and footprint laid out again from global placement with 23 spare-cell groups | [runs/release_1_3.rst](runs/release_1_3.rst), [doc/release_1_3.rst](doc/release_1_3.rst) |
+| 1.4 | 1628b20 | ECO 2 in spares and metal alone: STATUS bit 16 flags fills in consecutive cycles, and every snoop then passes until reset | [runs/release_1_4.rst](runs/release_1_4.rst), [doc/release_1_4.rst](doc/release_1_4.rst) |
 
 Release 1.1 is an ECO on the routed database of release 1.0: the frozen RTL,
 testbench and layout scripts of 1.0 stay as they are, the RTL change is the
@@ -31,57 +32,62 @@ scripts on release 1.1's die, core, pins and macro places, held as fixed
 figures. Release 1.3 takes release 1.2's synthesized netlist, constraints and
 footprint and lays them out again from global placement, with 23 groups of
 spare cells placed by the hook in `spares_1100mhz/`, so that the next fix can
-be made in metal alone on its base layers.
+be made in metal alone on its base layers. Release 1.4 is that fix: the RTL
+and testbench change is `eco/eco2/overrun.patch`, applied after ECO 1's, and
+`eco/eco2/eco.tcl` takes 11 spares on release 1.3's routed database, finds the
+nets by query, holds its result to the committed list
+`eco/eco2/spares_used.csv`, and the 26 nets that gained or lost a pin are
+routed again with every other net held. The masks that change are V1 to V5
+and M2 to M6.
 
-Release 1.3's release run started from a fresh clone of commit 7b4e4f6 with an
-empty build folder (record release_1_3). `make grade-signoff
-SIGNOFF_ARGS=--release` rebuilt releases 1.0, 1.1 and 1.2, whose final DEFs
-came out byte for byte as released (SHA-256 beginning 0f726959f3fc,
-7720816b7821 and 0dadf0f3c1e6), and signed off release 1.2 again. The grid
-screen then ran on the base's placed layout, before the base was routed, and
-`make spares-signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the
-release bars, nothing pending and `[frozen]` held against release 1.2's
-layout, with every own check passing. `make spares-handoff` built and checked
-every view but its manifest, and `make eco1-signoff` and `make signoff` with
-`--release` still signed off releases 1.1 and 1.0 from the same checkout. The
-manifest stopped on a quoting fault in `tools/handoff.mk`, which commit 67cbed6
-mends. The same clone was then checked out at 67cbed6, the release commit, and
-`make spares-signoff SIGNOFF_ARGS=--release` (sign-off run signoff-18) and
-`make spares-handoff` ran again there, on the same layout, with the same
-results and a complete manifest. The commits after 67cbed6 change documents
-and records only.
+Release 1.4's release run started from a fresh clone of commit 1628b20 with
+an empty build folder (record release_1_4). One make call rebuilt releases 1.0
+to 1.3 and ECO 2, whose final DEFs came out byte for byte as released or as in
+the development run (SHA-256 beginning 0f726959f3fc, 7720816b7821,
+0dadf0f3c1e6, dc5cb7315ba2 and fde54c9e7634). `make eco2-signoff
+SIGNOFF_ARGS=--release` (sign-off run signoff-20) gave SIGNOFF PASS with the
+release bars, nothing pending, `[frozen]` held with `base_layers` and the
+change's goals met, and every own check passing; `make eco2-handoff` built,
+checked and listed every view. From the same checkout, release 1.3's sign-off
+with `--release` (signoff-21) and those of releases 1.2, 1.1 and 1.0
+(signoff-22 to signoff-24) ran again, since their own checks and hand-off text
+views read rules that this release changed. The commits after 1628b20 change
+documents, records and pictures only. Release 1.3's release run is in its
+record, release_1_3.
 
 ## Targets and results
 
-Figures of release 1.3 come from its release run on commit 67cbed6 (spare run
-s2, the same layout as s1, sign-off run signoff-18, which gave the figures of
-signoff-15 at 7b4e4f6), those of release 1.2 from
-its release run on 288409b (grade run g2, sign-off run signoff-10). Both have
-the limits of the 1.1 GHz grade. Power and drop rest on the specification's
-estimate of 2.2 mW a macro at 1.1 GHz, which has no power model, and the macro
-is timed by its typical-only view with a 10% derate, so those figures are
-estimates. The figures of releases 1.0 and 1.1 are in their records.
+Figures of release 1.4 come from its release run on commit 1628b20 (ECO run
+e2-7, sign-off run signoff-20), those of release 1.3 from its release run on
+67cbed6 (spare run s2, sign-off run signoff-18). Both have the limits of the
+1.1 GHz grade. Power and drop rest on the specification's estimate of 2.2 mW a
+macro at 1.1 GHz, which has no power model, and the macro is timed by its
+typical-only view with a 10% derate, so those figures are estimates. The
+figures of releases 1.0 to 1.2 are in their records.
 
-| Target | Specification, releases 1.2 and 1.3 | Release 1.2: measured | Release 1.3: measured | From |
+| Target | Specification, releases 1.3 and 1.4 | Release 1.3: measured | Release 1.4: measured | From |
 |---|---|---|---|---|
-| Clock, all modes and corners | 1.1 GHz (0.909 ns), shift 100 MHz | setup +18.1 ps (SS), hold +11.1 ps (FF) | setup +26.6 ps (SS), hold +10.6 ps (FF) | sign-off slack |
+| Clock, all modes and corners | 1.1 GHz (0.909 ns), shift 100 MHz | setup +26.6 ps (SS), hold +10.6 ps (FF) | setup +28.5 ps (SS), hold +10.6 ps (FF) | sign-off slack |
+| rst_n bound in capture and shift | 800 ps | met, +66.8 ps | met, +44.7 ps (through the AO21 that ECO 2 added to `cfg_data[16]`'s D) | sign-off slack |
 | Port budgets | 400, 450 and 500 ps | met | met | sign-off sdc and slack |
 | Snoops accepted per cycle, peak workload | 4.0 | 4.0 | 4.0 | sign-off bench and goals |
 | Forwards per cycle, peak workload | 1.0 | 1.0 | 1.0 | sign-off bench and goals |
 | Response latency | at most 6 cycles | 5 | 5 | sign-off bench and goals |
-| Die area | release 1.1's outline, 15,842 um2 | the same, `[frozen]` held against release 1.1 | the same, `[frozen]` held against release 1.2 | sign-off goals and frozen |
-| Static drop at 1.25 times peak | at most 3% a rail | 1.95% VDD, 2.25% VSS | 1.98% VDD, 2.32% VSS | `make ir-map` on the release layout |
-| Static drop at peak (sign-off bar) | at most 2.4% | 1.80% (worst rail) | 1.86% (worst rail) | sign-off ir |
-| Power at the peak workload | none | 34.7 mW, macros 18.6 mW, cells' leakage 17.5 uW | 34.8 mW, macros 18.6 mW, cells' leakage 18.4 uW | sign-off power, `scripts/power_split.py` |
-| SLVT share | at most 28% of cells | 2.1% (712 of 33,828) | 2.35% (808 of 34,370) | `make slvt-share` on the final netlist |
-| Utilization | 54%, placed within 2 points | 55.5% placed, 56.8% final | 55.9% placed, 57.2% final | floorplan check, sign-off placement |
+| Die area | release 1.1's outline, 15,842 um2 | the same, `[frozen]` held against release 1.2 | the same, `[frozen]` held against release 1.3 | sign-off goals and frozen |
+| Cells added, removed, moved, resized | none (the change's goals) | not a change | 0, 0, 0, 0; 26 nets rerouted | sign-off frozen and goals |
+| Masks that change | the fewest that route the change | not a change | V1 to V5 and M2 to M6; M1, V6 to V9, M7 to M9 and the base layers unchanged | `orpine_sf_masks.csv`, sign-off frozen |
+| Static drop at 1.25 times peak | at most 3% a rail | 1.98% VDD, 2.32% VSS | 1.98% VDD, 2.32% VSS | `make ir-map` on the release layout |
+| Static drop at peak (sign-off bar) | at most 2.4% | 1.86% (worst rail) | 1.86% (worst rail) | sign-off ir |
+| Power at the peak workload | none | 34.75 mW, macros 18.6 mW | 34.76 mW, macros 18.6 mW | sign-off power |
+| SLVT share | at most 28% of cells | 2.35% (808 of 34,370) | 2.35% (808 of 34,370) | `make slvt-share` on the final netlist |
+| Utilization | 54%, placed within 2 points | 55.9% placed, 57.2% final | 57.2% final, the same cells | floorplan check, sign-off placement |
 | Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 power only | M2 to M7 used, M8 and M9 power only | sign-off routing |
-| Port-register skew | at most 45.45 ps (5% of 0.909 ns) | 13.0 ps | 13.3 ps (sign-off's port_skew 11.4 ps) | `make clock-skew` |
-| Logic cells of the synthesized netlist | at most 96,000 (1.5 times the 64,000 setting) | 29,364 by `scripts/cell_count.py`, 29,373 by sign-off's size check | the same netlist | synthesis of the patched RTL |
+| Port-register skew | at most 45.45 ps (5% of 0.909 ns) | 13.3 ps (sign-off's port_skew 11.4 ps) | 13.4 ps (sign-off's port_skew 11.5 ps) | `make clock-skew` |
+| Logic cells of the synthesized netlist | at most 96,000 (1.5 times the 64,000 setting) | 29,373 by sign-off's size check | 29,661 by sign-off's size check (the patched RTL; it is not laid out) | synthesis of the patched RTL |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| Spare groups and cells | 23 groups of 18 cells, as the specification's mix | none | 23 groups, 414 cells, 48.3 um2, all unused and held | `make spares-check` |
-| Reach from a logic cell to a group, x plus y | at most 26.0 um, 95th percentile at most 19.0 um | none | 24.25 um, 17.77 um | `make spares-check` |
+| Spare groups and cells | 23 groups of 18 cells, as the specification's mix | 23 groups, 414 cells, all unused and held | 11 taken (1 flip-flop, 10 gates in g12 and g07), 357 of 368 free, the rest held | `make spares-check`, `make spares-check-change` |
+| Reach from a logic cell to a group, x plus y | at most 26.0 um, 95th percentile at most 19.0 um | 24.25 um, 17.77 um | the same places | `make spares-check` |
 
 Release 1.0's synthesized netlist has 29,865 logic cells by
 `scripts/cell_count.py` and 29,874 by sign-off's size check (release run,
@@ -92,41 +98,61 @@ gives 13.3 ps.
 
 ## Status
 
-Closed: releases 1.0, 1.1 and 1.2 as before, and release 1.3, the spare base
-of the 1.1 GHz grade: its specification section on spare cells and review rows
-S1 to S8, its layout (the first layout signed off, and no group had to move),
-its sign-off with the release bars and `[frozen]` held against release 1.2,
-every own check and its hand-off views with the spare-cell list. Releases 1.0,
-1.1 and 1.2 still give SIGNOFF PASS from the same checkout and rebuild their
-released final DEFs. `signoff/pending` is empty.
+Closed: releases 1.0 to 1.3 as before, and release 1.4, ECO 2 on the spare
+base: the protocol model extended as the RTL works and its two
+counterexamples turned into directed cases; the RTL, testbench and reference
+model change as one patch, with sign-off's coverage and mutant bars held and
+the defeature and overrun probes failing their broken RTL; the change made in
+11 spares and metal alone on release 1.3's routed database, with `[frozen]`
+holding `base_layers`, ports, pins, pin order, outline and the layers M7 to
+M9 and V6 to V9, and its goals met (no cell added, removed, moved or resized;
+26 nets rerouted); its sign-off with the release bars; every own check; its
+hand-off views, manifest included; review rows E1 to E12. Release 1.3 still
+gives SIGNOFF PASS from the same checkout, and releases 1.0 to 1.3 rebuild
+their released final DEFs. The grid screen now reads at or above the routed
+drop on releases 1.2 and 1.3 (record grid_screen_02). `signoff/pending` is
+empty.
 
-Own checks on the base's layout, all passing: the spare check (groups, mix,
-ties, unloaded outputs, `dont_touch` read from the layout database, spare
-flip-flops on the chains and on the tree, and the reach), the floorplan and
-scan check, the scan shift through all eight chains (1,023 or 1,024
-flip-flops each), the four-state reset run on its netlist, clock skew at the
-port registers on the sign-off's own parasitics, the IR map at 1.25 times
-peak, and the SLVT share. The spare check was seen to refuse a copy with one
-spare's output loaded and a copy with a group missing (`make
-spares-check-cases`, in CI). Memory BIST passes on the base's netlist in
-sign-off's gate-level runs.
+Own checks on the ECO's layout, all passing: the spare check with the
+change's list (each taken spare connected as listed and off its tie net, the
+others held, free spares counted by group and kind), the floorplan and scan
+check, the scan shift through all eight chains with the used spare register on
+chain 3, the four-state reset run on its netlist with a probe that finds
+`fill_overrun` and the port filters' enable known after each reset, clock skew
+at the port registers, the IR map at 1.25 times peak, and the SLVT share. The
+spare check was seen to refuse a list that names a spare that the layout
+leaves tied, a wrong net and unparsed lines (`make spares-check-change-cases`,
+in CI), and the probe a netlist with the flag's D left open. Memory BIST passes
+on the ECO's netlist in sign-off's gate-level runs.
 
 Open, as weaknesses that the passes leave:
 
-- The spares have not been used by a change yet, so the metal-only flow of
-  the integration notes, and a spare register's hold path as the
-  specification derives it, are untried. The spare check requires every
-  spare to be unused and so cannot judge a fixed layout as it stands.
+- Sign-off's `[frozen]` comparison can't hold M1, because it counts each new
+  V1 via, which lands inside a cell's M1 pin, as a change on both of its
+  metals. The own mask comparison (`orpine_sf_masks.csv`, GDS XOR by layer)
+  shows M1 unchanged; no sign-off check holds it.
+- The change routes every net that gained or lost a pin again whole, so the
+  old wiring of those nets decides the masks: V1 to V5 and M2 to M6, ten
+  masks, where the new wiring alone lies on M2 to M4. Keeping the old wiring
+  and adding branches would need a partial router run that was not tried.
+- After an overrun the reference model checks neither STREAM nor
+  STATUS.stream_on until the next reset, and the claim that both snoop-cache
+  removals land rests on the protocol model alone. Three or more fills in
+  consecutive cycles, an overrun during BIST, the init walk or a test-mode
+  reset are not tested. One broken copy survives: the flag's set winning over
+  the reset at its first edge, which the ports can't show because the internal
+  reset lasts at least four edges.
+- The port rule (every snoop sampled in f-1 or later forwarded) is exact by
+  design: the protocol model finds a flag one cycle later still safe, and the
+  double count needs an agent that fills one slot twice in a row.
 - The groups are 23, sized to the 0.45 points of utilization left under the
   floorplan bar, and reach 24.25 um at worst, against about 19 um for the 40
   groups first planned.
-- Release 1.2's setup slack is +18.1 ps and release 1.3's +26.6 ps, with hold
-  at +11.1 and +10.6 ps. All pass, with less margin than release 1.1's +39.1
-  ps setup.
-- The grid screen on the placed layout (`make spares-grid-estimate`, own
-  script) read 1.45% and 1.47% at 1.25 times peak, well below the routed
-  layout's 1.98% and 2.32%, so it only screens a grid that is far too weak.
-  In the release run it ran before the base was routed (record release_1_3).
+- Setup slack is +28.5 ps in release 1.4 and the rst_n bound +44.7 ps; hold
+  +10.6 ps. All pass, with less margin than release 1.1's +39.1 ps setup.
+- The grid screen reads only 0.06 to 0.16 points above the routed drop, and
+  where a macro clock pin's share lands moves it by up to 0.25 points (record
+  grid_screen_02).
 - The rtl check rests 60 stream score registers on 20,000 random cycles
   instead of a proof, and compares with `scan_en` at 0.
 - The drc deck ran on sampled windows of the die, and the markers of the rules
@@ -140,19 +166,15 @@ Open, as weaknesses that the passes leave:
   term never decides a drop under any input sequence (test plan, section
   Mutants and the formal check).
 - No ATPG pattern set was made; the chains are checked by shift simulation.
-- The frozen check leaves fill cells out. ECO 1 took out 17 fill and decap
-  cells to make room and added 13 one-site fill cells, which its own report
-  lists (record eco1_01).
-- `make eco1-equivalence`, the project's own proof of the ECO netlist against
+- The frozen check leaves fill cells out of its cell counts; ECO 2 kept every
+  fill cell, which `base_layers` holds.
+- `make eco1-equivalence`, the project's own proof of ECO 1's netlist against
   the patched RTL, fails: the equivalence checker ended inconclusive at its
-  one-hour budget, 22 points undecided without the synthesis hints and 24 with
-  the patched synthesis's hints, all in the cone of the snoop-copy macros'
-  enables. Sign-off's equiv and rtl checks prove the ECO netlist (record
-  release_1_1). The grade's placed netlist proves against the same patched RTL
-  in CI (`make grade-placed-equivalence`).
+  one-hour budget (record release_1_1). ECO 2 has no own equivalence target;
+  sign-off's equiv and rtl checks prove both ECO netlists.
 - The protocol model takes the CTRL bits as free inputs in every cycle, so it
   does not check the cycle in which a written bit takes effect; the testbench
-  does.
+  does. It has no reset, so it never shows the overrun flag clearing.
 
 ## Using the repository
 
@@ -165,9 +187,9 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off source checks with coverage and mutants for release 1.0 and for the patched design of 1.1, the defeature probes, four-state reset run, formal check, synthesis and cell count, layout through placement, floorplan check, equivalence of the placed netlist and early sign-off, for release 1.0, for the 1.1 GHz grade and for the spare base, and the spare check on the base's placed layout and its damaged copies |
+| `make ci` | the test command: sign-off source checks with coverage and mutants for release 1.0 and for the patched designs of 1.1 and 1.4, the defeature and overrun probes, four-state reset run, formal check, synthesis and cell count, layout through placement, floorplan check, equivalence of the placed netlist and early sign-off, for release 1.0, for the 1.1 GHz grade and for the spare base, and the spare check on the base's placed layout, its damaged copies and the change lists it must refuse |
 | `make sim` | the testbench runs on the RTL |
-| `make model` | the protocol models (about seven minutes, outside CI) |
+| `make model` | the protocol models, 19 runs of at most five minutes each (about 13 minutes in all, outside CI) |
 | `make gds` | layout to GDS, with the ECO stage after routing |
 | `make signoff` | the whole sign-off run, then the project's own checks on the same layout; the last line says whether the design is signed off |
 | `make layout-checks` | the own checks on the routed layout alone |
@@ -187,6 +209,12 @@ tool runs each step.
 | `make spares-grid-estimate` | the grid screen on the base's placed layout, from release 1.2's power by unit; run it before routing |
 | `make spares-signoff` | the whole sign-off of release 1.3, then the own checks on its layout; the same last line as `make signoff` |
 | `make spares-handoff` | the hand-off views of release 1.3, with the spare-cell list, in `build/spares/handoff` |
+| `make eco2-sim`, `make eco2-probes` | the patched testbench of release 1.4 on its patched RTL, and the defeature and overrun runs against deliberately broken RTL |
+| `make eco2-gds` | ECO 2 on release 1.3's routed database: the edit, the routing of the changed nets with every other net held, the splice and the finish (`eco2-edit`, `eco2-route`, `eco2-layout` on the way) |
+| `make spares-check-change` | the spare check with a change's list (`SPARES_CHANGE_DB`, `SPARES_CHANGE_LIST`); `spares-check-change-cases` on the lists it must refuse |
+| `make eco2-paths` | the worst setup and hold path through each changed net, before and after the change, in every mode |
+| `make eco2-signoff` | the whole sign-off of release 1.4, then the own checks on its layout; the same last line as `make signoff` |
+| `make eco2-handoff` | the hand-off views of release 1.4, with the used and free spares and the masks that change, in `build/eco2/handoff` |
 
 `build/` should be a link to a folder outside the checkout; CI makes one under
 `/var/cache`. Layout stages are redone when their scripts' content changes.
@@ -194,15 +222,20 @@ tool runs each step.
 The documents are in `doc/`: the specification, the interface, the integration
 notes, the test plan, the protocol models, the design review and the release
 notes. The committed hand-off text views are in `handoff/` (releases 1.0 and
-1.1, which are equal), `handoff/1100mhz/` (release 1.2) and
-`handoff/1100mhz_spares/` (release 1.3, with the spare-cell list). The layout
-pictures (`make layout-picture`, `make grade-picture` and `make
-spares-picture`, with `scripts/layout_picture.tcl` and
+1.1, which are equal), `handoff/1100mhz/` (release 1.2),
+`handoff/1100mhz_spares/` (release 1.3, with the spare-cell list) and
+`handoff/1100mhz_eco2/` (release 1.4, with the used and free spares and the
+masks that change); `handoff/README.rst` names each view's generator. The
+layout pictures (`make layout-picture`, `make grade-picture`, `make
+spares-picture` and `make eco2-picture`, with `scripts/layout_picture.tcl` and
 `scripts/layout_picture.py`) are `doc/layout.png`, from the release 1.1
-layout, `doc/layout_1100mhz.png`, from the release 1.2 layout, and
-`doc/layout_1100mhz_spares.png`, from the release 1.3 layout (spare run s2).
+layout, `doc/layout_1100mhz.png`, from the release 1.2 layout,
+`doc/layout_1100mhz_spares.png`, from the release 1.3 layout (spare run s2),
+and `doc/layout_1100mhz_eco2.png`, from the release 1.4 layout (ECO run e2-6,
+the same DEF as the release run's).
 The IR maps at 1.25 times peak (`scripts/ir_map.py`) are
 `doc/ir_map_release_1_0_*.png` (sign-off run signoff-5),
 `doc/ir_map_release_1_1_*.png` (signoff-7), `doc/ir_map_release_1_2_*.png`
-(signoff-10) and `doc/ir_map_release_1_3_*.png` (signoff-18), and each names
-its run under the map.
+(signoff-10), `doc/ir_map_release_1_3_*.png` (signoff-18) and
+`doc/ir_map_release_1_4_*.png` (signoff-20), and each names its run under the
+map.
