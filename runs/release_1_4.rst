@@ -194,3 +194,33 @@ applicable), with the record compared and ``[frozen]`` held against release
 among them: the 66 lines that it printed equal those of release 1.3's release
 run, its command line aside. Its committed spare list kept its format, and its
 rebuilt check passed.
+
+Releases 1.2, 1.1 and 1.0 from the same checkout
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Run
+     - Target, with ``--release``
+     - Result
+   * - signoff-22
+     - ``make grade-signoff`` (release 1.2)
+     - SIGNOFF PASS orpine_sf_1100mhz, 31 passed; rebuilt, frozen and record
+       passed; six own checks pass
+   * - signoff-23
+     - ``make eco1-signoff`` (release 1.1)
+     - SIGNOFF PASS orpine_sf_eco1, 31 passed; rebuilt, frozen and record
+       passed; six own checks pass
+   * - signoff-24
+     - ``make signoff`` (release 1.0)
+     - SIGNOFF PASS orpine_sf, 30 passed (frozen not applicable); rebuilt and
+       record passed; seven own checks pass
+
+After the last run the five final DEFs were hashed again and had not changed.
+The whole release run took 3 hours and 40 minutes, from 05:37 to 09:18 UTC:
+the layouts 11 minutes, ECO 2's sign-off and own checks 46, its hand-off under
+one, release 1.3's sign-off 45, and releases 1.2, 1.1 and 1.0 39, 39 and 40.
+A CI dry run at 1628b20, with ``env -i`` and an empty ``HOME``, gave ``ci: 28
+passed, 0 failed`` in 26 minutes while the release run shared the machine.

@@ -617,3 +617,18 @@ Sign-off
      - PASS
      - release 1.3 configuration from the release 1.4 checkout, ``--release``; 31 passed, record compared, seven
        own checks pass (record release_1_4)
+   * - signoff-22
+     - grade run g2 rebuilt, 1628b20
+     - PASS
+     - release 1.2 configuration from the release 1.4 checkout, ``--release``; 31 passed, record compared, six own
+       checks pass (record release_1_4)
+   * - signoff-23
+     - ECO run eco1-4 rebuilt, 1628b20
+     - PASS
+     - release 1.1 configuration from the release 1.4 checkout, ``--release``; 31 passed, record compared, six own
+       checks pass (record release_1_4)
+   * - signoff-24
+     - run 18 rebuilt, 1628b20
+     - PASS
+     - release 1.0 configuration from the release 1.4 checkout, ``--release``; 30 passed, record compared, seven
+       own checks pass (record release_1_4)

@@ -50,8 +50,9 @@ release bars, nothing pending, `[frozen]` held with `base_layers` and the
 change's goals met, and every own check passing; `make eco2-handoff` built,
 checked and listed every view. From the same checkout, release 1.3's sign-off
 with `--release` (signoff-21) and those of releases 1.2, 1.1 and 1.0
-(signoff-22 to signoff-24) ran again, since their own checks and hand-off text
-views read rules that this release changed. The commits after 1628b20 change
+(signoff-22 to signoff-24), run again because their own checks and hand-off
+text views read rules that this release changed, all gave SIGNOFF PASS with
+every own check passing. The commits after 1628b20 change
 documents, records and pictures only. Release 1.3's release run is in its
 record, release_1_3.
 
