@@ -16,6 +16,8 @@ ECO1_CONFIG   := signoff/orpine_sf_eco1.toml
 ECO1_HANDOFF  := $(ECO1_ROOT)/handoff
 ECO1_SIGNOFF  := $(LAYOUT_ROOT)/build/signoff/orpine_sf_eco1
 ECO1_ORFS      = $(ORFS) WORK_HOME=$(ECO1_WORK)
+ECO1_FINAL_NETLIST := $(call layout_final_netlist,$(ECO1_WORK))
+ECO1_HANDOFF_TEXT  := $(call handoff_text_files,$(ECO1_HANDOFF))
 
 $(eval $(call content_rule,$(ECO1_SCRIPT)))
 $(eval $(call content_rule,$(ECO1_PATCH)))
@@ -26,6 +28,7 @@ $(eval $(call content_rule,$(ECO1_PATCH)))
 # Patched RTL and testbench
 # The frozen sources are copied and patched in a staging folder, and a file is copied on only when its content
 # differs, so that synthesis and the layout are not redone for a new checkout.
+ifneq ($(LAYOUT_TOP_LEVEL),)
 $(ECO1_SRC)/.patched: $(call content,$(ECO1_PATCH)) $(wildcard rtl/*.v tb/*.sv tb/models/*.v)
 	rm -rf $(ECO1_STAGE)
 	mkdir -p $(ECO1_STAGE)
@@ -36,6 +39,7 @@ $(ECO1_SRC)/.patched: $(call content,$(ECO1_PATCH)) $(wildcard rtl/*.v tb/*.sv t
 	  cmp -s $$file $(ECO1_SRC)/$$file || cp $$file $(ECO1_SRC)/$$file; \
 	done
 	touch $@
+endif
 
 eco1-sources: $(ECO1_SRC)/.patched
 
@@ -58,7 +62,7 @@ eco1-sim: $(ECO1_SRC)/.patched
 
 # ECO on the release 1.0 routed database
 # The hand-off's own make reads the ECO layout through the release 1.0 rules, so these rules stay out of it.
-ifneq ($(LAYOUT_WORK),$(ECO1_WORK))
+ifneq ($(LAYOUT_TOP_LEVEL),)
 # The ECO reads the final database of release 1.0 and writes the routed database that the finish stage takes, so
 # the final reports, netlist and GDS of release 1.1 are made as those of release 1.0 were.
 $(ECO1_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/6_final.def $(call content,$(ECO1_SCRIPT)) $(call content,$(LAYOUT_SDC))
@@ -76,18 +80,29 @@ $(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/5_route.odb $(call content,$(LAYOUT
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def
 	$(ECO1_ORFS) do-gds
 
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_final.def ;
+
+# Final netlist again, without taps and fill, after the GDS as for release 1.0
+$(ECO1_FINAL_NETLIST): $(ECO1_RESULTS)/6_final.def $(call content,$(LAYOUT_ROOT)/scripts/write_netlist.tcl) \
+  | $(ECO1_RESULTS)/6_final.gds
+	$(ECO1_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_6_final \
+	  NETLIST_STAGE=6_final
+	@grep -q '^Netlist: ' $(ECO1_LOGS)/netlist_6_final.log \
+	  || { echo "final netlist: not written, see $(ECO1_LOGS)/netlist_6_final.log"; exit 1; }
+	@mkdir -p $(@D)
+	touch $@
+
+# Text views of the hand-off, after every flow step in the ECO's folder
+$(ECO1_HANDOFF_TEXT) &: $(ECO1_FINAL_NETLIST) $(HANDOFF_MACRO_LIB) FORCE
+	$(ECO1_HANDOFF_MAKE) handoff-text
 endif
 
 eco1-layout: $(ECO1_RESULTS)/6_final.def
 eco1-gds: $(ECO1_RESULTS)/6_final.gds
-
-# Final netlist again, without taps and fill
-eco1-final-netlist: $(ECO1_RESULTS)/6_final.def
-	$(ECO1_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_6_final \
-	  NETLIST_STAGE=6_final
+eco1-final-netlist: $(ECO1_FINAL_NETLIST)
 
 # ECO netlist against the patched RTL
-eco1-equivalence: eco1-final-netlist $(ECO1_NETLIST)
+eco1-equivalence: $(ECO1_FINAL_NETLIST) $(ECO1_NETLIST)
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO1_RESULTS)/6_final.v SYNTH_SOURCES="$(ECO1_RTL)" \
 	  EQ_STAGES=$(ECO1_SYNTH)/stages
 
@@ -96,25 +111,28 @@ ECO1_CHECK_VARS = CHECK_RESULTS=$(ECO1_RESULTS) CHECK_WORK=$(ECO1_ROOT)/checks C
   SIM_NETLIST=$(ECO1_RESULTS)/6_final.v SIM_NETLIST_BUILD=$(ECO1_ROOT)/tb/netlist SIM_BENCH="$(ECO1_BENCH)"
 ECO1_CHECKS = floorplan-final scan-shift sim-four-state-netlist clock-skew ir-map slvt-share
 
-eco1-checks: eco1-sources eco1-final-netlist
+eco1-checks: $(ECO1_BENCH) $(ECO1_FINAL_NETLIST)
 	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(ECO1_CHECKS)
 
 # Sign-off of the ECO, then the own checks on the same layout
-eco1-signoff: views eco1-synth eco1-gds eco1-final-netlist eco1-handoff-text
+# The frozen check starts from release 1.0's final layout. The files are those that the configuration names and the
+# own checks read.
+eco1-signoff: $(ECO1_RTL) $(ECO1_BENCH) $(ECO1_NETLIST) $(ECO1_RESULTS)/6_final.gds $(ECO1_FINAL_NETLIST) \
+  $(LAYOUT_RESULTS)/6_final.def $(HANDOFF_MACRO_LIB) $(ECO1_HANDOFF_TEXT)
 	SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_WORK=$(ECO1_ROOT)/checks SIGNOFF_CHECKS="$(ECO1_CHECKS)" \
 	  SIGNOFF_CHECK_VARS='$(ECO1_CHECK_VARS)' bash scripts/sign_off.sh -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Hand-off views of release 1.1
 # The layout is made by the targets above, so the hand-off's own make takes it as it is. The text views equal
 # those of release 1.0 and are compared with the ones committed in handoff/.
+# The whole hand-off follows the text views, so that two hand-off makes never share its folder.
 ECO1_HANDOFF_MAKE = $(MAKE) --no-print-directory -o $(ECO1_RESULTS)/6_final.def -o $(ECO1_RESULTS)/6_final.gds \
   -o $(ECO1_RESULTS)/5_route.odb LAYOUT_WORK=$(ECO1_WORK) HANDOFF=$(ECO1_HANDOFF) HANDOFF_SIGNOFF=$(ECO1_SIGNOFF)
 
-eco1-handoff: eco1-gds eco1-final-netlist
+eco1-handoff: $(ECO1_HANDOFF_TEXT) $(ECO1_FINAL_NETLIST)
 	$(ECO1_HANDOFF_MAKE) handoff
 
-eco1-handoff-text: eco1-layout
-	$(ECO1_HANDOFF_MAKE) handoff-text
+eco1-handoff-text: $(ECO1_HANDOFF_TEXT)
 
 # Source checks of the patched design, for every landing
 eco1-ci: views eco1-sources

@@ -16,6 +16,7 @@ $(eval $(call content_rule,$(ECO2_PATCH)))
 
 # Patched RTL and testbench: release 1.1's sources with ECO 1's patch, then this one
 # A file is copied on only when its content differs, so that synthesis is not redone for a new checkout.
+ifneq ($(LAYOUT_TOP_LEVEL),)
 $(ECO2_SRC)/.patched: $(call content,$(ECO2_PATCH)) $(ECO1_SRC)/.patched
 	rm -rf $(ECO2_STAGE)
 	mkdir -p $(ECO2_STAGE)
@@ -26,6 +27,7 @@ $(ECO2_SRC)/.patched: $(call content,$(ECO2_PATCH)) $(ECO1_SRC)/.patched
 	  cmp -s $$file $(ECO2_SRC)/$$file || cp $$file $(ECO2_SRC)/$$file; \
 	done
 	touch $@
+endif
 
 eco2-sources: $(ECO2_SRC)/.patched
 
@@ -68,6 +70,9 @@ ECO2_LOGS     := $(ECO2_WORK)/logs/asap7/orpine_sf/base
 ECO2_OUT      := $(ECO2_ROOT)/edit
 ECO2_SIGNOFF  := $(LAYOUT_ROOT)/build/signoff/orpine_sf_1100mhz_eco2
 ECO2_HANDOFF  := $(ECO2_ROOT)/handoff
+ECO2_HANDOFF_TEXT := $(call handoff_text_files,$(ECO2_HANDOFF)) $(ECO2_HANDOFF)/orpine_sf_spares_used.csv \
+  $(ECO2_HANDOFF)/orpine_sf_spares_free.csv $(ECO2_HANDOFF)/orpine_sf_masks.csv
+ECO2_FINAL_NETLIST := $(call layout_final_netlist,$(ECO2_WORK))
 ECO2_BASE_SPARES := $(LAYOUT_ROOT)/handoff/1100mhz_spares/orpine_sf_spares.csv
 # Layers on which the changed nets are routed, and the layers that the change may alter: a net that gains or loses
 # a pin is routed again whole, and the old wiring of those it touches reaches M6
@@ -87,7 +92,7 @@ $(eval $(call content_rule,$(ECO2_BASE_SPARES)))
 
 .PHONY: eco2-edit eco2-route eco2-layout eco2-gds eco2-final-netlist
 
-ifneq ($(LAYOUT_WORK),$(ECO2_WORK))
+ifneq ($(LAYOUT_TOP_LEVEL),)
 $(ECO2_OUT)/eco2_edited.def: $(SPARES_RESULTS)/6_final.def $(call content,$(ECO2_SCRIPTS)/eco.tcl) \
     $(call content,$(ECO2_LIST))
 	mkdir -p $(ECO2_OUT) $(ECO2_LOGS)
@@ -96,6 +101,8 @@ $(ECO2_OUT)/eco2_edited.def: $(SPARES_RESULTS)/6_final.def $(call content,$(ECO2
 	  ECO_INPUT=$(SPARES_RESULTS)/6_final.odb ECO2_CHANGE_LAYERS='$(ECO2_CHANGE_LAYERS)' > /dev/null
 	@grep -E '^(ECO2|Error|\[ERROR)' $(ECO2_LOGS)/eco2_edit.log | grep -vE '^ECO2: (new net|.*/[A-Z0-9]+ .* -> )' || true
 	@test -s $@ || { echo "ECO 2 wrote no edited layout, see $(ECO2_LOGS)/eco2_edit.log"; exit 1; }
+
+$(ECO2_OUT)/changed_nets.txt: $(ECO2_OUT)/eco2_edited.def ;
 
 $(ECO2_OUT)/route_settings.txt: FORCE
 	@mkdir -p $(@D)
@@ -130,17 +137,25 @@ $(ECO2_RESULTS)/6_final.def: $(ECO2_RESULTS)/5_route.odb $(call content,$(LAYOUT
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.def
 	$(ECO2_ORFS) do-gds
+
+$(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_final.def ;
+
+# Final netlist again, without taps and fill, after the GDS as for the base
+$(ECO2_FINAL_NETLIST): $(ECO2_RESULTS)/6_final.def $(call content,$(LAYOUT_ROOT)/scripts/write_netlist.tcl) \
+  | $(ECO2_RESULTS)/6_final.gds
+	$(ECO2_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_6_final \
+	  NETLIST_STAGE=6_final
+	@grep -q '^Netlist: ' $(ECO2_LOGS)/netlist_6_final.log \
+	  || { echo "final netlist: not written, see $(ECO2_LOGS)/netlist_6_final.log"; exit 1; }
+	@mkdir -p $(@D)
+	touch $@
 endif
 
 eco2-edit: $(ECO2_OUT)/eco2_edited.def
 eco2-route: $(ECO2_OUT)/eco2_spliced.def
 eco2-layout: $(ECO2_RESULTS)/6_final.def
 eco2-gds: $(ECO2_RESULTS)/6_final.gds
-
-# Final netlist again, without taps and fill
-eco2-final-netlist: $(ECO2_RESULTS)/6_final.def
-	$(ECO2_ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_6_final \
-	  NETLIST_STAGE=6_final
+eco2-final-netlist: $(ECO2_FINAL_NETLIST)
 
 # Own checks on the ECO layout
 # The spare check takes the change's list; the four-state reset run uses the patched bench at the grade's period,
@@ -155,41 +170,49 @@ ECO2_CHECKS = spares-check-change floorplan-final scan-shift sim-four-state-netl
 
 .PHONY: eco2-checks eco2-signoff eco2-handoff eco2-handoff-text eco2-handoff-refresh eco2-signoff-timing eco2-probes
 
-eco2-checks: eco2-sources eco2-final-netlist
+eco2-checks: $(ECO2_BENCH) $(ECO2_FINAL_NETLIST)
 	$(MAKE) --no-print-directory $(ECO2_CHECK_VARS) $(ECO2_CHECKS)
 
 # Sign-off of the ECO, then the own checks on the same layout
-# The frozen check starts from release 1.3's final layout, so the base is built first.
-eco2-signoff: views eco2-synth eco2-gds eco2-final-netlist eco2-handoff-text
+# The frozen check starts from release 1.3's final layout, so the base is built first. The files are those that the
+# configuration names and the own checks read.
+eco2-signoff: $(ECO2_RTL) $(ECO2_BENCH) $(ECO2_NETLIST) $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.gds \
+  $(ECO2_FINAL_NETLIST) $(SPARES_RESULTS)/6_final.def $(HANDOFF_MACRO_LIB) $(ECO2_HANDOFF_TEXT)
 	SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_WORK=$(ECO2_ROOT)/checks SIGNOFF_CHECKS="$(ECO2_CHECKS)" \
 	  SIGNOFF_CHECK_VARS='$(ECO2_CHECK_VARS)' bash scripts/sign_off.sh -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Slack, electrical and frozen checks between layouts
-eco2-signoff-timing: views eco2-gds
+eco2-signoff-timing: $(HANDOFF_MACRO_LIB) $(ECO2_NETLIST) $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.gds \
+  $(SPARES_RESULTS)/6_final.def
 	signoff run $(ECO2_CONFIG) --only slack,electrical,frozen,goals --out build/signoff/eco2-timing -j 8
 
 # Hand-off views of release 1.4: those of the base, with the list of used spares, the free ones, and the masks
 # that change against release 1.3's GDS
-# The layout is made by the targets above, so the hand-off's own make takes it as it is.
+# The layout is made by the targets above, so the hand-off's own make takes it as it is. The text views follow the
+# last flow step in the ECO's folder, and every other call of the hand-off's make follows them.
 ECO2_HANDOFF_MAKE = $(MAKE) --no-print-directory -o $(ECO2_RESULTS)/6_final.def -o $(ECO2_RESULTS)/6_final.gds \
   -o $(ECO2_RESULTS)/5_route.odb LAYOUT_CONFIG=$(SPARES_CONFIG) LAYOUT_WORK=$(ECO2_WORK) \
   LAYOUT_NETLIST=$(GRADE_NETLIST) LAYOUT_SDC=$(GRADE_SDC) HANDOFF=$(ECO2_HANDOFF) HANDOFF_SIGNOFF=$(ECO2_SIGNOFF) \
   HANDOFF_SDC_IN=$(GRADE_SDC) HANDOFF_PERIOD=909 HANDOFF_CHANGE_LIST=$(ECO2_LIST) \
   HANDOFF_MASK_BASE=$(SPARES_RESULTS)/6_final.gds HANDOFF_COMMITTED=$(LAYOUT_ROOT)/handoff/1100mhz_eco2
 
-eco2-handoff: eco2-gds eco2-final-netlist spares-gds
+ifneq ($(LAYOUT_TOP_LEVEL),)
+$(ECO2_HANDOFF_TEXT) &: $(ECO2_FINAL_NETLIST) $(SPARES_RESULTS)/6_final.gds $(HANDOFF_MACRO_LIB) FORCE
+	$(ECO2_HANDOFF_MAKE) handoff-text
+endif
+
+eco2-handoff: $(ECO2_HANDOFF_TEXT) $(ECO2_FINAL_NETLIST) $(SPARES_RESULTS)/6_final.gds
 	$(ECO2_HANDOFF_MAKE) handoff
 
-eco2-handoff-text: eco2-gds spares-gds
-	$(ECO2_HANDOFF_MAKE) handoff-text
+eco2-handoff-text: $(ECO2_HANDOFF_TEXT)
 
-eco2-handoff-refresh: eco2-gds spares-gds
+eco2-handoff-refresh: $(ECO2_HANDOFF_TEXT)
 	$(ECO2_HANDOFF_MAKE) handoff-refresh
 
 # Picture of the ECO layout with the nets that it routed and the spares that it takes
 # The layout tool reads the wires, which the viewer's Tcl can't walk.
 .PHONY: eco2-picture
-eco2-picture: eco2-gds
+eco2-picture: $(ECO2_RESULTS)/6_final.def $(ECO2_OUT)/changed_nets.txt
 	mkdir -p $(ECO2_ROOT)/picture
 	FLOW_HOME=$(FLOW_HOME) LAYOUT_DEF=$(ECO2_RESULTS)/6_final.def LAYOUT_SHAPES=$(ECO2_ROOT)/picture/layout.shapes \
 	  LAYOUT_CHANGED_NETS=$(ECO2_OUT)/changed_nets.txt LAYOUT_USED_SPARES=$(ECO2_LIST) \

@@ -74,6 +74,10 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 HANDOFF_COMMITTED := $(HANDOFF_ROOT)/handoff
 HANDOFF_TEXT      := $(HANDOFF_LEF) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_SPARES) $(HANDOFF_USED) $(HANDOFF_MASKS)
 
+# The text views that every layout's hand-off folder holds, for the rules of the top-level make that wait for them
+handoff_text_files = $(1)/orpine_sf.lef $(foreach mode,$(HANDOFF_MODES),$(1)/orpine_sf_$(mode).sdc) \
+  $(1)/orpine_sf_pins.csv
+
 .PHONY: handoff handoff-views handoff-text handoff-check handoff-manifest handoff-refresh lef netlist spef sdc liberty \
   pin-order pin-order-case ir-map-handoff
 
@@ -95,7 +99,7 @@ pin-order: $(HANDOFF_PINS)
 ir-map-handoff: $(HANDOFF_IR_MAP)/drop.txt
 
 # Build the committed views before a sign-off run compares them
-signoff: handoff-text
+signoff: $(HANDOFF_TEXT)
 
 # Put a title in place of the tool's first line
 # The tool's own line names its build, so the committed copies would differ from the built ones after every tool update.
@@ -179,9 +183,13 @@ $(HANDOFF_DIR)/orpine_sf_masks.csv: $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_ODB)
 
 # Netlist without taps and fill
 # The flow's run target pipes its log through tee and so never fails; the fresh file and the script's last line show
-# that it ran.
+# that it ran. In the top-level make it waits for the layout's final netlist, the last run of the flow in that folder.
+# The top-level make calls another layout's hand-off only after that layout's final netlist.
 $(HANDOFF_NETLIST): private LAYOUT_CORES = $(HANDOFF_THREADS)
 $(HANDOFF_NETLIST): $(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/write_netlist.tcl
+ifneq ($(LAYOUT_TOP_LEVEL),)
+$(HANDOFF_NETLIST): | $(LAYOUT_FINAL_NETLIST)
+endif
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	touch $(HANDOFF_WORK)/netlist.start
 	$(ORFS) run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_6_final NETLIST_STAGE=6_final \

@@ -13,6 +13,11 @@ LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/orpine_sf/base
 LAYOUT_LOGS     = $(LAYOUT_WORK)/logs/asap7/orpine_sf/base
 LAYOUT_FLOW     = $(LAYOUT_ROOT)/flow
 
+# Tell the top-level make from another layout's make
+# Only the top-level make holds the rules of the other layouts and of the patched sources and netlist that they take.
+# Another layout's make is called with its own LAYOUT_WORK, and takes those files as the top-level make left them.
+LAYOUT_TOP_LEVEL := $(filter file,$(origin LAYOUT_WORK))
+
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
@@ -24,8 +29,8 @@ define layout_def
 	  > $(LAYOUT_LOGS)/$(notdir $(2)).log 2>&1
 endef
 
-.PHONY: floorplan place placed-def placed-netlist cts grt route eco-demo gds final-netlist layout-check layout-picture \
-  layout-density layout-timing layout-paths layout-clean
+.PHONY: floorplan place placed-def placed-netlist cts grt route eco-fault-check gds final-netlist layout-check \
+  layout-picture layout-density layout-timing layout-paths layout-clean
 
 # Content stamps of the scripts and settings
 # A stage depends on the stamps of its scripts, and a stamp is written again only when its file's content changes, so
@@ -157,29 +162,29 @@ route: $(LAYOUT_RESULTS)/5_route.def
 
 # ECO on copies of the routed layout, outside CI
 # The unchanged copy must come through byte for byte, the planted faults must be repaired, and the repaired copy
-# must then need nothing more. The source is not built from here: run make route first.
-ECO_DEMO_SOURCE ?= $(LAYOUT_RESULTS)/5_route.odb
-ECO_DEMO_WORK    = $(LAYOUT_ROOT)/build/eco_demo
-ECO_DEMO_RESULTS = $(ECO_DEMO_WORK)/results/asap7/orpine_sf/base
-ECO_DEMO         = $(ORFS) WORK_HOME=$(ECO_DEMO_WORK) POST_CTS_SDC_FILE=$(LAYOUT_SDC) run
+# must then need nothing more.
+ECO_FAULT_SOURCE ?= $(LAYOUT_RESULTS)/5_route.odb
+ECO_FAULT_WORK    = $(LAYOUT_ROOT)/build/eco_fault_check
+ECO_FAULT_RESULTS = $(ECO_FAULT_WORK)/results/asap7/orpine_sf/base
+ECO_FAULT         = $(ORFS) WORK_HOME=$(ECO_FAULT_WORK) POST_CTS_SDC_FILE=$(LAYOUT_SDC) run
 
-eco-demo:
-	mkdir -p $(ECO_DEMO_RESULTS)
-	cp $(ECO_DEMO_SOURCE) $(ECO_DEMO_RESULTS)/routed.odb
-	@echo "eco-demo: ECO on the unchanged copy"
-	$(ECO_DEMO) RUN_SCRIPT=$(LAYOUT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_routed ECO_INPUT=routed.odb ECO_OUTPUT=routed_eco.odb
-	cmp $(ECO_DEMO_RESULTS)/routed.odb $(ECO_DEMO_RESULTS)/routed_eco.odb
-	@echo "eco-demo: planting a setup and a hold fault"
-	$(ECO_DEMO) RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/eco_plant.tcl RUN_LOG_NAME_STEM=eco_plant ECO_INPUT=routed.odb \
+eco-fault-check: $(ECO_FAULT_SOURCE)
+	mkdir -p $(ECO_FAULT_RESULTS)
+	cp $(ECO_FAULT_SOURCE) $(ECO_FAULT_RESULTS)/routed.odb
+	@echo "eco-fault-check: ECO on the unchanged copy"
+	$(ECO_FAULT) RUN_SCRIPT=$(LAYOUT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_routed ECO_INPUT=routed.odb ECO_OUTPUT=routed_eco.odb
+	cmp $(ECO_FAULT_RESULTS)/routed.odb $(ECO_FAULT_RESULTS)/routed_eco.odb
+	@echo "eco-fault-check: planting a setup and a hold fault"
+	$(ECO_FAULT) RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/eco_plant.tcl RUN_LOG_NAME_STEM=eco_plant ECO_INPUT=routed.odb \
 	  ECO_OUTPUT=planted.odb
-	@echo "eco-demo: ECO on the planted copy"
-	$(ECO_DEMO) RUN_SCRIPT=$(LAYOUT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_planted ECO_INPUT=planted.odb ECO_OUTPUT=repaired.odb
-	! cmp -s $(ECO_DEMO_RESULTS)/planted.odb $(ECO_DEMO_RESULTS)/repaired.odb
-	@echo "eco-demo: ECO on the repaired copy"
-	$(ECO_DEMO) RUN_SCRIPT=$(LAYOUT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_repaired ECO_INPUT=repaired.odb \
+	@echo "eco-fault-check: ECO on the planted copy"
+	$(ECO_FAULT) RUN_SCRIPT=$(LAYOUT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_planted ECO_INPUT=planted.odb ECO_OUTPUT=repaired.odb
+	! cmp -s $(ECO_FAULT_RESULTS)/planted.odb $(ECO_FAULT_RESULTS)/repaired.odb
+	@echo "eco-fault-check: ECO on the repaired copy"
+	$(ECO_FAULT) RUN_SCRIPT=$(LAYOUT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_repaired ECO_INPUT=repaired.odb \
 	  ECO_OUTPUT=repaired_eco.odb
-	cmp $(ECO_DEMO_RESULTS)/repaired.odb $(ECO_DEMO_RESULTS)/repaired_eco.odb
-	@echo "eco-demo: passed"
+	cmp $(ECO_FAULT_RESULTS)/repaired.odb $(ECO_FAULT_RESULTS)/repaired_eco.odb
+	@echo "eco-fault-check: passed"
 
 # Final reports and GDS
 $(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_route.odb $(call content,$(LAYOUT_FLOW)/hooks/pre_final_report.tcl)
@@ -188,12 +193,69 @@ $(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_route.odb $(call content,$(LA
 $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.def
 	$(ORFS) do-gds
 
+# The final database, which the finish stage writes with the DEF
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/6_final.def ;
+
 gds: $(LAYOUT_RESULTS)/6_final.gds
 
 # Write the final netlist again from the final database, without taps and fill
-# The final report writes one too, so this runs whenever it is asked for.
-final-netlist: $(LAYOUT_RESULTS)/6_final.def
+# The final report writes one too, so a stamp records the new one. It waits for the GDS, so that two runs of the flow
+# never share the work folder. The script's last line must be in the log, so that a run that ended early leaves no
+# stamp.
+layout_final_netlist = $(1)/stamps/6_final_netlist.done
+LAYOUT_FINAL_NETLIST = $(call layout_final_netlist,$(LAYOUT_WORK))
+
+$(LAYOUT_FINAL_NETLIST): $(LAYOUT_RESULTS)/6_final.def $(call content,$(LAYOUT_ROOT)/scripts/write_netlist.tcl) \
+  | $(LAYOUT_RESULTS)/6_final.gds
 	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_6_final NETLIST_STAGE=6_final
+	@grep -q '^Netlist: ' $(LAYOUT_LOGS)/netlist_6_final.log \
+	  || { echo "final netlist: not written, see $(LAYOUT_LOGS)/netlist_6_final.log"; exit 1; }
+	@mkdir -p $(@D)
+	touch $@
+
+final-netlist: $(LAYOUT_FINAL_NETLIST)
+
+# Stage files of a layout that its own make builds, for the top-level make
+# Each file is made by a call of that layout's make, which redoes only what its content stamps require. The calls
+# follow the stages in order, so that two of them never build in one work folder at once. The DEFs of the floorplan,
+# clock tree and routed stages only read a finished stage, so they wait for it and stay out of the chain.
+# Arguments: the layout's results folder, the variable that calls its make, its netlist and its final netlist stamp
+define layout_stages
+$(1)/2_floorplan.odb: $(3) FORCE
+	$$($(2)) $$@
+
+$(1)/3_place.odb: $(1)/2_floorplan.odb FORCE
+	$$($(2)) $$@
+
+$(1)/3_place.def: $(1)/3_place.odb FORCE
+	$$($(2)) $$@
+
+$(1)/3_place.v: $(1)/3_place.def FORCE
+	$$($(2)) $$@
+
+$(1)/4_cts.odb: $(1)/3_place.v FORCE
+	$$($(2)) $$@
+
+$(1)/5_1_grt.odb: $(1)/4_cts.odb FORCE
+	$$($(2)) $$@
+
+$(1)/5_route.odb: $(1)/5_1_grt.odb FORCE
+	$$($(2)) $$@
+
+$(1)/6_final.def: $(1)/5_route.odb FORCE
+	$$($(2)) $$@
+
+$(1)/6_final.gds: $(1)/6_final.def FORCE
+	$$($(2)) $$@
+
+$(4): $(1)/6_final.gds FORCE
+	$$($(2)) $$@
+
+$(1)/6_final.odb: $(1)/6_final.def ;
+
+$(1)/2_floorplan.def $(1)/4_cts.def $(1)/5_route.def: $(1)/%.def: $(1)/%.odb FORCE
+	$$($(2)) $$@
+endef
 
 # Checks and pictures of the placed design, in the open tools
 layout-check: $(LAYOUT_RESULTS)/3_place.def
