@@ -190,9 +190,21 @@ set mix {
   tiehi TIEHIx1_ASAP7_75t_R 1
   tielo TIELOx1_ASAP7_75t_R 1
 }
-set group_count 23
 set worst_reach_limit 26.0
 set percentile_reach_limit 19.0
+
+# Return the cells of the mix in one group: by name, the group, kind and cell
+proc mix_names {group} {
+  set prefix [format "spare_g%02d" $group]
+  set names [dict create]
+  foreach {kind cell count} $::mix {
+    for {set k 0} {$k < $count} {incr k} {
+      set name [expr {$count > 1 ? "${prefix}_${kind}_$k" : "${prefix}_$kind"}]
+      dict set names $name [list $group $kind $cell]
+    }
+  }
+  return $names
+}
 
 if {[catch {
   puts "Inputs"
@@ -206,6 +218,13 @@ if {[catch {
   if {$stage ni {placed final}} {
     error "SPARE_STAGE is '$stage', not placed or final"
   }
+  set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+  if {$spare_list eq ""} {
+    error "SPARE_LIST is not set; set it to the layout's hand-off spare list"
+  }
+  if {![file isfile $spare_list] || ![file readable $spare_list]} {
+    error "no readable spare list at $spare_list"
+  }
   read_db $::env(SPARE_DB)
   set block [ord::get_db_block]
   if {$block eq "NULL"} {
@@ -214,16 +233,102 @@ if {[catch {
   set dbu [$block getDbUnitsPerMicron]
   puts "  read $::env(SPARE_DB) at stage $stage"
 
+  # Read the group count from the hand-off spare list
+  # Any fault in the list stops the check, because the group count it gives can't be trusted.
+  set list_header instance,kind,cell,group,x_um,y_um,orientation,tie_nets
+  set file [open $spare_list]
+  set lines [split [read $file] "\n"]
+  close $file
+  set before $failures
+  set header ""
+  set number 0
+  set list_rows [dict create]
+  foreach line $lines {
+    incr number
+    set line [string trimright $line "\r"]
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {$header eq ""} {
+      set header $line
+      if {$line ne $list_header} {
+        fail "spare list line $number is '$line', not the header $list_header"
+      }
+      continue
+    }
+    if {[catch {csv_fields $line} fields]} {
+      fail "spare list line $number is not parsed: $fields"
+      continue
+    }
+    if {[llength $fields] != 8} {
+      fail "spare list line $number has [llength $fields] fields, not 8: $line"
+      continue
+    }
+    lassign $fields name kind cell group x y orientation ties
+    if {![regexp {^g([0-9]+)$} $group -> digits] || [scan $digits %d index] != 1 || $group ne [format g%02d $index]} {
+      fail "spare list line $number has group '$group', not gNN"
+      continue
+    }
+    set names [mix_names $index]
+    if {![dict exists $names $name]} {
+      fail "spare list line $number names $name, which is not a spare of the mix in group $group"
+      continue
+    }
+    if {[list $kind $cell] ne [lrange [dict get $names $name] 1 2]} {
+      fail "spare list line $number lists $name as $kind $cell, not [join [lrange [dict get $names $name] 1 2] { }]"
+      continue
+    }
+    if {![string is double -strict $x] || ![string is double -strict $y]} {
+      fail "spare list line $number places $name at '$x' '$y', not at two numbers"
+      continue
+    }
+    if {$orientation ni {R0 R90 R180 R270 MX MY MXR90 MYR90}} {
+      fail "spare list line $number gives $name the orientation '$orientation'"
+      continue
+    }
+    set bad_ties [lsearch -all -inline -not -regexp [regexp -all -inline {\S+} $ties] {^[A-Za-z0-9_]+=[A-Za-z0-9_]+$}]
+    if {[llength $bad_ties]} {
+      fail "spare list line $number: tie net entry '[lindex $bad_ties 0]' of $name is not PIN=NET"
+      continue
+    }
+    if {[dict exists $list_rows $name]} {
+      fail "spare list line $number lists $name again"
+      continue
+    }
+    dict set list_rows $name $index
+  }
+  if {$header eq ""} {
+    fail "spare list $spare_list has no header line"
+  }
+  set list_groups [lsort -integer -unique [dict values $list_rows]]
+  if {![llength $list_groups]} {
+    fail "spare list $spare_list names no spare"
+  } else {
+    set last [lindex $list_groups end]
+    for {set group 0} {$group < $last} {incr group} {
+      if {$group ni $list_groups} {
+        fail [format "spare list has no group g%02d below g%02d" $group $last]
+      }
+    }
+  }
+  foreach group $list_groups {
+    foreach name [dict keys [mix_names $group]] {
+      if {![dict exists $list_rows $name]} {
+        fail [format "spare list group g%02d lacks %s" $group $name]
+      }
+    }
+  }
+  if {$failures > $before} {
+    error "the spare list $spare_list is not valid, so the group count is not known"
+  }
+  set group_count [llength $list_groups]
+  puts [format "  read spare list %s: %d groups, g00 to g%02d, each with the mix" $spare_list $group_count \
+    [expr {$group_count - 1}]]
+
   # Name every cell of the mix
   set expected [dict create]
   for {set group 0} {$group < $group_count} {incr group} {
-    set prefix [format "spare_g%02d" $group]
-    foreach {kind cell count} $mix {
-      for {set k 0} {$k < $count} {incr k} {
-        set name [expr {$count > 1 ? "${prefix}_${kind}_$k" : "${prefix}_$kind"}]
-        dict set expected $name [list $group $kind $cell]
-      }
-    }
+    set expected [dict merge $expected [mix_names $group]]
   }
 
   # Read the change's list of used spares
@@ -323,6 +428,7 @@ if {[catch {
   set kind_count [dict create]
   set vt_count [dict create L 0 R 0 SL 0]
   set outside {}
+  set unlisted [dict create]
   set unplaced 0
   foreach inst $spares {
     set name [$inst getName]
@@ -336,7 +442,11 @@ if {[catch {
       incr unplaced
     }
     if {![dict exists $expected $name]} {
-      lappend outside $inst
+      if {[regexp {^spare_g([0-9]+)_} $name -> digits] && [scan $digits %d index] == 1 && $index >= $group_count} {
+        dict incr unlisted $index
+      } else {
+        lappend outside $inst
+      }
       continue
     }
     lassign [dict get $expected $name] group kind
@@ -369,6 +479,9 @@ if {[catch {
     if {$failures == $before} {
       puts "  ok    group $label holds the mix ([llength $present] cells)"
     }
+  }
+  foreach group [lsort -integer [dict keys $unlisted]] {
+    fail [format "group %02d is in the layout but not in the spare list (%d cells)" $group [dict get $unlisted $group]]
   }
   foreach inst $outside {
     fail "[$inst getName] ([[$inst getMaster] getName]) is not in the mix"
