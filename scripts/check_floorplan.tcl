@@ -30,9 +30,33 @@ proc setting {name} {
   return ""
 }
 
+# Read the outline that the layout must have
+# The base's 2:1 outline of at least 178 x 89 um with two bump rows holds unless a derivative names its own.
+proc outline {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set die_aspect [outline FLOORPLAN_DIE_ASPECT 2.0]
+set core_aspect [outline FLOORPLAN_CORE_ASPECT 0.5]
+set min_die [outline FLOORPLAN_MIN_DIE "178 89"]
+set max_die_area [outline FLOORPLAN_MAX_DIE_AREA ""]
+set bump_rows [outline FLOORPLAN_BUMP_ROWS "25 75"]
+if {![string is double -strict $die_aspect] || ![string is double -strict $core_aspect] || [llength $min_die] != 2
+    || ($max_die_area ne "" && ![string is double -strict $max_die_area]) || ![llength $bump_rows]} {
+  puts "ERROR: outline settings not understood: aspect '$die_aspect', core '$core_aspect', minimum '$min_die',\
+    area '$max_die_area', bump rows '$bump_rows'"
+  exit 1
+}
+
 puts "Settings"
 check {[setting CORE_UTILIZATION] == 54} "utilization target is 54% ([setting CORE_UTILIZATION])"
-check {[setting CORE_ASPECT_RATIO] == 0.5} "core is 2:1 ([setting CORE_ASPECT_RATIO])"
+if {$core_aspect == 0.5} {
+  check {[setting CORE_ASPECT_RATIO] == 0.5} "core is 2:1 ([setting CORE_ASPECT_RATIO])"
+} else {
+  check {[setting CORE_ASPECT_RATIO] == $core_aspect} "core aspect ratio is $core_aspect ([setting CORE_ASPECT_RATIO])"
+}
 check {[setting MIN_ROUTING_LAYER] in {M1 M2} && [setting MAX_ROUTING_LAYER] eq "M7"} \
   "signals route within M1 to M7 ([setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER])"
 check {"DFFHQx4*" in [setting DONT_USE_CELLS]} "DFFHQx4 is kept out"
@@ -50,10 +74,21 @@ set core [$block getCoreArea]
 puts "Outline"
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-check {$die_width >= 178.0 && $die_height >= 89.0} [format "die %.3f x %.3f um is at least 178 x 89 um" $die_width $die_height]
-check {abs($die_width / $die_height - 2.0) < 0.01} "die is 2:1 with its long edge north"
+lassign $min_die min_width min_height
+check {$die_width >= $min_width && $die_height >= $min_height} \
+  [format "die %.3f x %.3f um is at least %g x %g um" $die_width $die_height $min_width $min_height]
+if {$die_aspect == 2.0} {
+  check {abs($die_width / $die_height - 2.0) < 0.01} "die is 2:1 with its long edge north"
+} else {
+  check {abs($die_width / $die_height / $die_aspect - 1.0) <= 0.01} \
+    [format "die is %g:1 within 1%% with its long edge north (%.4f)" $die_aspect [expr {$die_width / $die_height}]]
+}
+if {$max_die_area ne ""} {
+  check {$die_width * $die_height <= $max_die_area} \
+    [format "die area %.1f um2 is at most %g um2" [expr {$die_width * $die_height}] $max_die_area]
+}
 foreach x {25 75 125 175} {
-  foreach y {25 75} {
+  foreach y $bump_rows {
     check {$x > [um [$die xMin]] && $x < [um [$die xMax]] && $y > [um [$die yMin]] && $y < [um [$die yMax]]} \
       "bump at ($x, $y) um lies on the die"
   }

@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
 }
 set regions [list "north strip" [list [$core xMin] $strip_bottom [$core xMax] [$core yMax]]]
 set edges [list [$core xMin]]
+
+# Give the core west of the first channel a region of its own where it is wider than a few rows of cells
+# In the 3:1 outline the channels start about 20 um east of the core's west edge.
+if {[pin_x snp0_valid] - [$core xMin] > 5 * $dbu} {
+  lappend regions "west" [list [$core xMin] [$core yMin] [pin_x snp0_valid] $strip_bottom]
+  set edges [list [pin_x snp0_valid]]
+}
 for {set p 1} {$p < 4} {incr p} {
   lappend edges [pin_x snp${p}_valid]
 }

@@ -257,8 +257,10 @@ def draw_map(path, rail, grid, width, height, top_mv, limit_mv, worst_mv, worst_
         y = margin + 30 + map_height - int(round(height * (row + 0.5) / rows * PIXELS_PER_UM)) - 7
         draw_text(image, str(row + 1), margin - 18, y, colour=(90, 90, 90))
 
-    # Mark the bumps
+    # Mark the bumps that lie on the die
     for bump_x, bump_y in BUMPS[rail]:
+        if bump_x >= width or bump_y >= height:
+            continue
         centre_x = margin + bump_x * PIXELS_PER_UM
         centre_y = margin + 30 + (height - bump_y) * PIXELS_PER_UM
         draw_ring(image, centre_x, centre_y, 11, (0, 0, 0), 5)
