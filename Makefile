@@ -16,6 +16,7 @@ include tools/eco1.mk
 include tools/grade.mk
 include tools/spares.mk
 include tools/eco2.mk
+include tools/wide.mk
 include scripts/spares_check.mk
 include scripts/eco_paths.mk
 include scripts/checks.mk
@@ -28,6 +29,8 @@ help:
 	@echo "make eco1-layout         ECO 1 on the release 1.0 layout, then eco1-gds, eco1-signoff, eco1-handoff"
 	@echo "make grade-gds           1.1 GHz grade to GDS, then grade-signoff, grade-handoff"
 	@echo "make spares-gds          spare base of the grade to GDS, then spares-signoff, spares-handoff"
+	@echo "make eco2-signoff        release 1.4, ECO 2 on the spare base, then eco2-handoff"
+	@echo "make wide-gds            1.1 GHz grade in a 3:1 outline to GDS, then wide-signoff, wide-handoff"
 	@echo "make sim                 testbench runs on the RTL"
 	@echo "make sim-four-state      reset run in four states"
 	@echo "make model               protocol models (outside CI)"
@@ -38,13 +41,11 @@ help:
 	@echo "make handoff             hand-off views in $(HANDOFF)"
 	@echo "make layout-checks       scan shift, clock skew, IR map, floorplan and SLVT share on the routed layout"
 	@echo "make formal              proofs of the snoop cache's insert buffer"
-	@echo "make eco-demo            ECO stage on copies of the routed layout with planted faults"
+	@echo "make eco-fault-check     ECO stage on copies of the routed layout with planted faults"
 
 # Macro view for sign-off, without the kit's placeholder energies
-views: build/views/fakeregfile_128x64.lib
-
-build/views/fakeregfile_128x64.lib: scripts/macro_view.tcl
-	tclsh scripts/macro_view.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+# The hand-off's rule writes it, the only rule for the file, so that two jobs never write it at once.
+views: $(HANDOFF_MACRO_LIB)
 
 # Protocol models
 model:
@@ -67,16 +68,18 @@ placed-equivalence: placed-netlist
 CI_TARGETS := signoff-ci eco1-ci eco1-probes sim-four-state formal verdict-test synth cells place layout-check placed-equivalence \
   early grade-ci grade-synth grade-place grade-layout-check grade-placed-equivalence grade-early spares-ci spares-place \
   spares-layout-check spares-check-placed spares-check-cases spares-placed-equivalence spares-early eco2-ci eco2-probes \
-  spares-check-change-cases
+  spares-check-change-cases wide-ci wide-place wide-layout-check wide-spares-check-placed wide-early
 ci: $(CI_TARGETS)
 	@echo "ci: ran $(CI_TARGETS)"
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
 # Full sign-off on the routed layout, then the project's own checks on the same layout
-# SIGNOFF_ARGS passes options such as --release or --record to the command.
+# SIGNOFF_ARGS passes options such as --release or --record to the command. The files are those that the
+# configuration and the own checks read, and the hand-off rules add the text views.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
-signoff: views gds final-netlist placed-def
+signoff: $(HANDOFF_MACRO_LIB) $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds \
+  $(LAYOUT_FINAL_NETLIST) $(LAYOUT_RESULTS)/3_place.def
 	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) bash scripts/sign_off.sh -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Last line of make signoff on stand-in commands

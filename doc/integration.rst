@@ -307,7 +307,7 @@ setup, hold, slew, capacitance or fanout check fails, it sizes and buffers the
 failing paths, places only the new and resized cells, routes their nets again
 and fills the rows. If nothing fails, the routed layout passes through
 unchanged. The final reports, netlist and GDS are made from its output.
-``make eco-demo`` runs the stage on planted faults (run eco-1 in the run
+``make eco-fault-check`` runs the stage on planted faults (run eco-1 in the run
 records).
 
 If you need a change after the design is frozen, make it as an ECO of its own.

@@ -2,8 +2,9 @@ Run eco-1: the ECO stage on planted timing faults
 =================================================
 
 The ECO stage was run on copies of the routed layout in the flow's results folder on 2026-12-20, with
-``make eco-demo`` on 6 threads. That layout has 39,779 cells without fill and meets every check of the stage: its
-extracted worst setup slack is +29.5 ps at the slow corner and its worst hold slack +11.7 ps at the fast corner.
+``make eco-fault-check`` (the target's present name) on 6 threads. That layout has 39,779 cells without fill and
+meets every check of the stage: its extracted worst setup slack is +29.5 ps at the slow corner and its worst hold
+slack +11.7 ps at the fast corner.
 
 Run on the unchanged copy, the stage found nothing to repair and wrote a byte-identical copy (checked with
 ``cmp``) in 8 s.
@@ -75,7 +76,7 @@ fill found 0 router and 0 antenna violations. The stage took 22 s.
      - 0, 0
 
 The repaired ends read +29.4 ps of setup and +23.5 ps of hold at the fast corner. The stage then ran again on the
-repaired copy, found nothing to repair, and copied it through unchanged in 9 s. The whole demonstration took 59 s.
+repaired copy, found nothing to repair, and copied it through unchanged in 9 s. The whole check took 59 s.
 
 First attempt
 -------------

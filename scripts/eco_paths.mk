@@ -33,7 +33,11 @@ define eco_paths_copy
 	  && echo "eco2-paths: copied $(1)"; fi
 endef
 
-eco2-paths-refresh: ;
+# Build the two layouts and the list of changed nets before any copy
+# The final DEF stands for the finish step's outputs, the SPEF among them, and the edited layout for the net list.
+ECO_PATHS_LAYOUTS := $(ECO_PATHS_BEFORE)/6_final.def $(ECO_PATHS_AFTER)/6_final.def $(ECO_PATHS_NETS)
+
+eco2-paths-refresh: $(ECO_PATHS_LAYOUTS) ;
 
 $(ECO_PATHS_WORK)/before/inputs.txt: eco2-paths-refresh
 	$(call eco_paths_copy,$(ECO_PATHS_BEFORE))
@@ -71,8 +75,8 @@ $(ECO_PATHS_WORK)/after_%.tsv: $(ECO_PATHS_WORK)/after/inputs.txt $(ECO_PATHS_WO
 eco2-paths-sessions: $(ECO_PATHS_TABLES)
 
 # Table of slack before and after the change
-# At most four sessions of two threads run at once.
-eco2-paths:
+# At most four sessions of two threads run at once, in a make of their own that finds the layouts built.
+eco2-paths: $(ECO_PATHS_LAYOUTS)
 	$(MAKE) --no-print-directory -f $(ECO_PATHS_TOP) -j $(ECO_PATHS_JOBS) eco2-paths-sessions
 	python3 $(ECO_PATHS_ROOT)/scripts/eco_paths.py table --work $(ECO_PATHS_WORK) --nets $(ECO_PATHS_WORK)/changed_nets.txt \
 	  --sessions "$(ECO_PATHS_SESSIONS)" --csv $(ECO_PATHS_WORK)/paths.csv --text $(ECO_PATHS_WORK)/paths.txt

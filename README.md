@@ -195,7 +195,7 @@ tool runs each step.
 | `make signoff` | the whole sign-off run, then the project's own checks on the same layout; the last line says whether the design is signed off |
 | `make layout-checks` | the own checks on the routed layout alone |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin order, IR map and manifest in `build/handoff` |
-| `make eco-demo` | the ECO stage on copies of the routed layout with planted faults |
+| `make eco-fault-check` | the ECO stage on copies of the routed layout with planted faults |
 | `make eco1-layout` | ECO 1 on the release 1.0 database, then `eco1-gds` and `eco1-final-netlist` |
 | `make eco1-signoff` | the whole sign-off of release 1.1, then the own checks on the ECO layout; the same last line as `make signoff` |
 | `make eco1-handoff` | the hand-off views of release 1.1 in `build/eco1/handoff` |
@@ -219,6 +219,9 @@ tool runs each step.
 
 `build/` should be a link to a folder outside the checkout; CI makes one under
 `/var/cache`. Layout stages are redone when their scripts' content changes.
+Every layout, sign-off and hand-off target builds the files it reads, alone or
+with `make -j`, from a fresh clone; a hand-off's IR map reads its level's
+sign-off run, so run the sign-off first.
 
 The documents are in `doc/`: the specification, the interface, the integration
 notes, the test plan, the protocol models, the design review and the release
