@@ -68,7 +68,8 @@ placed-equivalence: placed-netlist
 CI_TARGETS := signoff-ci eco1-ci eco1-probes sim-four-state formal verdict-test synth cells place layout-check placed-equivalence \
   early grade-ci grade-synth grade-place grade-layout-check grade-placed-equivalence grade-early spares-ci spares-place \
   spares-layout-check spares-check-placed spares-check-cases spares-placed-equivalence spares-early eco2-ci eco2-probes \
-  spares-check-change-cases wide-ci wide-place wide-layout-check wide-spares-check-placed wide-early
+  spares-check-change-cases wide-ci wide-place wide-layout-check wide-spares-check-placed wide-placed-equivalence \
+  wide-early
 ci: $(CI_TARGETS)
 	@echo "ci: ran $(CI_TARGETS)"
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
