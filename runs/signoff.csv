@@ -63,6 +63,22 @@ orpine_sf_1100mhz_spares,setup_slack_ns,0.026623
 orpine_sf_1100mhz_spares,synth_cells,29373
 orpine_sf_1100mhz_spares,timed_endpoints,53527
 orpine_sf_1100mhz_spares,wire_length_um,289568
+orpine_sf_1100mhz_wide,bench_forwards_per_cycle,1
+orpine_sf_1100mhz_wide,bench_response_latency,5
+orpine_sf_1100mhz_wide,bench_snoops_per_cycle,4
+orpine_sf_1100mhz_wide,cell_area_um2,5827.39
+orpine_sf_1100mhz_wide,core_area_um2,14780.6
+orpine_sf_1100mhz_wide,die_area_um2,15552
+orpine_sf_1100mhz_wide,excepted_endpoints,17992
+orpine_sf_1100mhz_wide,exceptions,4
+orpine_sf_1100mhz_wide,hold_slack_ns,0.008143
+orpine_sf_1100mhz_wide,max_delays_ns,0.8
+orpine_sf_1100mhz_wide,period_ns,0.909
+orpine_sf_1100mhz_wide,power_mw,34.665
+orpine_sf_1100mhz_wide,setup_slack_ns,0.016326
+orpine_sf_1100mhz_wide,synth_cells,29661
+orpine_sf_1100mhz_wide,timed_endpoints,53575
+orpine_sf_1100mhz_wide,wire_length_um,294418
 orpine_sf_eco1,bench_forwards_per_cycle,1
 orpine_sf_eco1,bench_response_latency,5
 orpine_sf_eco1,bench_snoops_per_cycle,4
