@@ -7,8 +7,10 @@ from that review. The architecture then changed, and the changed plan got the
 same review, which gave rows C1 to C4. Release 1.1's change got it too, which
 gave rows E1 to E7, and so did the plan of the 1.1 GHz grade, which gave rows
 G1 to G3 below. The plans of the spare base and of release 1.4 gave rows S1 to
-S8 and a second set of rows E1 to E12, each in a section of its own. Each fix
-below is part of the plan. The
+S8 and a second set of rows E1 to E12, and the plan of the 3:1 derivative
+(release 1.5) gave rows W1 to W5, next to rows W6 to W8 from a review of
+release 1.4, each in a section of its own. Each fix below is part of the
+plan. The
 testbench runs named in the table are described in the Orpine-SF test plan, and
 the synthesis and layout runs (synth-1, place-1) in the run records.
 
@@ -654,3 +656,110 @@ flag's QN stays on its scan chain and gains three loads, which only slow the
 shift path, whose setup has the 10 ns shift period. The
 snoop caches' insert drop rule sees both fills of the pair in F1 to F4, so no
 insert of either line survives.
+
+Review of the 3:1 derivative plan
+---------------------------------
+
+Rows W1 to W5 come from a review of the plan of release 1.5, the 1.1 GHz grade
+in a 3:1 outline, made before its layout work, against the Orpine-SF
+requirements, the grade's limits and release 1.4. Rows W6 to W8 come from a
+review of release 1.4 as released, and release 1.5 fixes them.
+Each fix below is part of the derivative's plan. Run w0 is a placement of the
+derivative without spares and run w1 its first full layout, wide-timing the
+timing sign-off on w1, and signoff-25 its sign-off with ``--record``, in the
+run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 22 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - W1
+     - The plan gave a die of about 223 x 74 um and raised the die-area
+       ceiling to 16,700 um\ :sup:`2`. Spare run s1 placed 7,927
+       um\ :sup:`2`, so 54% needs about 14,700 um\ :sup:`2` of core and a 3:1
+       die of about 215 x 72 um (15,400 to 15,850 um\ :sup:`2`). At 223 x 74
+       um placement fills about 50%, below the floorplan check's 52%, and the
+       raised ceiling loosens a locked figure.
+     - serious
+     - The outline is derived from the measured area, 216 x 72 um, and the
+       goal ``die_area_um2`` stays at most 15,842 um\ :sup:`2`.
+     - the floorplan check on the placed layout, in CI; sign-off's goals
+     - fixed; 53.9% placed in run w1, and 15,552 um\ :sup:`2` met the goal
+       in signoff-25
+   * - W2
+     - Release 1.3's spare hook lays a fixed lattice, rows 18 um and groups 36
+       um apart. On a core of 213 x 69 um its 22 groups reach 32.5 um at
+       worst and 20.0 um at the 95th percentile (estimate, a sampling that
+       gives 24.24 and 17.76 um on the base, as measured there), against bars
+       of 26.0 and 19.0 um. The spare check takes 23 groups as fixed.
+     - serious
+     - A lattice of the derivative's own, about 31 groups in 0.45 points of
+       the core (30 groups and 0.43 points as built). The spare check reads
+       the group count from the layout's hand-off spare list.
+     - the spare check on the placed and final layouts; its refusal cases
+       (``make wide-spares-check-cases``)
+     - fixed; 23.60 and 15.77 um placed, 23.41 and 15.79 um final in run w1;
+       every case refused
+   * - W3
+     - With the pairs placed from the west edge, the one VSS bump at (75, 25)
+       um feeds all eight macros and about half the logic, about 47 mA at
+       1.25 times the peak and about 3.3% of drop (estimate). The plan named
+       VDD east of x = 125 um as the weak rail, at about 2.4 to 2.6%.
+     - serious
+     - VSS is named the binding rail. The pin start, the macro places and
+       the grid are designed together, with the pairs straddling x = 75 um
+       (about 2.6% on VSS and 2.7% on VDD, estimate), and the other north
+       pins are then packed for the S4 compare.
+     - the grid screen on the placed layout; sign-off's ir check; the IR map
+       at 1.25 times the peak
+     - fixed for VSS: 1.99% at 1.25 times the peak in signoff-25. VDD became
+       the binding rail at 2.48%, because the bias leaves it one M8 strap in
+       three west of x = 75 um; it passes, and the grid screen had read it
+       at 1.91%
+   * - W4
+     - The plan said that the lock gains ``eco/eco2/``, but it held only
+       ``eco/eco1/``.
+     - minor
+     - ``eco/eco2/`` as of 1628b20 is added to the lock.
+     - sign-off's lock check
+     - fixed; lock passed in runs w1 (early, wide-ci) and signoff-25
+   * - W5
+     - CI took 26 minutes at 1628b20, past its aim of 20, and the plan adds a
+       fourth layout through placement without a time.
+     - minor
+     - CI is allowed about 35 minutes, and what moves to the release run
+       is named in the README.
+     - the run time of CI
+     - open; CI has not been timed with the derivative's targets
+   * - W6
+     - Layout, sign-off and hand-off targets had no rule chain to the files
+       they read. ``make eco2-signoff`` from a fresh clone stopped with ``No
+       rule to make target`` on release 1.3's final DEF.
+     - serious
+     - Every layout, sign-off and hand-off target builds the files it reads.
+     - ``make -n -j8`` from an empty build folder; a ``-j4`` build from an
+       empty build folder
+     - fixed; the ``-j4`` build rebuilt the final DEFs of releases 1.0 to 1.4
+       byte for byte
+   * - W7
+     - The ECO stage's run on planted faults was named ``make eco-demo``.
+     - minor
+     - The target is renamed ``make eco-fault-check`` in the make files and
+       the documents.
+     - ``make help`` and the README's command table
+     - fixed
+   * - W8
+     - Not every script header kept to a title of a few words with a short
+       label above each step.
+     - minor
+     - Each script begins with a title of a few words, and each step has a
+       short label above it.
+     - reading the scripts
+     - fixed
+

@@ -575,3 +575,98 @@ checks, and ``make eco2-handoff`` writes the views into
 testbench patch applied after ECO 1's, the edit script, which finds the nets
 by query and stops when they differ from the committed list of taken spares,
 the routing session that holds every other net, the splice, and the list.
+
+Release 1.5, the 1.1 GHz grade in a 3:1 outline
+-----------------------------------------------
+
+Release 1.5 is release 1.4's function in a new footprint: a die of 216 x 72
+um, 3:1 with its long edge north. It was synthesized with the grade's script
+and constraints and laid out anew, so it does not drop into the place of
+releases 1.0 to 1.4. In its netlist ``fill_overrun`` is ordinary logic rather
+than spare cells, with the same function and register bit.
+
+What differs for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 1.5
+   * - Outline
+     - 216 x 72 um (15,552 um\ :sup:`2`), exact in the abstract,
+       ``handoff/1100mhz_wide/orpine_sf.lef``
+   * - North pins
+     - the same 389 pins in the same order, from x = 21.4 to 169.2 um: the
+       four channels at 0.432 um from x = 21.432 to 128.568 um, then the
+       forward, fill and configuration pins at 0.288 um
+   * - South pins
+     - the same 20 pins in the same order, from x = 132.6 um at 4.118 um,
+       ``clk`` at x = 134.604 um
+   * - Bumps
+     - one row at y = 25 um, two a rail (below)
+   * - Spare cells
+     - 30 groups of release 1.3's mix, 540 cells, listed in
+       ``handoff/1100mhz_wide/orpine_sf_spares.csv``
+   * - Scan chains
+     - eight chains, seven of 1,025 and one of 1,026 flip-flops, the 60
+       spare flip-flops among them, listed in ``scan_chains.txt`` beside the
+       layout
+   * - Constraints per mode
+     - the same clocks, budgets and modes; the reference pins of the port
+       budgets are the derivative's registers
+   * - GDS, netlist, SPEF, Liberty, IR map
+     - those of the new layout
+
+The pin order view, ``handoff/1100mhz_wide/orpine_sf_pins.csv``, gives the
+centre of every pin, and ``make wide-handoff-text`` holds it to the pin order
+of the Orpine-SF interface as for every release. Place the block with the
+agent to its north, as before.
+
+Put the four bumps at exactly these points. The row at y = 75 um of the 50 um
+grid falls off the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Net
+     - x, um
+     - y, um
+   * - VDD
+     - 25, 125
+     - 25
+   * - VSS
+     - 75, 175
+     - 25
+
+Three M9 straps of the pad's net lie under each bump, and the block takes the
+whole drop budget from these points to its cell rails, as described under
+Bumps and power grid. Sign-off measured 34.66 mW at the peak workload and a
+static drop of 1.99% on VDD and 1.60% on VSS at the peak, which the IR map
+scales to 2.48% and 1.99% at 1.25 times the peak (sign-off run signoff-25).
+VDD is the rail with the least margin, 0.52 points under 3%. If you split
+the 3% between the two levels, the block's share must be at least 2.48% at
+these figures, against 2.32% for release 1.4. These figures are estimates,
+because each macro counts 2.2 mW.
+
+Balance your clock tree to the derivative's insertion delay, 246 ps at the
+slow corner (sign-off run signoff-25), against 257 ps in release 1.4.
+
+What stays the same for you: the module name, the function of release 1.4
+with STATUS bit 16 (``fill_overrun``) and the outcome of fills in consecutive
+cycles, the register map, the interface order and every cycle count, the
+reset sequence, the BIST, the constraints of the 1.1 GHz grade with the port
+budgets in ns, the timing views' modes (func, shift and capture) and corners,
+and the layers: signals on M1 to M7, M8 and M9 for the block's own grid.
+
+A metal-only change on this layout is made as on release 1.3 (see Making a
+metal-only change), with this layout's spare list. The spare check of the
+derivative takes its group count from that list.
+
+The derivative is built by ``make wide-gds``, signed off by ``make
+wide-signoff`` and handed off by ``make wide-handoff``, which writes the views
+into ``build/wide/handoff/``. The committed text views (abstract, constraints
+per mode, pin order and spare list) are in ``handoff/1100mhz_wide/`` and
+sign-off compares each with the one built again. Its scripts and settings are
+in ``wide_1100mhz/``.

@@ -1426,3 +1426,603 @@ tie cell and tie net, from release 1.3's list of spares. The spare flip-flops
 stay without it, as in the base. The spare check, given the change's list,
 counts 11 spares used and 357 of 368 free, 8 in g12 and 13 in g07 (sign-off
 run signoff-19).
+
+3:1 derivative
+--------------
+
+Release 1.5 is the 1.1 GHz grade in a die of 3:1, long edge north. It has
+release 1.4's function, that is the frozen RTL with ECO 1's and ECO 2's
+patches, synthesized with the grade's script and constraints. This is the
+netlist that release 1.4's sign-off proves against the patched RTL, and here it
+is laid out, so ``fill_overrun`` (see Fill overrun) is ordinary synthesized
+logic and uses no spare cell. The derivative is a new layout with its own
+outline, pins, floorplan, grid and spare groups. Its scripts and settings are
+in ``wide_1100mhz``, its make targets are named ``wide-*``, and its sign-off
+configuration is ``signoff/orpine_sf_1100mhz_wide.toml``, under the name
+``orpine_sf_1100mhz_wide``. Nothing is frozen against an earlier layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Release 1.4
+     - Release 1.5
+   * - Clock periods, port budgets, ``rst_n`` bound, corners
+     - those of the 1.1 GHz grade
+     - the same
+   * - Clock skew at the port registers
+     - 45.45 ps
+     - 45.45 ps
+   * - Static drop a rail at 1.25 times peak power
+     - 3%
+     - 3%
+   * - SLVT share, signal and power layers, utilization target
+     - at most 28%, M1 to M7, M8 and M9, 54%
+     - the same
+   * - Die
+     - 178 x 89 um, 2:1
+     - 216 x 72 um, 3:1
+   * - Die area
+     - at most 15,842 um\ :sup:`2`
+     - at most 15,842 um\ :sup:`2` (15,552 um\ :sup:`2` used)
+   * - Bumps on the die
+     - two rows, four a rail
+     - one row at y = 25 um, two a rail
+   * - North pins
+     - x = 8.7 to 176.7 um, 0.432 um apart
+     - x = 21.4 to 169.2 um, 0.432 and 0.288 um apart
+   * - Spare groups
+     - 23, release 1.3's lattice
+     - 30, a lattice of its own
+
+The function, the Orpine-SF interface with its pin order and cycle counts, the
+register map, the reset sequence and the BIST are those of release 1.4.
+
+Outline
+~~~~~~~
+
+The outline is derived from the area that release 1.3 placed. Spare run s1
+placed 7,927 um\ :sup:`2` of cells, taps, macros and spares, 55.89% of its
+14,184 um\ :sup:`2` core. The derivative has 30 spare groups of 2.100
+um\ :sup:`2`, 63.0 um\ :sup:`2` against 48.3 um\ :sup:`2` for 23 groups, so
+it places about 7,942 um\ :sup:`2`, which asks for about 14,700
+um\ :sup:`2` of core at 54%. The core keeps the base's margins to the die:
+2.16 um at the south edge, 1.08 um at the east and west edges and 0.72 um at
+the north edge. A die of height H and width 3H then needs
+(3H - 2.16)(H - 2.88) = 14,700 um\ :sup:`2`, so H is about 71.8 um.
+
+The die is 216 x 72 um (15,552 um\ :sup:`2`, under the 15,842
+um\ :sup:`2` of release 1.0's outline), and the core is 213.84 x 69.12 um
+(14,780.6 um\ :sup:`2`) from (1.08, 2.16) to (214.92, 71.28) um, which is 256
+rows of 3,960 sites. The floorplan script measures the netlist as the base's
+floorplan does, with each flip-flop at the size of its scan twin: 5,336.0
+um\ :sup:`2` of cells, 2,247.2 um\ :sup:`2` of macros and about 2,816 taps
+take 51.9% of the core (layout run w1). The placed layout of run w1, spares
+included, fills 53.9%, within two points of 54% in the floorplan check.
+
+The die is less than 75 um high, so only the bump row at y = 25 um lies on it.
+The four bump columns at x = 25, 75, 125 and 175 um fit within its width, and
+the column at x = 225 um does not.
+
+Pins
+~~~~
+
+The 248 channel pins keep the base's pitch of 0.432 um, nine M5 tracks.
+Each channel's 62 pins must span its macro pair, and a pair (two macros of
+8.36 um, an 8.97 um channel between them and a 1.08 um gap to the next pair)
+needs about 26.8 um, against 62 x 0.432 = 26.784 um. The four channels are
+centred on the VSS bump at x = 75 um and run from x = 21.432 to 128.568 um, so
+that the macro pairs under them straddle that bump (see Power grid).
+
+The 141 forward, fill and configuration pins follow at 0.288 um, six M5
+tracks, up to x = 169.176 um. The fill pins start the S4 compare with each
+port's decision register, the one boundary path that does not start at a
+register, so they are packed as close to the channels as the pitch allows.
+Their centres (pin order view) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - x, um
+   * - ``fill_valid``
+     - 143.388
+   * - ``fill_addr[0]`` to ``fill_addr[37]``
+     - 143.676 to 154.332
+   * - ``fill_set[0]``
+     - 154.620
+   * - ``fill_way[0]``
+     - 156.636
+
+At the channels' pitch ``fill_valid`` would lie at about 150.8 um, so the
+packed pitch brings the fill pins about 7 um closer to the channels. In the
+base the fill pins lie at x = 138 to 158 um.
+
+The 20 south pins start 4 um east of the last channel pin, at x = 132.568 um,
+and are 4.118 um apart, east of the macro row. ``clk`` is at x = 134.604 um.
+
+Floorplan and regions
+~~~~~~~~~~~~~~~~~~~~~
+
+Each macro pair is placed by query under its channel's pins, with the same
+arrangement as in the base: the snoop copy mirrored (MY) to the west and the
+fill copy (R0) to the east, their pin edges facing across an 8.97 um channel,
+both flush with the core's south edge. The pairs span x = 21.98 to 128.02 um,
+and the VSS bump at x = 75 um lies above the 1.09 um gap between pairs 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Port
+     - Pins centred at x, um
+     - Snoop copy at x, um
+     - Fill copy at x, um
+   * - 0
+     - 34.836
+     - 21.978
+     - 39.312
+   * - 1
+     - 61.620
+     - 48.762
+     - 66.096
+   * - 2
+     - 88.404
+     - 75.546
+     - 92.880
+   * - 3
+     - 115.188
+     - 102.330
+     - 119.664
+
+The placer decided where the units stand. The table gives their registers'
+places on the placed layout of run w1 (``scripts/unit_extent.py units``, 2nd
+to 98th percentile of the register centres). Synthesis leaves the names of
+registers and clock gates only, so the unnamed logic (24,606 cells, 2,555
+um\ :sup:`2`) is not counted under any unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Unit
+     - Registers
+     - x, um
+     - y, um
+   * - ``u_stream``
+     - 1,881
+     - 5.7 to 80.5
+     - 22.8 to 70.6
+   * - ``sf_port_in``, ports 0 to 3
+     - 56 each
+     - 49.5 to 173.2
+     - 54.9 to 71.1
+   * - ``sf_port_filter``, ports 0 to 3
+     - 175 each
+     - 68.1 to 147.8
+     - 26.0 to 70.9
+   * - ``sf_snoop_cache``, ports 0 to 3
+     - 239 each
+     - 32.9 to 147.1
+     - 2.8 to 50.8
+   * - ``u_cfg``
+     - 364
+     - 106.7 to 154.1
+     - 45.0 to 70.3
+   * - ``u_fill_in``
+     - 167
+     - 86.4 to 177.6
+     - 31.3 to 69.4
+   * - ``u_fwd_merge``
+     - 161
+     - 119.1 to 153.7
+     - 18.3 to 67.1
+   * - ``sf_fwd_queue``, ports 0 to 3
+     - 636 each
+     - 146.5 to 181.1
+     - 4.4 to 70.6
+   * - ``u_wrap``
+     - 1,101
+     - 183.8 to 209.5
+     - 24.7 to 67.6
+   * - ``u_mbist``
+     - 37
+     - 90.0 to 121.0
+     - 14.4 to 27.1
+
+The stream unit went to the north-west, over pairs 0 and 1 and into the west
+region, the forward queues and merge to x = 119 to 181 um, and the wrap
+tracker to the east edge. The port units do not stay under their channels.
+Each port's input registers spread east from its pins along the north strip,
+and the four decision registers (``rsp_forwarded``) lie at x = 138 to 163 um
+and y = 42 to 56 um, below the fill pins. Port 0's response pins at x = 44 to
+48 um are therefore about 95 um west of its decision register (see Timing).
+
+The regions below are those of ``make wide-density``, whose script lays them
+out from the pins and macros found in the layout: a north strip 12 um deep, a
+west region from the core's west edge to ``snp0_valid``, each port's slice
+between its own and the next channel's first pin above the macros, each pair's
+channel, and the east beyond ``fwd_valid``. Row area is the free row area of
+the region, and density its share taken by cells, on the placed layout of run
+w1 (measured).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Region
+     - Row area, um\ :sup:`2`
+     - Cells, um\ :sup:`2`
+     - Density
+   * - North strip
+     - 2,566.1
+     - 1,310.4
+     - 51.1%
+   * - West, x < 21.66 um
+     - 1,129.1
+     - 355.8
+     - 31.5%
+   * - Port slices 0 to 3
+     - 587.0, 587.0, 587.0, 584.9
+     - 366.4, 358.2, 308.9, 367.7
+     - 62.4, 61.0, 52.6, 62.9%
+   * - Pair channels 0 to 3
+     - 192.3 each
+     - 114.8, 80.9, 118.2, 115.9
+     - 59.7, 42.1, 61.5, 60.3%
+   * - East, x > 128.7 um
+     - 4,890.9
+     - 2,223.1
+     - 45.5%
+
+Every region stays under the script's bar of 65%. The densest 10 um bin, at
+(20, 50) um in the stream unit, is at 70.3%.
+
+Power grid
+~~~~~~~~~~
+
+The bumps keep the base's 50 um grid, offset 25 um from the lower-left corner
+and alternating by column, and only its row at y = 25 um lies on the die. Each
+rail therefore has two bumps, and every current flows to them sideways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Net
+     - Bumps, x and y in um
+     - Pads
+   * - VDD
+     - (25, 25), (125, 25)
+     - three M9 straps under each, the bump point on the middle one
+   * - VSS
+     - (75, 25), (175, 25)
+     - the same
+
+The current of each bump follows from where the power lies, before any
+property of the grid enters. Release 1.4's power by unit at the peak workload
+(sign-off run signoff-20, 34.76 mW with 2.2 mW a macro) is shared over the
+cells of the placed layout of run w1 by area within each unit, as the grid
+screen shares it, and the clock tree's power is shared equally among the
+clock pins. Each cell's current is then given to the nearest bump of each
+rail in x. The command is::
+
+    python3 scripts/unit_extent.py bumps build/wide/flow/results/asap7/orpine_sf/base/3_place.def \
+      --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+      --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+      --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+      --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef \
+      --power build/signoff/orpine_sf_1100mhz_eco2/power/instances.tsv \
+      --config signoff/orpine_sf_1100mhz_wide.toml --macro-mw 2.2
+
+The table gives its result at 1.25 times the peak, 43.45 mW at 0.70 V, which
+is 62.1 mA a rail. The moment is the sum of each current times its distance
+in x from the bump, on each side. The sideways drop on a given set of straps
+grows with it. These figures are derived from the placed layout and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 26 26
+
+   * - Bump
+     - Current
+     - Macros on it
+     - West: current, moment, reach
+     - East: current, moment, reach
+   * - VDD, x = 25 um
+     - 24.3 mA
+     - 4, 16.6 mA
+     - 2.2 mA, 23 mA um, 20.8 um
+     - 22.1 mA, 522 mA um, 50.0 um
+   * - VDD, x = 125 um
+     - 37.7 mA
+     - 4, 16.6 mA
+     - 23.9 mA, 557 mA um, 50.0 um
+     - 13.8 mA, 444 mA um, 87.5 um
+   * - VSS, x = 75 um
+     - 48.2 mA
+     - 8, 33.3 mA
+     - 24.3 mA, 718 mA um, 70.8 um
+     - 23.9 mA, 639 mA um, 50.0 um
+   * - VSS, x = 175 um
+     - 13.8 mA
+     - none
+     - 10.8 mA, 299 mA um, 50.0 um
+     - 3.1 mA, 52 mA um, 37.5 um
+
+The power lies mostly between x = 25 and 125 um (12.4 mW between 25 and 75
+um and 13.4 mW between 75 and 125 um at the peak), where the macros are. The
+VSS bump at x = 75 um is the nearest VSS bump for every macro and for the
+logic from the west edge to x = 125 um, so it carries 78% of its rail and the
+two largest moments, and current reaches it from up to 70.8 um to the west,
+where no VSS bump lies. By current the plan therefore named VSS the binding
+rail (design review, row W3). On VDD the bump at x = 125 um carries the most,
+and it alone feeds the east region, up to 87.5 um away.
+
+The grid above M7 is drawn for these currents. M9 straps of 3.8 um repeat
+every 5 um, three under each pad on its net and the rest alternating, as in
+the base, because the deck flags M9 wider than 4 um (M9.W.5). M8 straps of 2
+um repeat every 3.04 um, two thirds of the layer, and their nets follow the
+bumps. West of x = 75 um two straps in three are VSS. Between x = 75 and 125
+um the straps alternate, because each rail has a bump at one end there. East
+of x = 125 um two straps in three are VDD, whose current flows east from the
+bump at x = 125 um with no VDD bump beyond. M7 to M5 and the macro straps are
+those of the base.
+
+Most of the drop builds up sideways on M8, so each side's moment divided by
+its rail's share of M8 on that side ranks the sides. The bias gives VDD only
+one strap in three between x = 25 and 75 um, where its bump at x = 25 um
+feeds four macros and the stream unit. That side ranks first, ahead of the
+VSS bump's east side, which has half of the straps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Side
+     - Moment, mA um
+     - Share of M8
+     - Moment over share
+   * - VDD, x = 25 um, east
+     - 522
+     - 1/3
+     - 1,566
+   * - VSS, x = 75 um, east
+     - 639
+     - 1/2
+     - 1,278
+   * - VDD, x = 125 um, west
+     - 557
+     - 1/2
+     - 1,114
+   * - VSS, x = 75 um, west
+     - 718
+     - 2/3
+     - 1,077
+   * - VSS, x = 175 um, west
+     - 299
+     - 1/3
+     - 897
+   * - VDD, x = 125 um, east
+     - 444
+     - 2/3
+     - 666
+
+The plan's sheet model gave about 3.3% on VSS with the pairs placed from the
+west edge, and about 2.6% on VSS and 2.7% on VDD with the pairs straddling x =
+75 um, at 1.25 times the peak (estimates). The grid screen (``make
+wide-grid-estimate``), which solves the whole grid of the placed layout fed at
+the bumps alone with release 1.4's power table of signoff-20, and sign-off's
+IR check on the routed layout gave, at 1.25 times the peak:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Layout and check
+     - VDD
+     - VSS
+   * - Run w0, placed without spares, grid screen (estimate)
+     - 1.87%
+     - 1.94%
+   * - Run w1, placed with spares, grid screen (estimate)
+     - 1.91%
+     - 2.32%
+   * - Run w1, routed, IR map of sign-off run signoff-25
+     - 2.48%
+     - 1.99%
+
+Sign-off measured 1.99% on VDD and 1.60% on VSS at the peak workload itself,
+against the bar of 2.4%, with 34.66 mW and each macro at 2.2 mW (estimate).
+Its worst VDD point is the leaf buffer ``clkbuf_leaf_61_clk`` at (63.7, 33.8)
+um, in port 1's macro channel, between the VDD bump at x = 25 um and x = 75
+um, and its worst VSS point is ``clkbuf_leaf_109_clk`` at (112.9, 34.0) um,
+east of the VSS bump at x = 75 um. Both lie on the two sides that rank first
+above. The grid screen ranked the rails the other way, with its worst VSS
+point in port 0's channel at (37.1, 34.0) um and its worst VDD point at (90.9,
+33.8) um, and it read VDD 0.57 points under sign-off. VDD, not VSS, is the
+binding rail of the derivative, with 0.52 points left under 3% at 1.25 times
+the peak.
+
+Spares
+~~~~~~
+
+The derivative has 30 groups of release 1.3's mix (see Spare cells), 540
+cells in 63.0 um\ :sup:`2`, 0.43% of the core, with 60 spare flip-flops on the
+chains. Release 1.3's lattice, rows 18 um and groups 36 um apart, would give
+this core 22 groups and leave the lower core too far from them, because the
+macro pairs take about half of its height. The derivative's hook
+(``wide_1100mhz/spares.tcl``) lays its own lattice with release 1.3's group
+procedures:
+
+* rows 14 um apart, the first 5 um below the core's north edge,
+* groups 34 um apart, the first 6 um inside the core's west edge, with every
+  second row shifted east by 17 um,
+* lattice points on a macro pair or within 2 um of it dropped, and one group in
+  each pair's channel instead,
+* a group added inside any core corner that lies more than 16 um from every
+  group.
+
+On this core the lattice gives 26 groups and the channels 4, and no corner
+needs one of its own (layout run w1). The groups are named ``spare_g00`` to
+``spare_g29``. The spare check takes the number of groups from the hand-off
+spare list (``SPARE_LIST``), so the list of the derivative sets 30, and it
+refuses a list that is missing, empty, malformed, has a gap, or lacks or adds
+a group against the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Reach, x plus y from a logic cell to a group's centre
+     - Worst
+     - 95th percentile
+   * - Bar
+     - 26.0 um
+     - 19.0 um
+   * - Release 1.3's lattice on this core, 22 groups (estimate)
+     - 35.6 um
+     - 21.1 um
+   * - The derivative's lattice on this core, 30 groups (estimate)
+     - 23.6 um
+     - 16.9 um
+   * - Run w1, placed (measured)
+     - 23.60 um
+     - 15.77 um
+   * - Run w1, final (measured)
+     - 23.41 um
+     - 15.79 um
+
+The estimates are ``scripts/spare_reach.py`` over the free core sampled every
+0.5 um, with the core and macro places of run w1. Release 1.3's lattice
+leaves its farthest point south-west of the first pair, at (15.6, 2.2) um, and
+the north-east corner 33.8 um from its nearest group. The measured figures are
+the spare check's, from every logic cell of the placed and final layouts.
+
+Scan and clock
+~~~~~~~~~~~~~~
+
+The scan and clock hooks are the base's. After global placement the spare
+groups are placed, and release 1.0's hook then stitches eight chains by
+location, the spare flip-flops among them. After the clock tree the frozen
+post-clock-tree hook stitches every chain again by clock leaf. The final
+layout of run w1 has 8,201 scan flip-flops (8,141 of the design and 60 spares)
+in seven chains of 1,025 and one of 1,026 flip-flops, and 7,661 of its 8,193
+shift paths stay on one leaf.
+
+The tree is built by the base's pre- and post-clock-tree hooks with the flow's
+settings of release 1.0. In run w1 it drives 8,217 sinks, the 16 macro clock
+pins among them, through 695 buffers, 590 of them leaf buffers, 5 to 7 levels
+deep. The tree builder's own estimate is 248.2 to 277.0 ps of latency and 28.7
+ps of skew over all sinks. The port registers are not kept near their pins by
+this floorplan (see Floorplan and regions), so their skew is judged by the own
+clock-skew check against the 45.45 ps bar, from sign-off's parasitics, as in
+the grade. On run w1 the 415 port registers lie within 12.7 ps of the mean
+arrival of 245.9 ps at the slow corner, and within 9.0 ps at the fast corner
+(sign-off run signoff-25).
+
+Timing
+~~~~~~
+
+The table compares the worst setup slack of each path class at the slow
+corner on the final layouts, from the path classes on the flow's extraction
+(``make grade-paths``, ``make spares-paths`` and ``make wide-paths`` with
+``6_final``). Release 1.2 is grade run g1 and release 1.3 spare run s1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Class (slack in ps)
+     - Release 1.2
+     - Run s1
+     - Run w1
+   * - Snoop and fill inputs (S4 compare with the fill pins)
+     - +16.2
+     - +27.6
+     - +38.1
+   * - Outputs
+     - +64.0
+     - +50.5
+     - +82.2
+   * - Snoop addresses into the stream unit (S1 to S2)
+     - +332.4
+     - +293.5
+     - +356.9
+   * - Stream matches to the ports (S3)
+     - +373.2
+     - +364.2
+     - +256.5, a scan path
+   * - Stream compares (S2 to S3)
+     - +62.8
+     - +67.3
+     - +72.9
+   * - Affinity scores (F2 to F3)
+     - +23.7
+     - +35.3
+     - +39.1
+   * - Affinity update (F3)
+     - +32.2
+     - +56.1
+     - +52.3
+   * - Macro read
+     - +217.7
+     - +219.9
+     - +141.2
+   * - Macro write, snoop cache control
+     - +30.9
+     - +43.2
+     - +20.7
+   * - Forward ready
+     - +35.7
+     - +37.2
+     - +45.7
+   * - Forward merge
+     - +34.2
+     - +29.3
+     - +45.7
+   * - Forward queues
+     - +94.0
+     - +94.3
+     - +105.3
+   * - Configuration
+     - +78.8
+     - +122.5
+     - +107.0
+   * - Range compares
+     - +21.9
+     - +26.4
+     - +7.9
+   * - All
+     - +16.2
+     - +26.4
+     - +7.9
+
+The S4 compare gained 10.5 ps against run s1, with every decision register at
+x = 138 to 163 um and y = 42 to 56 um, below the fill pins. The outputs class
+gained too, although port 0's response now leaves its decision register about
+95 um east of its pins. The range compares lost 18.5 ps and are the tightest
+class. Their worst path is the compare of port 1's S1 address with a range
+bound, some 20 gate levels from ``slice[1].u_port_in.s1_addr[0]`` to
+``u_range.range_hit_s2[1]``, which lie 14 um apart. On the flow's extraction
+the clock reaches the capture register 36.8 ps before the launch register
+(224.7 against 261.5 ps), of which 7.6 ps returns as common path pessimism, so
+the path has about 29 ps less than a balanced tree would give it. The macro
+read class lost 78.7 ps on a path from the read pins of port 0's fill copy to
+the BIST unit's fail flag some 50 um east, and the macro write class 22.5 ps
+on a path from the BIST unit's busy register. The worst path of the stream
+matches class at the final layout ends at ``scan_out[1]``, because chain 1
+ends on a stream match register, so that figure is not that of a match path
+(+415.9 ps on the placed layout).
+
+Sign-off's slack check on the routed layout of run w1 (``make
+wide-signoff-timing``, and again in sign-off run signoff-25, on sign-off's
+parasitics) gave +16.3 ps of setup at SS and +8.1 ps of hold at FF, against
++28.5 and +10.6 ps for release 1.4 (sign-off run signoff-20). Its worst setup
+path is the same range compare, from ``slice[1].u_port_in.s1_addr[1]`` to
+``u_range.range_hit_s2[1]``, and its worst hold path a shift path from the
+spare flip-flop ``spare_g25_sdfh_0`` into the wrap tracker. The ``rst_n``
+bound keeps +78.8 ps in the shift mode.

@@ -754,3 +754,141 @@ ECO 2 plan.
      - the release run's DEF hashes
    * - E12
      - sign-off's rebuilt check in the release run (signoff-20)
+
+Release 1.5
+-----------
+
+Release 1.5, the 3:1 derivative, has release 1.4's RTL, testbench and
+reference model without a change, so no new stimulus or model run was needed.
+Its sign-off runs release 1.4's patched testbench, all twelve runs, on the
+patched RTL and, in the gate-level runs, on the derivative's final netlist,
+memory BIST included, and draws coverage and mutants from the same sources.
+Its equiv and rtl checks compare that netlist, in which ``fill_overrun`` is
+synthesized logic, with release 1.4's synthesis and the patched RTL. What is
+new is the layout, so the checks below judge the outline, the pins, the grid
+and the spares of the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Check
+     - Judged
+     - Where
+   * - ``make wide-ci``
+     - sign-off's lock and design checks on the derivative's configuration
+     - CI
+   * - ``make wide-place``
+     - the derivative's flow through placement, with the spare groups and the
+       scan stitch after global placement
+     - CI
+   * - ``make wide-layout-check``
+     - the floorplan check against the derivative's outline: a die of 3:1
+       within 1% with its long edge north, at least 178 x 59.4 um and at most
+       15,842 um\ :sup:`2`, the bumps of the row at y = 25 um on the die,
+       placed utilization within two points of 54%, each pair under its
+       channel's pins, the pins' edges and order, and the eight chains
+     - CI
+   * - ``make wide-spares-check-placed``
+     - the spare check on the placed layout with the derivative's spare list,
+       30 groups, reach bars of 26.0 and 19.0 um
+     - CI
+   * - ``make wide-placed-equivalence``
+     - the placed netlist, spares included, against the patched RTL
+     - CI
+   * - ``make wide-early``
+     - sign-off's early run on the placed DEF: the lock, the taps, the
+       exceptions, every endpoint constrained, and the constraints
+     - CI
+   * - ``make wide-grid-estimate``
+     - the grid screen on the placed layout with release 1.4's power table, at
+       most 3% a rail at 1.25 times the peak
+     - before routing, outside CI
+   * - ``make wide-signoff-timing``
+     - sign-off's slack, electrical and clocks checks on the routed layout
+     - between layouts, outside CI
+   * - ``make wide-spares-check-cases``
+     - the spare check's refusals, below
+     - outside CI; the same cases run in CI on the base's layout
+       (``spares-check-cases``)
+   * - ``make wide-signoff``
+     - the whole sign-off, then the own checks on the same layout: the spare
+       check on the final layout, the floorplan and scan check of the final
+       layout, the scan shift through every chain, the four-state reset run on
+       the final netlist with release 1.4's probe on ``fill_overrun``, clock
+       skew at the port registers, the IR map at 1.25 times the peak, and the
+       SLVT share
+     - outside CI
+
+On layout run w1 each CI check above was run and passed, the placed spare
+check through an earlier form of its make rule (record wide_01), the placed
+netlist was proved equivalent to the patched RTL, the grid screen read 1.91%
+on VDD and 2.32% on VSS, and the timing sign-off passed with +16.3 ps of setup
+and +8.1 ps of hold. ``make wide-signoff SIGNOFF_ARGS=--record`` (sign-off run
+signoff-25) gave SIGNOFF PASS with 29 checks passed, the bench and its
+gate-level runs, memory BIST included, coverage of 100% of lines and branches
+and 30 of 30 and 19 of 20 mutants, with the survivor of every release. All
+seven own checks passed.
+
+Spare list cases
+~~~~~~~~~~~~~~~~
+
+The spare check takes the number of groups from the layout's hand-off spare
+list (``SPARE_LIST``). A list must hold contiguous groups from g00, each with
+the whole mix, and every group of the layout. ``make
+wide-spares-check-cases`` runs the three damaged layouts of the spare base on
+the derivative's placed layout, and then the seven damaged lists below against
+the undamaged layout. Each must be refused with its own failure line, and the
+undamaged layout with its own list must pass. On run w1 every case was
+refused and the undamaged layout passed, through an earlier form of the make
+rule (record wide_01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Case
+     - List
+     - Refused with
+   * - ``tests/cases/spare_list_short.tcl``
+     - without the layout's last group
+     - group 29 is in the layout but not in the spare list
+   * - ``tests/cases/spare_list_extra.tcl``
+     - with a copy of the last group under the next group's names
+     - group 30 is missing
+   * - ``tests/cases/spare_list_gap.tcl``
+     - groups g00 to g05 and g07 only
+     - spare list has no group g06 below g07
+   * - ``tests/cases/spare_list_malformed.tcl``
+     - a wrong header and one fault in each of groups g01 to g10: a short
+       line, a wrong cell, group, place, orientation and tie net entry, an
+       instance outside the mix, a repeated line, an unclosed quote and a
+       missing kind
+     - a line for each fault, then the check stops because the group count
+       is not known
+   * - unset
+     - ``SPARE_LIST`` empty
+     - the check stopped: SPARE_LIST is not set
+   * - empty
+     - a file of no bytes
+     - the list has no header line and names no spare
+   * - absent
+     - a path with no file
+     - the check stopped: no readable spare list
+
+What is not tested
+~~~~~~~~~~~~~~~~~~
+
+* No metal-only change has been made on the derivative, so its spare groups
+  are judged by count, mix, hold and reach alone.
+* The spare check's refusal cases of a change list
+  (``spares-check-change-cases``) run on release 1.3's layout, not on the
+  derivative's.
+* The grid screen is a screen, not a bound. Between runs w0 and w1 it moved
+  by 0.38 points on VSS for the same current per bump, and on run w1 it read
+  VDD 0.57 points under sign-off's IR map (1.91% against 2.48%). The routed
+  layout's sign-off decides.
+* Dynamic drop and current density are not judged.
+* The time of CI with the derivative's six targets has not been measured.
+* As in every release, no ATPG pattern set was made, and the macros have a
+  typical-only view and an estimated power.

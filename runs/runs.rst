@@ -506,6 +506,52 @@ moved or resized a cell; area and utilization are release 1.3's, 5,794 um2 and 5
      - same DEF as e2-6; SIGNED OFF with the release bars, hand-off views built (record release_1_4, sign-off
        run signoff-20)
 
+3:1 derivative
+--------------
+
+Each row is one run of the layout flow on release 1.4's synthesized netlist (the patched RTL at 0.909 ns), with the
+derivative's settings in ``wide_1100mhz/``, the grade's constraints and release 1.0's stages. Columns as for the
+grade; the overflow is global routing's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 18 10 8 6 6 7 7 12 21
+
+   * - Run
+     - Date
+     - Commit and change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2), util.
+     - Note
+   * - w0
+     - 2026-12-21
+     - scripts first committed in 1e9506e, placed with release 1.0's scan hook and no spares
+     - placement
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not measured, 53.6% (detailed placement)
+     - grid screen 1.87% VDD, 1.94% VSS at 1.25 times the peak (record wide_01)
+   * - w1
+     - 2026-12-21
+     - scripts first committed in 1e9506e, 216 x 72 um die, 30 spare groups placed after global placement
+     - GDS, whole sign-off
+     - +16.3 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 4 edges over adjusted capacity, with free tracks
+     - 0
+     - 5,827, 55.1%
+     - placed utilization 53.9%; affinity class -1.9 ps placed, +39.1 ps final; grid screen 1.91% VDD,
+       2.32% VSS; SIGNOFF PASS, worst drop on VDD (record wide_01, sign-off runs wide-timing and signoff-25)
+
 Sign-off
 --------
 
@@ -632,3 +678,13 @@ Sign-off
      - PASS
      - release 1.0 configuration from the release 1.4 checkout, ``--release``; 30 passed, record compared, seven
        own checks pass (record release_1_4)
+   * - wide-timing
+     - run w1, scripts of 1e9506e
+     - PARTIAL
+     - ``signoff/orpine_sf_1100mhz_wide.toml``, ``--only slack,electrical,clocks``; 3 passed, setup +16.3 ps, hold
+       +8.1 ps (record wide_01)
+   * - signoff-25
+     - run w1, scripts of 1e9506e
+     - PASS
+     - ``signoff/orpine_sf_1100mhz_wide.toml``, ``--record``; 29 passed, frozen not applicable, goals met, drop
+       1.99% VDD and 1.60% VSS at the peak; seven own checks pass (record wide_01)
