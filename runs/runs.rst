@@ -551,6 +551,18 @@ grade; the overflow is global routing's.
      - 5,827, 55.1%
      - placed utilization 53.9%; affinity class -1.9 ps placed, +39.1 ps final; grid screen 1.91% VDD,
        2.32% VSS; SIGNOFF PASS, worst drop on VDD (record wide_01, sign-off runs wide-timing and signoff-25)
+   * - w2
+     - 2026-12-21
+     - 22d4357, release 1.5 run in a fresh clone with an empty build folder, built by ``make wide-signoff``
+     - GDS, whole sign-off with the release bars
+     - +16.3 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 4 edges over adjusted capacity, with free tracks
+     - 0
+     - 5,827, 55.1%
+     - same DEF as w1 (SHA-256 beginning 4c33a0448ad7); SIGNED OFF with the release bars, hand-off views built
+       (record release_1_5, sign-off run signoff-28)
 
 Sign-off
 --------
@@ -688,3 +700,43 @@ Sign-off
      - PASS
      - ``signoff/orpine_sf_1100mhz_wide.toml``, ``--record``; 29 passed, frozen not applicable, goals met, drop
        1.99% VDD and 1.60% VSS at the peak; seven own checks pass (record wide_01)
+   * - signoff-26
+     - run w2's forerunner, b690996
+     - not kept
+     - release 1.5 run cut off by a machine shutdown; its logs were lost and nothing of it is used (record
+       release_1_5)
+   * - signoff-27
+     - ECO run e2-7 rebuilt, b690996
+     - cut off
+     - release 1.4 configuration in the same cut-off run; no verdict (record release_1_5)
+   * - signoff-28
+     - run w2, 22d4357
+     - PASS
+     - ``signoff/orpine_sf_1100mhz_wide.toml``, ``--release``, from an empty build folder; 30 passed, record
+       compared, frozen not applicable, goals met, figures as signoff-25; seven own checks pass (record
+       release_1_5)
+   * - signoff-29
+     - ECO run e2-7 rebuilt, 22d4357
+     - PASS
+     - release 1.4 configuration from the release 1.5 checkout, ``--release``; 31 passed, record compared, frozen
+       held with base_layers, goals met, seven own checks pass (record release_1_5)
+   * - signoff-30
+     - spare run s2 rebuilt, 22d4357
+     - PASS
+     - release 1.3 configuration from the release 1.5 checkout, ``--release``; 31 passed, record compared, seven
+       own checks pass (record release_1_5)
+   * - signoff-31
+     - grade run g2 rebuilt, 22d4357
+     - PASS
+     - release 1.2 configuration from the release 1.5 checkout, ``--release``; 31 passed, record compared, six own
+       checks pass (record release_1_5)
+   * - signoff-32
+     - ECO run eco1-4 rebuilt, 22d4357
+     - PASS
+     - release 1.1 configuration from the release 1.5 checkout, ``--release``; 31 passed, record compared, six own
+       checks pass (record release_1_5)
+   * - signoff-33
+     - run 18 rebuilt, 22d4357
+     - PASS
+     - release 1.0 configuration from the release 1.5 checkout, ``--release``; 30 passed, record compared, seven
+       own checks pass (record release_1_5)
