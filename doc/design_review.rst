@@ -690,8 +690,9 @@ run records.
      - The outline is derived from the measured area, 216 x 72 um, and the
        goal ``die_area_um2`` stays at most 15,842 um\ :sup:`2`.
      - the floorplan check on the placed layout, in CI; sign-off's goals
-     - fixed; 53.9% placed in run w1, and 15,552 um\ :sup:`2` met the goal
-       in signoff-25
+     - fixed; 53.9% placed in run w1 and in the release run's CI dry run,
+       and 15,552 um\ :sup:`2` met the goal in signoff-25 and in the release
+       run's signoff-28
    * - W2
      - Release 1.3's spare hook lays a fixed lattice, rows 18 um and groups 36
        um apart. On a core of 213 x 69 um its 22 groups reach 32.5 um at
@@ -705,7 +706,10 @@ run records.
      - the spare check on the placed and final layouts; its refusal cases
        (``make wide-spares-check-cases``)
      - fixed; 23.60 and 15.77 um placed, 23.41 and 15.79 um final in run w1;
-       every case refused
+       every case refused. The same figures in the release run, placed in its
+       CI dry run and final after signoff-28, and
+       ``make wide-spares-check-cases`` refused all ten cases on the
+       release run's placed layout
    * - W3
      - With the pairs placed from the west edge, the one VSS bump at (75, 25)
        um feeds all eight macros and about half the logic, about 47 mA at
@@ -718,17 +722,18 @@ run records.
        pins are then packed for the S4 compare.
      - the grid screen on the placed layout; sign-off's ir check; the IR map
        at 1.25 times the peak
-     - fixed for VSS: 1.99% at 1.25 times the peak in signoff-25. VDD became
-       the binding rail at 2.48%, because the bias leaves it one M8 strap in
-       three west of x = 75 um; it passes, and the grid screen had read it
-       at 1.91%
+     - fixed for VSS: 1.99% at 1.25 times the peak in signoff-25 and in the
+       release run's signoff-28. VDD became the binding rail at 2.48% in
+       both, because the bias leaves it one M8 strap in three west of x = 75
+       um; it passes, and the grid screen had read it at 1.91%
    * - W4
      - The plan said that the lock gains ``eco/eco2/``, but it held only
        ``eco/eco1/``.
      - minor
      - ``eco/eco2/`` as of 1628b20 is added to the lock.
      - sign-off's lock check
-     - fixed; lock passed in runs w1 (early, wide-ci) and signoff-25
+     - fixed; lock passed in runs w1 (early, wide-ci) and signoff-25, and in
+       the release run in signoff-28 to signoff-33 and the CI dry run
    * - W5
      - CI took 26 minutes at 1628b20, past its aim of 20, and the plan adds a
        fourth layout through placement without a time.
@@ -736,7 +741,9 @@ run records.
      - CI is allowed about 35 minutes, and what moves to the release run
        is named in the README.
      - the run time of CI
-     - open; CI has not been timed with the derivative's targets
+     - fixed; the release run's CI dry run at 22d4357 took 32 minutes
+       (1,913 s) for 34 targets, with the release run on the same machine,
+       so nothing moved to the release run
    * - W6
      - Layout, sign-off and hand-off targets had no rule chain to the files
        they read. ``make eco2-signoff`` from a fresh clone stopped with ``No
@@ -745,8 +752,13 @@ run records.
      - Every layout, sign-off and hand-off target builds the files it reads.
      - ``make -n -j8`` from an empty build folder; a ``-j4`` build from an
        empty build folder
-     - fixed; the ``-j4`` build rebuilt the final DEFs of releases 1.0 to 1.4
-       byte for byte
+     - fixed; a ``-j4`` build in development, at c108322, rebuilt the final
+       DEFs of releases 1.0 to 1.4 byte for byte. In the release run ``make
+       -j8 eco2-signoff`` and ``make -j8 wide-signoff``, each in a fresh
+       clone, built their chains from an empty build folder with the released
+       DEFs and text views, ``make wide-signoff`` alone built all that
+       signoff-28 reads, and one make call rebuilt releases 1.0 to 1.4 byte
+       for byte
    * - W7
      - The ECO stage's run on planted faults was named ``make eco-demo``.
      - minor

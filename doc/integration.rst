@@ -644,14 +644,16 @@ Three M9 straps of the pad's net lie under each bump, and the block takes the
 whole drop budget from these points to its cell rails, as described under
 Bumps and power grid. Sign-off measured 34.66 mW at the peak workload and a
 static drop of 1.99% on VDD and 1.60% on VSS at the peak, which the IR map
-scales to 2.48% and 1.99% at 1.25 times the peak (sign-off run signoff-25).
+scales to 2.48% and 1.99% at 1.25 times the peak (sign-off run signoff-25,
+and the release run's signoff-28 with the same figures).
 VDD is the rail with the least margin, 0.52 points under 3%. If you split
 the 3% between the two levels, the block's share must be at least 2.48% at
 these figures, against 2.32% for release 1.4. These figures are estimates,
 because each macro counts 2.2 mW.
 
 Balance your clock tree to the derivative's insertion delay, 246 ps at the
-slow corner (sign-off run signoff-25), against 257 ps in release 1.4.
+slow corner (sign-off runs signoff-25 and signoff-28), against 257 ps in
+release 1.4.
 
 What stays the same for you: the module name, the function of release 1.4
 with STATUS bit 16 (``fill_overrun``) and the outcome of fills in consecutive

@@ -828,7 +828,11 @@ and +8.1 ps of hold. ``make wide-signoff SIGNOFF_ARGS=--record`` (sign-off run
 signoff-25) gave SIGNOFF PASS with 29 checks passed, the bench and its
 gate-level runs, memory BIST included, coverage of 100% of lines and branches
 and 30 of 30 and 19 of 20 mutants, with the survivor of every release. All
-seven own checks passed.
+seven own checks passed. In the release run the CI dry run at 22d4357 ran the
+six CI targets above as committed, ``wide-spares-check-placed`` among them,
+and passed, and ``make wide-signoff SIGNOFF_ARGS=--release`` (sign-off run
+signoff-28) gave SIGNOFF PASS with 30 checks passed, the same figures as
+signoff-25 and all seven own checks passing.
 
 Spare list cases
 ~~~~~~~~~~~~~~~~
@@ -841,7 +845,9 @@ the derivative's placed layout, and then the seven damaged lists below against
 the undamaged layout. Each must be refused with its own failure line, and the
 undamaged layout with its own list must pass. On run w1 every case was
 refused and the undamaged layout passed, through an earlier form of the make
-rule (record wide_01).
+rule (record wide_01). As committed, the target ran once in the release run's
+checkout at 22d4357 on layout run w2: the undamaged layout passed (23.60 and
+15.77 um) and all ten cases were refused (record release_1_5).
 
 .. list-table::
    :header-rows: 1
@@ -889,6 +895,8 @@ What is not tested
   VDD 0.57 points under sign-off's IR map (1.91% against 2.48%). The routed
   layout's sign-off decides.
 * Dynamic drop and current density are not judged.
-* The time of CI with the derivative's six targets has not been measured.
+* ``make wide-spares-check-cases`` is not in CI; it ran once as committed,
+  in the release run's checkout, and refused all ten cases on the
+  derivative's placed layout. CI runs the same cases on the base's layout.
 * As in every release, no ATPG pattern set was made, and the macros have a
   typical-only view and an estimated power.
