@@ -773,5 +773,10 @@ run records.
      - Each script begins with a title of a few words, and each step has a
        short label above it.
      - reading the scripts
-     - fixed
+     - fixed for the new scripts: those of the 3:1 derivative in
+       ``wide_1100mhz/`` begin with a title of a few words and label each
+       step. The released ECO 2 scripts in ``eco/eco2/`` stay as they were
+       released, so ``eco.tcl`` still opens with an eight-line summary, and
+       ``route_held.tcl``, ``finish_db.tcl`` and ``splice.py`` with shorter
+       ones
 

@@ -115,18 +115,20 @@ with no corner group::
 The spare check with the derivative's list passed on the placed layout
 (``make wide-spares-check-placed``) and on the final one, where it printed::
 
-    read spare list /work/main/handoff/1100mhz_wide/orpine_sf_spares.csv: 30 groups, g00 to g29, each with the mix
+    read spare list handoff/1100mhz_wide/orpine_sf_spares.csv: 30 groups, g00 to g29, each with the mix
     spares take 62.99 um2, 0.43% of the 14780.6 um2 core
     34452 logic cells measured to 30 group centres, x plus y
     ok    worst reach 23.41 um is at most 26.0 um
     ok    95th percentile reach 15.79 um is at most 19.0 um
     SPARE CHECK PASS
 
-On the placed layout the reach was 23.60 and 15.77 um. ``make
-wide-spares-check-cases`` refused each of the three damaged layouts and seven
-damaged lists with its own line, for example ``FAIL  group 29 is in the layout
-but not in the spare list (18 cells)`` for the short list, and passed the
-undamaged layout.
+The first line is quoted with the list's path relative to the repository, as
+the check has printed it since, in place of the build machine's absolute path
+that the run printed. On the placed layout the reach was 23.60 and 15.77 um.
+``make wide-spares-check-cases`` refused each of the three damaged layouts and
+seven damaged lists with its own line, for example ``FAIL  group 29 is in the
+layout but not in the spare list (18 cells)`` for the short list, and passed
+the undamaged layout.
 
 Paths by class
 --------------

@@ -2,6 +2,8 @@
 """Cell count of a gate netlist"""
 
 import argparse
+import os
+import pathlib
 import re
 import sys
 from collections import Counter
@@ -11,10 +13,22 @@ FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1",
                 "assign", "parameter", "localparam", "specparam", "defparam"}
 TOKEN = re.compile(r"\\\S+|[A-Za-z_$][\w$]*|\d+'[sS]?[bBoOdDhH][\w?]+|\d+|\S")
+ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 
 class NetlistError(Exception):
     pass
+
+
+# Name a file by its path in the repository
+# The build folder is a link out of the checkout, so a file is also looked up under the link's target.
+def shown(path):
+    absolute = pathlib.Path(os.path.abspath(path))
+    for base, name in ((ROOT, pathlib.Path()), ((ROOT / "build").resolve(), pathlib.Path("build"))):
+        for candidate in (absolute, absolute.resolve()):
+            if candidate.is_relative_to(base):
+                return str(name / candidate.relative_to(base))
+    return str(path)
 
 
 def strip_comments(text):
@@ -141,7 +155,7 @@ def main():
                         help="fail when SLVT cells exceed this share of all cells")
     arguments = parser.parse_args()
 
-    print(f"reading {arguments.netlist}", file=sys.stderr)
+    print(f"reading {shown(arguments.netlist)}", file=sys.stderr)
     try:
         with open(arguments.netlist) as netlist:
             modules = parse_modules(netlist.read())

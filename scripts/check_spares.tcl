@@ -14,6 +14,22 @@ proc fail {message} {
   incr ::failures
 }
 
+# Name a file by its path in the repository
+# The build folder is a link out of the checkout, so a file is also looked up under the link's target.
+set repository [file dirname [file dirname [file normalize [info script]]]]
+set build_target [file dirname [file normalize [file join $repository build entry]]]
+proc shown {path} {
+  set absolute [file join [pwd] $path]
+  foreach {base name} [list $::repository "" $::build_target build/] {
+    foreach candidate [list $absolute [file normalize $absolute]] {
+      if {[string first $base/ $candidate] == 0} {
+        return $name[string range $candidate [string length $base/] end]
+      }
+    }
+  }
+  return $path
+}
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -212,7 +228,7 @@ if {[catch {
     error "SPARE_DB is not set; set it to the layout database"
   }
   if {![file isfile $::env(SPARE_DB)]} {
-    error "no database at $::env(SPARE_DB)"
+    error "no database at [shown $::env(SPARE_DB)]"
   }
   set stage [expr {[info exists ::env(SPARE_STAGE)] ? $::env(SPARE_STAGE) : ""}]
   if {$stage ni {placed final}} {
@@ -223,15 +239,15 @@ if {[catch {
     error "SPARE_LIST is not set; set it to the layout's hand-off spare list"
   }
   if {![file isfile $spare_list] || ![file readable $spare_list]} {
-    error "no readable spare list at $spare_list"
+    error "no readable spare list at [shown $spare_list]"
   }
   read_db $::env(SPARE_DB)
   set block [ord::get_db_block]
   if {$block eq "NULL"} {
-    error "$::env(SPARE_DB) holds no design"
+    error "[shown $::env(SPARE_DB)] holds no design"
   }
   set dbu [$block getDbUnitsPerMicron]
-  puts "  read $::env(SPARE_DB) at stage $stage"
+  puts "  read [shown $::env(SPARE_DB)] at stage $stage"
 
   # Read the group count from the hand-off spare list
   # Any fault in the list stops the check, because the group count it gives can't be trusted.
@@ -298,11 +314,11 @@ if {[catch {
     dict set list_rows $name $index
   }
   if {$header eq ""} {
-    fail "spare list $spare_list has no header line"
+    fail "spare list [shown $spare_list] has no header line"
   }
   set list_groups [lsort -integer -unique [dict values $list_rows]]
   if {![llength $list_groups]} {
-    fail "spare list $spare_list names no spare"
+    fail "spare list [shown $spare_list] names no spare"
   } else {
     set last [lindex $list_groups end]
     for {set group 0} {$group < $last} {incr group} {
@@ -319,10 +335,10 @@ if {[catch {
     }
   }
   if {$failures > $before} {
-    error "the spare list $spare_list is not valid, so the group count is not known"
+    error "the spare list [shown $spare_list] is not valid, so the group count is not known"
   }
   set group_count [llength $list_groups]
-  puts [format "  read spare list %s: %d groups, g00 to g%02d, each with the mix" $spare_list $group_count \
+  puts [format "  read spare list %s: %d groups, g00 to g%02d, each with the mix" [shown $spare_list] $group_count \
     [expr {$group_count - 1}]]
 
   # Name every cell of the mix
@@ -337,7 +353,7 @@ if {[catch {
   set change_list [expr {[info exists ::env(SPARE_CHANGE_LIST)] ? $::env(SPARE_CHANGE_LIST) : ""}]
   if {$change_list ne ""} {
     if {![file isfile $change_list]} {
-      error "no change list at $change_list"
+      error "no change list at [shown $change_list]"
     }
     set file [open $change_list]
     set lines [split [read $file] "\n"]
@@ -406,9 +422,9 @@ if {[catch {
       }
     }
     if {$header eq ""} {
-      fail "change list $change_list has no header line"
+      fail "change list [shown $change_list] has no header line"
     }
-    puts "  read change list $change_list: [dict size $listed] spares listed as used"
+    puts "  read change list [shown $change_list]: [dict size $listed] spares listed as used"
   }
 
   # Find the spares by name

@@ -22,13 +22,28 @@ set def_file [skew_setting CLOCK_DEF $results/6_final.def]
 set sdc_file [skew_setting CLOCK_SDC $root/constraints/orpine_sf.sdc]
 set parasitics [skew_setting CLOCK_PARASITICS ""]
 
+# Name a file by its path in the repository
+# The build folder is a link out of the checkout, so a file is also looked up under the link's target.
+set build_target [file dirname [file normalize [file join $root build entry]]]
+proc shown {path} {
+  set absolute [file join [pwd] $path]
+  foreach {base name} [list $::root "" $::build_target build/] {
+    foreach candidate [list $absolute [file normalize $absolute]] {
+      if {[string first $base/ $candidate] == 0} {
+        return $name[string range $candidate [string length $base/] end]
+      }
+    }
+  }
+  return $path
+}
+
 # Check the inputs
 if {$parasitics eq ""} {
   skew_fail "no sign-off parasitics folder given; set CLOCK_PARASITICS to the configuration's sign-off parasitics"
 }
 foreach file [list $def_file $sdc_file] {
   if {![file isfile $file]} {
-    skew_fail "missing input $file"
+    skew_fail "missing input [shown $file]"
   }
 }
 
@@ -39,10 +54,10 @@ set spef_files {}
 foreach {corner tag} $corners {
   set spef $parasitics/$tag.spef
   if {![file isfile $spef]} {
-    skew_fail "no sign-off parasitics for the $corner corner: $spef is missing"
+    skew_fail "no sign-off parasitics for the $corner corner: [shown $spef] is missing"
   }
   if {[file mtime $spef] < [file mtime $def_file]} {
-    skew_fail "sign-off parasitics $spef are older than $def_file"
+    skew_fail "sign-off parasitics [shown $spef] are older than [shown $def_file]"
   }
   dict set spef_files $corner $spef
 }
@@ -73,7 +88,7 @@ read_def $def_file
 
 # Read the parasitics and the functional constraints
 dict for {corner spef} $spef_files {
-  puts "Parasitics of the $corner corner: $spef"
+  puts "Parasitics of the $corner corner: [shown $spef]"
   read_spef -corner $corner $spef
 }
 set ::SIGNOFF_MODE func

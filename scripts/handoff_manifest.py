@@ -72,7 +72,8 @@ def main():
     parser.add_argument("--root", type=pathlib.Path, required=True, help="the repository")
     parser.add_argument("--layout", type=pathlib.Path, required=True, help="the routed database")
     parser.add_argument("--layout-def", type=pathlib.Path, required=True, help="the routed layout's DEF")
-    parser.add_argument("--layout-run", default="", help="the layout run's name in the run records")
+    parser.add_argument("--layout-run", default="",
+                        help="the layout run's name in the run records; without it the final DEF's SHA-256 names the layout")
     parser.add_argument("--signoff", type=pathlib.Path, required=True, help="the sign-off run's output folder")
     parser.add_argument("--view", nargs=4, action="append", required=True, metavar=("VIEW", "GENERATOR", "FILE", "SOURCE"))
     arguments = parser.parse_args()
@@ -82,7 +83,16 @@ def main():
         print(f"manifest: reading {arguments.layout}")
         if not arguments.layout.is_file():
             raise ManifestError(f"missing routed database {arguments.layout}")
-        run_name = arguments.layout_run or "not named (set HANDOFF_RUN)"
+        if not arguments.layout_def.is_file():
+            raise ManifestError(f"missing routed layout DEF {arguments.layout_def}")
+
+        # Name the layout by its run, or else by its final DEF
+        # The run records give each layout's final DEF by the first 12 digits of its SHA-256.
+        if arguments.layout_run:
+            run_name = arguments.layout_run
+        else:
+            digest = sha256(arguments.layout_def)
+            run_name = f"final DEF SHA-256 {digest[:12]} ({digest})"
         layout = f"{run_name}; {arguments.layout}, sha256 {sha256(arguments.layout)}, written {written(arguments.layout)}"
         signoff = signoff_line(arguments.signoff, arguments.root, arguments.layout_def)
         commit = commit_line(arguments.root)

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import math
+import os
 import pathlib
 import re
 import struct
@@ -90,28 +91,39 @@ class InputError(Exception):
     pass
 
 
+# Name a file by its path in the repository
+# The build folder is a link out of the checkout, so a file is also looked up under the link's target.
+def shown(path):
+    absolute = pathlib.Path(os.path.abspath(path))
+    for base, name in ((ROOT, pathlib.Path()), ((ROOT / "build").resolve(), pathlib.Path("build"))):
+        for candidate in (absolute, absolute.resolve()):
+            if candidate.is_relative_to(base):
+                return str(name / candidate.relative_to(base))
+    return str(path)
+
+
 def read_voltages(path):
     if not path.is_file():
-        raise InputError(f"missing voltage file {path}")
+        raise InputError(f"missing voltage file {shown(path)}")
     points = []
     names = []
     with path.open(newline="") as stream:
         reader = csv.DictReader(stream)
         if reader.fieldnames is None or any(column not in reader.fieldnames for column in COLUMNS):
-            raise InputError(f"{path} lacks the columns {', '.join(COLUMNS)}")
+            raise InputError(f"{shown(path)} lacks the columns {', '.join(COLUMNS)}")
         for line, row in enumerate(reader, start=2):
             try:
                 x = float(row["X location"])
                 y = float(row["Y location"])
                 volts = float(row["Voltage"])
             except (TypeError, ValueError):
-                raise InputError(f"{path} line {line} is not a number: {row}")
+                raise InputError(f"{shown(path)} line {line} is not a number: {row}")
             if not all(math.isfinite(value) for value in (x, y, volts)):
-                raise InputError(f"{path} line {line} holds a value that is not finite")
+                raise InputError(f"{shown(path)} line {line} holds a value that is not finite")
             points.append((x, y, volts))
             names.append(row["Instance"])
     if not points:
-        raise InputError(f"{path} holds no voltages")
+        raise InputError(f"{shown(path)} holds no voltages")
     return numpy.array(points), names
 
 
@@ -126,7 +138,7 @@ def die_size(def_path, points):
                 match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
                 if match and units:
                     x0, y0, x1, y1 = (int(value) / units for value in match.groups())
-                    return x1 - x0, y1 - y0, str(def_path)
+                    return x1 - x0, y1 - y0, shown(def_path)
                 if line.startswith("COMPONENTS"):
                     break
     return math.ceil(points[:, 0].max()), math.ceil(points[:, 1].max()), "the extent of the voltage points"
@@ -336,9 +348,9 @@ def main():
             volts = points[:, 2]
             drops = (arguments.supply - volts if rail == "VDD" else volts) * 1000.0 * arguments.scale
             if drops.min() < -0.05 * arguments.supply * 1000.0:
-                raise InputError(f"{path} holds voltages beyond the {rail} supply; check --supply")
+                raise InputError(f"{shown(path)} holds voltages beyond the {rail} supply; check --supply")
             rails[rail] = (points, drops, names)
-            print(f"{rail}: read {len(points)} pins from {path}")
+            print(f"{rail}: read {len(points)} pins from {shown(path)}")
     except InputError as error:
         print(f"ERROR: {error}")
         print("IR MAP FAIL")
@@ -370,14 +382,14 @@ def main():
         tables[rail] = region_drops(points, drops, names, width, height, arguments.columns, arguments.rows)
         if worst_pct > arguments.limit_pct:
             over.append(f"{rail} {worst_pct:.2f}%")
-        print(f"| {rail} | {worst_mv:.1f} mV | {worst_pct:.2f}% | {names[worst]} ({worst_xy[0]:.1f}, {worst_xy[1]:.1f}) | {png} |")
+        print(f"| {rail} | {worst_mv:.1f} mV | {worst_pct:.2f}% | {names[worst]} ({worst_xy[0]:.1f}, {worst_xy[1]:.1f}) | {shown(png)} |")
 
     # Write the drop by region, north row first
     tile_width = width / arguments.columns
     tile_height = height / arguments.rows
     lines = [
         f"# IR drop at {arguments.scale} times peak by region, written by scripts/ir_map.py",
-        f"Source: {arguments.ir}, drop at the peak workload times {arguments.scale}, of {arguments.supply:.2f} V",
+        f"Source: {shown(arguments.ir)}, drop at the peak workload times {arguments.scale}, of {arguments.supply:.2f} V",
         *([f"Run: {arguments.run}"] if arguments.run else []),
         f"Limit: {arguments.limit_pct:.1f}% of the supply ({limit_mv:.1f} mV) on each rail, the specification's",
         f"Regions: {arguments.columns} x {arguments.rows} of {tile_width:.2f} x {tile_height:.2f} um on the "
@@ -414,7 +426,7 @@ def main():
                     row += [f"{region['worst']:.2f}", f"{region['worst'] / supply_mv * 100.0:.3f}",
                             f"{region['mean']:.2f}", name, f"{x:.2f}", f"{y:.2f}"]
                 writer.writerow(row)
-    print(f"Drop by region: {text} and {arguments.out / 'regions.csv'}")
+    print(f"Drop by region: {shown(text)} and {shown(arguments.out / 'regions.csv')}")
 
     # Judge against the limit
     print(f"The specification's limit is {arguments.limit_pct:.1f}% ({limit_mv:.1f} mV) at {arguments.scale}x peak.")

@@ -19,15 +19,26 @@ fail() {
   exit 1
 }
 
+# Name a file by its path in the repository
+# The build folder is a link out of the checkout, so a file is also looked up under the link's target.
+build_target=$(cd "$root/build" 2>/dev/null && pwd -P || echo "$root/build")
+shown() {
+  case $1 in
+    "$root"/*) echo "${1#"$root"/}" ;;
+    "$build_target"/*) echo "build/${1#"$build_target"/}" ;;
+    *) echo "$1" ;;
+  esac
+}
+
 # Check the inputs
 for file in "$netlist" "$chains" "$bench" "$macro"; do
-  [ -s "$file" ] || fail "missing or empty input $file"
+  [ -s "$file" ] || fail "missing or empty input $(shown "$file")"
 done
 for group in AO INVBUF OA SIMPLE SEQ; do
   ls "$cells"/asap7sc7p5t_${group}_RVT_TT_*.v > /dev/null 2>&1 || fail "no $group cell models in $cells"
 done
-echo "Netlist: $netlist"
-echo "Chains: $chains"
+echo "Netlist: $(shown "$netlist")"
+echo "Chains: $(shown "$chains")"
 
 # Read the chain file
 # Each line holds chain, position, flop and the polarity that the flop holds. The last flop's QN inverts once more,
@@ -46,7 +57,7 @@ plusargs=$(awk '
       printf "+length_%d=%d +inverts_%d=%d ", k, length_of[k], k, inverts % 2
     }
     exit bad
-  }' "$chains") || fail "chain file $chains cannot be read"
+  }' "$chains") || fail "chain file $(shown "$chains") cannot be read"
 echo "Chain settings: $plusargs"
 
 # Make cell models for every threshold voltage
@@ -70,9 +81,9 @@ grep -q 'buf #(0.01) (QN, int_fwire_IQN)' "$work/cells/R_"asap7sc7p5t_SEQ_RVT_TT
 # model files are accepted with a warning.
 key=$(cat "$netlist" "$bench" "$macro" "${models[@]}" | md5sum | cut -d' ' -f1)
 if [ -x "$work/obj/scan_shift_tb" ] && [ "$(cat "$work/obj/inputs.md5" 2>/dev/null)" = "$key" ]; then
-  echo "Reusing the bench built in $work/obj"
+  echo "Reusing the bench built in $(shown "$work/obj")"
 else
-  echo "Building the bench with Verilator in $work/obj"
+  echo "Building the bench with Verilator in $(shown "$work/obj")"
   rm -rf "$work/obj"
   # The C++ compiler runs without optimisation, which saves most of the build time of a netlist this size.
   verilator --binary --timing --timescale 1ns/1ps -j "$jobs" --build-jobs "$jobs" \
@@ -80,7 +91,7 @@ else
     -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --x-initial unique --x-assign unique \
     --top-module scan_shift_tb -Mdir "$work/obj" -o scan_shift_tb \
     "$bench" "$netlist" "$macro" "${models[@]}" > "$work/build.log" 2>&1 \
-    || { tail -30 "$work/build.log"; fail "the bench does not build, see $work/build.log"; }
+    || { tail -30 "$work/build.log"; fail "the bench does not build, see $(shown "$work/build.log")"; }
   echo "$key" > "$work/obj/inputs.md5"
 fi
 
@@ -94,6 +105,6 @@ set -e
 grep -E '^(Shifting|chain|ERROR|[0-9]+ of)' "$work/run.log" || true
 if [ $status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$work/run.log"; then
   tail -5 "$work/run.log"
-  fail "the shift simulation failed (exit $status), see $work/run.log"
+  fail "the shift simulation failed (exit $status), see $(shown "$work/run.log")"
 fi
 echo "SCAN SHIFT PASS"

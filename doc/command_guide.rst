@@ -1,0 +1,289 @@
+Orpine-SF command guide
+=======================
+
+You build, check, sign off and hand off every release of ``orpine_sf`` with
+make from the repository's root. ``make help`` prints the main targets. The
+README names the tools that the targets need, and ``tools/README.rst`` gives
+their versions and which tool runs each step.
+
+Build folder
+------------
+
+``build/`` should be a link to a folder outside the checkout. CI makes one
+under ``/var/cache``. Layout stages are redone when their scripts' content
+changes. Every layout, sign-off and hand-off target builds the files it reads,
+alone or with ``make -j``, from a fresh clone. A hand-off's IR map reads its
+level's sign-off run, so run the sign-off first.
+
+Under ``make -j`` each layout make takes ``LAYOUT_CORES`` threads (6 unless
+set) and each sign-off ``SIGNOFF_JOBS`` (8), so keep ``-j`` times
+``LAYOUT_CORES`` within the machine's cores. In release 1.5's release run,
+``make -j8 eco2-signoff`` from an empty build folder, with the default of 6,
+rebuilt release 1.4's chain with its released DEFs in 8 minutes on 15 cores.
+
+Every landing
+-------------
+
+``make ci`` is the test command, and ``.ci/run`` calls it after ``make
+tools-check``, with the build folder under ``/var/cache``. It runs 34 targets:
+sign-off's source checks with coverage and mutants for release 1.0 and for the
+patched designs of 1.1 and 1.4, and its lock and design checks for the grade,
+the spare base and the derivative. Then the defeature and overrun probes, the
+four-state reset run, the formal check, the test of the sign-off target's last
+line, synthesis and the cell count. Then, for release 1.0, the grade, the
+spare base and the derivative, the layout through placement, the floorplan
+check, the equivalence of the placed netlist and the early sign-off, with the
+spare check on the placed layouts of the base and of the derivative, the
+base's damaged copies and lists, and the change lists that it must refuse. At
+22d4357 it took 32 minutes (1,913 s) with the release run on the same
+machine, within the 35 minutes that the design review (row W5) allows, so no
+check moved from CI to the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - the test command, 34 targets: sign-off source checks with coverage and
+       mutants for release 1.0 and for the patched designs of 1.1 and 1.4, the
+       defeature and overrun probes, four-state reset run, formal check,
+       synthesis and cell count, layout through placement, floorplan check,
+       equivalence of the placed netlist and early sign-off, for release 1.0,
+       for the 1.1 GHz grade, for the spare base and for the 3:1 derivative,
+       and the spare check on the placed layouts of the base and the
+       derivative, the base's damaged copies and lists, and the change lists
+       it must refuse
+   * - ``make model``
+     - the protocol models, 19 runs of at most five minutes each (about 13
+       minutes in all, outside CI)
+
+Release 1.0
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make sim``
+     - the testbench runs on the RTL
+   * - ``make sim-four-state``
+     - the reset run in four states
+   * - ``make synth cells``
+     - synthesis and the cell count
+   * - ``make place``
+     - the layout through detailed placement
+   * - ``make formal``
+     - the proofs of the snoop cache's insert buffer
+   * - ``make gds``
+     - layout to GDS, with the ECO stage after routing
+   * - ``make signoff``
+     - the whole sign-off run, then the project's own checks on the same
+       layout; the last line says whether the design is signed off
+   * - ``make layout-checks``
+     - the own checks on the routed layout alone
+   * - ``make handoff``
+     - GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin order,
+       IR map and manifest in ``build/handoff``
+   * - ``make eco-fault-check``
+     - the ECO stage on copies of the routed layout with planted faults
+
+Release 1.1, ECO 1
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make eco1-layout``
+     - ECO 1 on the release 1.0 database, then ``eco1-gds`` and
+       ``eco1-final-netlist``
+   * - ``make eco1-signoff``
+     - the whole sign-off of release 1.1, then the own checks on the ECO
+       layout; the same last line as ``make signoff``
+   * - ``make eco1-handoff``
+     - the hand-off views of release 1.1 in ``build/eco1/handoff``
+   * - ``make eco1-sim``, ``make eco1-probes``
+     - the patched testbench on the patched RTL, and its defeature run against
+       deliberately broken RTL
+
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make grade-gds``
+     - the 1.1 GHz grade to GDS, from synthesis of the patched RTL at 0.909 ns
+   * - ``make grade-paths``
+     - the worst setup path of each class at a saved stage of the grade
+       (``GRADE_STAGE=3_place``)
+   * - ``make grade-grid-estimate``
+     - the grade's static drop on its placed layout, estimated from release
+       1.1's power by unit
+   * - ``make grade-signoff``
+     - the whole sign-off of release 1.2, then the own checks on its layout;
+       the same last line as ``make signoff``
+   * - ``make grade-handoff``
+     - the hand-off views of release 1.2 in ``build/grade/handoff``
+
+Release 1.3, the spare base
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make spares-gds``
+     - the spare base to GDS, from the grade's netlist, with the spare groups
+       placed after global placement
+   * - ``make spares-check``
+     - the spare check on the base's final layout (``spares-check-placed`` on
+       the placed one, ``spares-check-cases`` on two damaged copies)
+   * - ``make spares-grid-estimate``
+     - the grid screen on the base's placed layout, from release 1.2's power by
+       unit; run it before routing
+   * - ``make spares-signoff``
+     - the whole sign-off of release 1.3, then the own checks on its layout;
+       the same last line as ``make signoff``
+   * - ``make spares-handoff``
+     - the hand-off views of release 1.3, with the spare-cell list, in
+       ``build/spares/handoff``
+
+Release 1.4, ECO 2 on the spare base
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make eco2-sim``, ``make eco2-probes``
+     - the patched testbench of release 1.4 on its patched RTL, and the
+       defeature and overrun runs against deliberately broken RTL
+   * - ``make eco2-gds``
+     - ECO 2 on release 1.3's routed database: the edit, the routing of the
+       changed nets with every other net held, the splice and the finish
+       (``eco2-edit``, ``eco2-route``, ``eco2-layout`` on the way)
+   * - ``make spares-check-change``
+     - the spare check with a change's list (``SPARES_CHANGE_DB``,
+       ``SPARES_CHANGE_LIST``); ``spares-check-change-cases`` on the lists it
+       must refuse
+   * - ``make eco2-paths``
+     - the worst setup and hold path through each changed net, before and
+       after the change, in every mode
+   * - ``make eco2-signoff``
+     - the whole sign-off of release 1.4, then the own checks on its layout;
+       the same last line as ``make signoff``
+   * - ``make eco2-handoff``
+     - the hand-off views of release 1.4, with the used and free spares and
+       the masks that change, in ``build/eco2/handoff``
+
+Release 1.5, the 3:1 derivative
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make wide-gds``
+     - the 3:1 derivative to GDS, from release 1.4's synthesized netlist, with
+       its own pins, floorplan, grid and 30 spare groups (``wide-place`` and
+       ``wide-final-netlist`` on the way)
+   * - ``make wide-layout-check``
+     - the floorplan and scan check of the derivative's placed layout against
+       its 3:1 outline and its bump row
+   * - ``make wide-paths``, ``make wide-density``
+     - the worst setup path of each class at a saved stage of the derivative
+       (``WIDE_STAGE=3_place``), and the density of each region of its placed
+       layout
+   * - ``make wide-grid-estimate``
+     - the grid screen on the derivative's placed layout, from release 1.4's
+       power by unit; run it after release 1.4's sign-off and before routing
+   * - ``make wide-spares-check``
+     - the spare check on the derivative's final layout with its own spare
+       list (``wide-spares-check-placed`` on the placed one,
+       ``wide-spares-check-cases`` on damaged layouts and lists)
+   * - ``make wide-placed-equivalence``, ``make wide-early``
+     - the derivative's placed netlist, spares included, against release 1.4's
+       patched RTL, and the early sign-off on its placed DEF
+   * - ``make wide-signoff-timing``
+     - sign-off's slack, electrical and clocks checks on the derivative's
+       routed layout
+   * - ``make wide-signoff``
+     - the whole sign-off of release 1.5, then the own checks on its layout;
+       the same last line as ``make signoff``
+   * - ``make wide-handoff``
+     - the hand-off views of release 1.5, with the spare-cell list, in
+       ``build/wide/handoff``
+
+Hand-off manifest
+-----------------
+
+Every hand-off target ends with ``manifest.txt``, which lists each view with
+its generator, size and SHA-256, the commit, the routed database and the
+sign-off run that the IR map shows. Name the layout run on the command line,
+for example ``make wide-handoff HANDOFF_RUN="layout run w2"``. Without a name
+the manifest names the layout by the SHA-256 of its final DEF, labelled
+``final DEF SHA-256``, with the first 12 digits, as the run records quote
+them, and the whole hash.
+
+The committed hand-off text views are in ``handoff/`` (releases 1.0 and 1.1,
+which are equal), ``handoff/1100mhz/`` (release 1.2),
+``handoff/1100mhz_spares/`` (release 1.3, with the spare-cell list),
+``handoff/1100mhz_eco2/`` (release 1.4, with the used and free spares and the
+masks that change) and ``handoff/1100mhz_wide/`` (release 1.5, with the
+spare-cell list). ``handoff/README.rst`` names each view's generator.
+
+Pictures and IR maps
+--------------------
+
+The layout pictures are drawn by ``make layout-picture``, ``make
+grade-picture``, ``make spares-picture``, ``make eco2-picture`` and ``make
+wide-picture``, with ``scripts/layout_picture.tcl`` and
+``scripts/layout_picture.py``. The IR maps at 1.25 times peak are drawn by
+``scripts/ir_map.py``, and each names its run under the map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File in ``doc/``
+     - Drawn from
+   * - ``layout.png``
+     - the release 1.1 layout
+   * - ``layout_1100mhz.png``
+     - the release 1.2 layout
+   * - ``layout_1100mhz_spares.png``
+     - the release 1.3 layout (spare run s2)
+   * - ``layout_1100mhz_eco2.png``
+     - the release 1.4 layout (ECO run e2-6, the same DEF as the release
+       run's)
+   * - ``layout_1100mhz_wide.png``
+     - the release 1.5 layout (layout run w1, the same DEF as the release
+       run's w2)
+   * - ``ir_map_release_1_0_*.png``
+     - sign-off run signoff-5
+   * - ``ir_map_release_1_1_*.png``
+     - signoff-7
+   * - ``ir_map_release_1_2_*.png``
+     - signoff-10
+   * - ``ir_map_release_1_3_*.png``
+     - signoff-18
+   * - ``ir_map_release_1_4_*.png``
+     - signoff-20
+   * - ``ir_map_release_1_5_*.png``
+     - signoff-28's drop, the release run's
