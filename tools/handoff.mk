@@ -21,6 +21,7 @@ HANDOFF_LAYOUT   = $(LAYOUT_RESULTS)/6_final.def $(wildcard $(LAYOUT_RESULTS)/6_
 HANDOFF_ODB      = $(LAYOUT_RESULTS)/6_final.odb
 
 # Sign-off run whose IR output the map shows, and a name for the layout run in the manifest
+# Without a name the manifest gives the SHA-256 of the layout's final DEF, which the run records also quote.
 HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/orpine_sf
 HANDOFF_IR      ?= $(HANDOFF_SIGNOFF)/ir
 HANDOFF_RUN     ?=
