@@ -20,6 +20,7 @@ verdict=${verdict:-"no verdict (exit $status)"}
 declare -A names=(
   [layout-check]="floorplan and scan, placed"
   [floorplan-final]="floorplan and scan, final"
+  [gate-enable-final]="clock gates' test enable, final"
   [scan-shift]="scan shift, every chain"
   [sim-four-state-netlist]="four-state reset, final netlist"
   [clock-skew]="clock skew at port registers"
