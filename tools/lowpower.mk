@@ -54,14 +54,20 @@ $(LOWPOWER_ACTIVITY): $(LOWPOWER_SRC)/.patched $(call content,$(LOWPOWER_DIR)/po
 	mv $(LOWPOWER_ACTIVITY).tmp $@
 
 # Synthesis of the patched RTL with a weight on power and the workload's activity
+# A weight of 1 filled the placed core to 56.5%, over the floorplan check's 56%, and 0.1 keeps it at 56.0%.
 LOWPOWER_SYNTH   := $(LOWPOWER_ROOT)/synth
 LOWPOWER_NETLIST := $(LOWPOWER_SYNTH)/orpine_sf.synth.v
 LOWPOWER_FLAVORS ?= LVT RVT
-LOWPOWER_WEIGHT  ?= 1
+LOWPOWER_WEIGHT  ?= 0.1
 $(eval $(call content_rule,$(LAYOUT_ROOT)/tools/lowpower_synth.tcl))
 
+# Rebuild when the weight or the flavours change, not only the files
+$(LOWPOWER_SYNTH)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo 'vt=$(LOWPOWER_FLAVORS) power=$(LOWPOWER_WEIGHT)' | cmp -s - $@ || echo 'vt=$(LOWPOWER_FLAVORS) power=$(LOWPOWER_WEIGHT)' > $@
+
 $(LOWPOWER_NETLIST): $(LOWPOWER_RTL) $(LOWPOWER_ACTIVITY) $(call content,$(LAYOUT_ROOT)/tools/lowpower_synth.tcl) \
-  $(GRADE_SDC)
+  $(GRADE_SDC) $(LOWPOWER_SYNTH)/settings.txt
 	mkdir -p $(LOWPOWER_SYNTH)
 	@echo "synth: clock-gated orpine_sf at 1.1 GHz with power weight $(LOWPOWER_WEIGHT), log in $(LOWPOWER_SYNTH)/synth.log"
 	gatesyn --run-record $(LOWPOWER_SYNTH)/synth.run.json tools/lowpower_synth.tcl out=$(LOWPOWER_SYNTH) \
