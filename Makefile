@@ -17,9 +17,11 @@ include tools/grade.mk
 include tools/spares.mk
 include tools/eco2.mk
 include tools/wide.mk
+include tools/lowpower.mk
 include scripts/spares_check.mk
 include scripts/eco_paths.mk
 include scripts/checks.mk
+include scripts/gate_enable.mk
 include formal/formal.mk
 
 .PHONY: help views model signoff-ci early ci placed-equivalence signoff signoff-timing verdict-test
@@ -31,6 +33,7 @@ help:
 	@echo "make spares-gds          spare base of the grade to GDS, then spares-signoff, spares-handoff"
 	@echo "make eco2-signoff        release 1.4, ECO 2 on the spare base, then eco2-handoff"
 	@echo "make wide-gds            1.1 GHz grade in a 3:1 outline to GDS, then wide-signoff, wide-handoff"
+	@echo "make lowpower-gds        low-power build of the grade to GDS, then lowpower-signoff, lowpower-handoff"
 	@echo "make sim                 testbench runs on the RTL"
 	@echo "make sim-four-state      reset run in four states"
 	@echo "make model               protocol models (outside CI)"
@@ -69,7 +72,9 @@ CI_TARGETS := signoff-ci eco1-ci eco1-probes sim-four-state formal verdict-test 
   early grade-ci grade-synth grade-place grade-layout-check grade-placed-equivalence grade-early spares-ci spares-place \
   spares-layout-check spares-check-placed spares-check-cases spares-placed-equivalence spares-early eco2-ci eco2-probes \
   spares-check-change-cases wide-ci wide-place wide-layout-check wide-spares-check-placed wide-placed-equivalence \
-  wide-early
+  wide-early lowpower-ci lowpower-four-state lowpower-four-state-cases \
+  lowpower-budget-cases lowpower-place lowpower-layout-check lowpower-gate-enable-placed lowpower-gate-enable-cases \
+  lowpower-spares-check-placed lowpower-placed-equivalence lowpower-early
 ci: $(CI_TARGETS)
 	@echo "ci: ran $(CI_TARGETS)"
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
