@@ -50,19 +50,19 @@ orpine_sf_1100mhz_eco2,wire_length_um,289830
 orpine_sf_1100mhz_lowpower,bench_forwards_per_cycle,1
 orpine_sf_1100mhz_lowpower,bench_response_latency,5
 orpine_sf_1100mhz_lowpower,bench_snoops_per_cycle,4
-orpine_sf_1100mhz_lowpower,cell_area_um2,5837.16
+orpine_sf_1100mhz_lowpower,cell_area_um2,5802.1
 orpine_sf_1100mhz_lowpower,core_area_um2,14183.7
 orpine_sf_1100mhz_lowpower,die_area_um2,15842
 orpine_sf_1100mhz_lowpower,excepted_endpoints,18096
 orpine_sf_1100mhz_lowpower,exceptions,4
-orpine_sf_1100mhz_lowpower,hold_slack_ns,0.010672
+orpine_sf_1100mhz_lowpower,hold_slack_ns,0.010531
 orpine_sf_1100mhz_lowpower,max_delays_ns,0.8
 orpine_sf_1100mhz_lowpower,period_ns,0.909
-orpine_sf_1100mhz_lowpower,power_mw,30.4585
-orpine_sf_1100mhz_lowpower,setup_slack_ns,0.035682
-orpine_sf_1100mhz_lowpower,synth_cells,30419
+orpine_sf_1100mhz_lowpower,power_mw,30.8938
+orpine_sf_1100mhz_lowpower,setup_slack_ns,0.03724
+orpine_sf_1100mhz_lowpower,synth_cells,30121
 orpine_sf_1100mhz_lowpower,timed_endpoints,53611
-orpine_sf_1100mhz_lowpower,wire_length_um,300954
+orpine_sf_1100mhz_lowpower,wire_length_um,285113
 orpine_sf_1100mhz_spares,bench_forwards_per_cycle,1
 orpine_sf_1100mhz_spares,bench_response_latency,5
 orpine_sf_1100mhz_spares,bench_snoops_per_cycle,4
