@@ -18,6 +18,7 @@ include tools/spares.mk
 include tools/eco2.mk
 include tools/wide.mk
 include tools/lowpower.mk
+include lowpower_1100mhz/wrap_check/wrap_check.mk
 include scripts/spares_check.mk
 include scripts/eco_paths.mk
 include scripts/checks.mk
@@ -72,7 +73,7 @@ CI_TARGETS := signoff-ci eco1-ci eco1-probes sim-four-state formal verdict-test 
   early grade-ci grade-synth grade-place grade-layout-check grade-placed-equivalence grade-early spares-ci spares-place \
   spares-layout-check spares-check-placed spares-check-cases spares-placed-equivalence spares-early eco2-ci eco2-probes \
   spares-check-change-cases wide-ci wide-place wide-layout-check wide-spares-check-placed wide-placed-equivalence \
-  wide-early lowpower-ci lowpower-four-state lowpower-four-state-cases \
+  wide-early lowpower-ci lowpower-wrap-check lowpower-wrap-check-mutant lowpower-four-state lowpower-four-state-cases \
   lowpower-budget-cases lowpower-place lowpower-layout-check lowpower-gate-enable-placed lowpower-gate-enable-cases \
   lowpower-spares-check-placed lowpower-placed-equivalence lowpower-early
 ci: $(CI_TARGETS)

@@ -1,0 +1,22 @@
+// Clock gate cell model
+
+module ICGx1_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  // Pass the enable while the clock is low
+  always @* begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  // Open the clock after the latch
+  assign GCLK = CLK & enable_latched;
+
+endmodule
