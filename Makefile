@@ -19,6 +19,7 @@ include tools/eco2.mk
 include tools/wide.mk
 include tools/lowpower.mk
 include lowpower_1100mhz/wrap_check/wrap_check.mk
+include lowpower_1100mhz/formal/formal.mk
 include scripts/spares_check.mk
 include scripts/eco_paths.mk
 include scripts/checks.mk
@@ -68,17 +69,25 @@ placed-equivalence: placed-netlist
 	$(MAKE) --no-print-directory equivalence NETLIST=$(LAYOUT_RESULTS)/3_place.v
 
 # Checks on every landing
-# Make stops at the first target that fails, so reaching the end means that every target listed passed.
+# Make stops at the first target that fails, so reaching the end means that every target listed passed. The early
+# sign-offs of releases 1.0, 1.2 and 1.3, whose placed layouts no longer change, run in each release run instead, to
+# keep CI within about 35 minutes.
+RELEASE_RUN_TARGETS := early grade-early spares-early
 CI_TARGETS := signoff-ci eco1-ci eco1-probes sim-four-state formal verdict-test synth cells place layout-check placed-equivalence \
-  early grade-ci grade-synth grade-place grade-layout-check grade-placed-equivalence grade-early spares-ci spares-place \
-  spares-layout-check spares-check-placed spares-check-cases spares-placed-equivalence spares-early eco2-ci eco2-probes \
+  grade-ci grade-synth grade-place grade-layout-check grade-placed-equivalence spares-ci spares-place \
+  spares-layout-check spares-check-placed spares-check-cases spares-placed-equivalence eco2-ci eco2-probes \
   spares-check-change-cases wide-ci wide-place wide-layout-check wide-spares-check-placed wide-placed-equivalence \
-  wide-early lowpower-ci lowpower-wrap-check lowpower-wrap-check-mutant lowpower-four-state lowpower-four-state-cases \
+  wide-early lowpower-ci lowpower-proofs lowpower-proofs-bad lowpower-formal lowpower-wrap-check lowpower-wrap-check-mutant lowpower-four-state lowpower-four-state-cases \
   lowpower-budget-cases lowpower-place lowpower-layout-check lowpower-gate-enable-placed lowpower-gate-enable-cases \
   lowpower-spares-check-placed lowpower-placed-equivalence lowpower-early
 ci: $(CI_TARGETS)
 	@echo "ci: ran $(CI_TARGETS)"
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
+
+# Checks that moved from CI to the release run
+.PHONY: release-run-checks
+release-run-checks: $(RELEASE_RUN_TARGETS)
+	@echo "release-run-checks: $(words $(RELEASE_RUN_TARGETS)) passed, 0 failed"
 
 # Full sign-off on the routed layout, then the project's own checks on the same layout
 # SIGNOFF_ARGS passes options such as --release or --record to the command. The files are those that the
