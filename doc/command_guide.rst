@@ -230,6 +230,59 @@ Release 1.5, the 3:1 derivative
      - the hand-off views of release 1.5, with the spare-cell list, in
        ``build/wide/handoff``
 
+Release 1.6, the low-power build
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make lowpower-sources``, ``make lowpower-sim``
+     - release 1.4's sources with the clock-gate patch in
+       ``build/lowpower/src``, and every bench run on them
+   * - ``make lowpower-activity``, ``make lowpower-synth``
+     - the peak workload's port dump, and the synthesis with a power weight
+       (``LOWPOWER_WEIGHT``, 0.1) and the dump's activity
+   * - ``make lowpower-gds``
+     - the build to GDS in release 1.3's floorplan with the router's power
+       pricing and power recovery (``lowpower-place`` and
+       ``lowpower-final-netlist`` on the way). ``LOWPOWER_ROOT`` puts a trial
+       in a folder of its own, and ``LOWPOWER_POWER_TEST=``,
+       ``LOWPOWER_RECOVER=0`` and ``LOWPOWER_WEIGHT=0`` leave a lever out
+   * - ``make lowpower-power``, ``make lowpower-budget``
+     - sign-off's power alone on the routed layout, with its own ``--out``
+       (``LOWPOWER_POWER_OUT``), and the budget of that run by kind, unit and
+       register group against release 1.4's
+   * - ``make lowpower-proofs``, ``make lowpower-proofs-bad``, ``make
+       lowpower-formal``
+     - the proofs of each changed unit against its released self, their
+       failure on a patch with a wrong valid, and the insert-buffer proof on
+       the patched units
+   * - ``make lowpower-wrap-check``, ``make lowpower-wrap-check-mutant``
+     - the wrap tracker's proof, and its failure on the mutant with the row
+       write inverted
+   * - ``make lowpower-four-state``, ``make lowpower-four-state-cases``
+     - the reset run in four states with the probe on the new gates' enables,
+       and the probe's refusal of an unknown enable
+   * - ``make lowpower-layout-check``, ``make lowpower-gate-enable-placed``,
+       ``make lowpower-gate-enable-cases``, ``make
+       lowpower-spares-check-placed``
+     - the floorplan check, the clock gates' test enable and its damaged
+       copies, and the spare check, on the placed layout
+   * - ``make lowpower-synth-equivalence``, ``make
+       lowpower-placed-equivalence``, ``make lowpower-early``
+     - the synthesized and placed netlists against the patched RTL, and the
+       early sign-off
+   * - ``make lowpower-paths``, ``make lowpower-signoff-timing``
+     - the worst setup path of each class at a saved stage
+       (``LOWPOWER_STAGE``), and sign-off's slack, electrical and clocks
+       checks
+   * - ``make lowpower-signoff``, ``make lowpower-handoff``
+     - the whole sign-off of release 1.6 and the own checks on its layout, and
+       its hand-off views in ``build/lowpower/handoff``
+
 Hand-off manifest
 -----------------
 
@@ -245,15 +298,16 @@ The committed hand-off text views are in ``handoff/`` (releases 1.0 and 1.1,
 which are equal), ``handoff/1100mhz/`` (release 1.2),
 ``handoff/1100mhz_spares/`` (release 1.3, with the spare-cell list),
 ``handoff/1100mhz_eco2/`` (release 1.4, with the used and free spares and the
-masks that change) and ``handoff/1100mhz_wide/`` (release 1.5, with the
+masks that change), ``handoff/1100mhz_wide/`` (release 1.5, with the
+spare-cell list) and ``handoff/1100mhz_lowpower/`` (release 1.6, with the
 spare-cell list). ``handoff/README.rst`` names each view's generator.
 
 Pictures and IR maps
 --------------------
 
 The layout pictures are drawn by ``make layout-picture``, ``make
-grade-picture``, ``make spares-picture``, ``make eco2-picture`` and ``make
-wide-picture``, with ``scripts/layout_picture.tcl`` and
+grade-picture``, ``make spares-picture``, ``make eco2-picture``, ``make
+wide-picture`` and ``make lowpower-picture``, with ``scripts/layout_picture.tcl`` and
 ``scripts/layout_picture.py``. The IR maps at 1.25 times peak are drawn by
 ``scripts/ir_map.py``, and each names its run under the map.
 
@@ -275,6 +329,9 @@ wide-picture``, with ``scripts/layout_picture.tcl`` and
    * - ``layout_1100mhz_wide.png``
      - the release 1.5 layout (layout run w1, the same DEF as the release
        run's w2)
+   * - ``layout_1100mhz_lowpower.png``
+     - the release 1.6 layout (layout run lp2, the same DEF as the release
+       run's lp3)
    * - ``ir_map_release_1_0_*.png``
      - sign-off run signoff-5
    * - ``ir_map_release_1_1_*.png``
@@ -287,3 +344,5 @@ wide-picture``, with ``scripts/layout_picture.tcl`` and
      - signoff-20
    * - ``ir_map_release_1_5_*.png``
      - signoff-28's drop, the release run's
+   * - ``ir_map_release_1_6_*.png``
+     - signoff-36's drop, the release run's

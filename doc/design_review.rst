@@ -780,3 +780,152 @@ run records.
        ``route_held.tcl``, ``finish_db.tcl`` and ``splice.py`` with shorter
        ones
 
+
+Review of the low-power build plan
+----------------------------------
+
+Rows P1 to P7 come from a review of the plan of release 1.6, the low-power
+build of the 1.1 GHz grade in release 1.4's slot, made before its work began,
+against the requirements, the locked limits, the landed RTL, the formal
+check, scan and synthesis scripts, the run records and sign-off's instance
+power table of release 1.4's netlist. Rows P8 to P12 come from a review of
+release 1.5 as released. Runs p1 to p5 and lp1 and lp2 are the build's
+layouts, and signoff-35 the sign-off of lp2 with ``--record``, in the run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 22 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - The planned unit proof, each changed unit equal to its released self at
+       its outputs, fails on correct RTL and passes a wrong patch. The fill
+       input's outputs are its stage addresses, which now hold where they
+       followed. The snoop caches' history and buffer registers reach only
+       the macros' write port, and a macro model that drops writes hides a
+       stale tag. Without ``multiclock on`` a gated register is modelled as
+       loading every cycle.
+     - serious
+     - One miter per unit, with shared inputs and a macro model that stores
+       writes; macro enables equal in every cycle, address, data and mask
+       under the enables, other outputs under their reader's valid;
+       ``multiclock on`` with a latch model of the clock gate; seen to fail
+       once on a patch with one wrong valid; an undecided proof is a listed
+       miss.
+     - ``make lowpower-proofs lowpower-proofs-bad``; the testbench, coverage
+       and mutants on the patched RTL (``make lowpower-ci``)
+     - fixed; the three unit proofs close by k-induction with every cover
+       reached, and the snoop cache's proof fails on a patch that loads
+       ``history2_addr`` under ``insert_valid``. The macro model stores the
+       row at one address that the solver picks, the proofs hold ``scan_en``
+       at 0 and assume reset in the first cycle, and the snoop cache's proof
+       takes the solver's bit-blasting mode, without which it did not end
+   * - P2
+     - Clock gates that synthesis infers get no test enable, since the scan
+       script ties only the flip-flops that it swaps. A gate on ``f2_addr``
+       would stop 38 flip-flops in every shift cycle in which ``f1_valid``
+       is 0, and the equivalence checks hold ``scan_en`` at 0.
+     - serious
+     - Gates only in the RTL patch, through the design's wrapper with its
+       test enable on ``scan_en``; inferred gates off in the build's
+       synthesis script; a check that every clock gate's test enable is on
+       ``scan_en``, on the placed layout in CI and on the final layout in
+       sign-off, seen to fail once on a tied-low and an inverted copy; scan
+       shift through every chain.
+     - ``make lowpower-gate-enable-placed lowpower-gate-enable-cases``, the
+       own checks ``gate-enable-final`` and ``scan-shift``
+     - fixed; 250 clock gates with their test enable on ``scan_en`` on run
+       lp2's placed and final layouts, and all eight chains shifted
+       (signoff-35's own checks)
+   * - P3
+     - A missed 33.0 mW can't stand open at a release, since ``--release``
+       accepts nothing open, and the named levers were estimated at 1.4 to
+       1.75 mW against the 1.76 mW asked.
+     - serious
+     - The forward merge's insert and skid registers added as levers, the
+       rest asked of synthesis, the clock tree and sizing, and no release if
+       the goal is still missed after three attempts.
+     - sign-off's power and goals; the budget of each run
+     - fixed; the gates alone (run p1) saved 3.35 mW, and lp2 draws
+       30.89 mW (signoff-35)
+   * - P4
+     - A hold floor of +5 ps is under the 4 to 6 ps that a top level reads
+       worse than the block alone.
+     - serious
+     - The floor is +6 ps in the locked limits.
+     - sign-off's goals
+     - fixed; +10.5 ps at FF on lp2 (signoff-35)
+   * - P5
+     - The plan's budget mislabelled its kinds and credited enables that
+       would stay multiplexers.
+     - minor
+     - The budget is grouped as the report groups it, with each flip-flop
+       group marked gated or not from the netlist's clock network.
+     - ``scripts/power_budget.py`` on release 1.4 and on every run, and its
+       refusal of a truncated table (``make lowpower-budget-cases``)
+     - fixed; the sums equal the report's to 0.0001 mW on every run
+   * - P6
+     - Flags do not apply to a synthesis script, and the grade's script is
+       locked.
+     - minor
+     - The build's own synthesis script reads the activity, sets the power
+       weight and turns inferred gates off.
+     - the build's synthesis log
+     - fixed
+   * - P7
+     - The ECO 2 and derivative targets synthesize from release 1.4's
+       patched sources, so patching that copy would move release 1.5's DEF.
+     - minor
+     - The build patches a copy of its own in ``build/lowpower/src``.
+     - release 1.5's DEF rebuilt byte for byte in the release run
+     - fixed; the release run rebuilt release 1.5's final DEF byte for byte
+       (4c33a0448ad7), and releases 1.0 to 1.4 likewise
+   * - P8
+     - The README had 322 lines and grew with every release.
+     - minor
+     - The README keeps the design, one picture, the targets of the releases
+       a user would take today and what is open; the release narratives and
+       older figures moved to the release history, the full command table to
+       the command guide.
+     - reading the README
+     - fixed
+   * - P9
+     - Row W8 said "fixed" while ``eco/eco2/eco.tcl`` still opens with eight
+       lines of summary.
+     - minor
+     - The row says that the new scripts keep the rule and that the released
+       ECO 2 scripts stay as released.
+     - reading row W8
+     - fixed
+   * - P10
+     - Release 1.5's hand-off manifest names its layout run "not named",
+       because ``wide-handoff`` sets no run name.
+     - minor
+     - Every hand-off names its layout by the run's name where one is given,
+       else by the final DEF's SHA-256.
+     - the manifest of ``make lowpower-handoff``
+     - fixed; the manifest names run lp2's layout by its DEF, ``final DEF
+       SHA-256 eaf6d3f47cf2``
+   * - P11
+     - The spare check printed its list's absolute path, and record wide_01
+       quoted a path of the build machine.
+     - minor
+     - The own checks print paths relative to the repository, and the
+       record's quoted line is corrected.
+     - the spare check's output
+     - fixed
+   * - P12
+     - Release 1.5's worst setup path loses about 29 ps to unbalanced leaves,
+       its port decision registers sit about 95 um from port 0's response
+       pins, and VDD binds at 2.48% with one M8 strap in three west of x = 75
+       um.
+     - minor
+     - None in this release: they are left for a respin of release 1.5.
+     - the README's open items
+     - open

@@ -17,7 +17,9 @@ the routed layout, and then writes ``manifest.txt``. It fails if a view is
 missing or does not match. The manifest lists every view with its generator,
 its size and SHA-256, the routed database and sign-off run that it came from,
 and the commit of the scripts that wrote it. Name the layout run with
-``make handoff HANDOFF_RUN=...`` so that the manifest carries its name.
+``make handoff HANDOFF_RUN=...`` so that the manifest carries its name;
+without a name the manifest names the layout by its final DEF's SHA-256, which
+the run records also give.
 
 .. list-table::
    :header-rows: 1
@@ -672,3 +674,64 @@ into ``build/wide/handoff/``. The committed text views (abstract, constraints
 per mode, pin order and spare list) are in ``handoff/1100mhz_wide/`` and
 sign-off compares each with the one built again. Its scripts and settings are
 in ``wide_1100mhz/``.
+
+Release 1.6, the low-power build
+--------------------------------
+
+Release 1.6 is release 1.4's slice, with release 1.4's function, drawing less
+at the peak workload: 30.89 mW against 34.76 mW (sign-off run signoff-35, and
+the release run's signoff-36 with the same figures). It drops into release
+1.4's place. Its die, core, pins and their order, macro places, bumps and
+grid are release 1.4's, and sign-off's ``[frozen]`` check holds the ports, the
+pins, the pin order and the outline against release 1.4's final layout. The
+26 clock gates that it adds are inside the block, and nothing changes at the
+ports.
+
+What differs for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 1.6
+   * - Power at the peak workload
+     - 30.89 mW, of which the macros' estimate is 18.6 mW (sign-off power)
+   * - Static drop
+     - 1.60% at the peak on the worst rail; at 1.25 times the peak 1.99% on
+       VDD and 1.90% on VSS, against 1.98% and 2.32% for release 1.4 (the IR
+       map in the hand-off). VDD is now the rail with the least margin.
+   * - Clock latency at SS
+     - 252.1 ps, against 256.9 ps; balance your tree to it
+   * - Scan chains
+     - eight chains of 1,023 or 1,024 flip-flops, spares included, listed in
+       ``scan_chains.txt`` beside the layout; 250 clock gates, each with its
+       test enable on ``scan_en``
+   * - Spare cells
+     - 23 groups of release 1.3's lattice, placed anew, listed in
+       ``handoff/1100mhz_lowpower/orpine_sf_spares.csv``
+   * - GDS, netlist, SPEF, Liberty, IR map
+     - those of the new layout
+
+Your power grid sees less current: if you split the 3% drop between the two
+levels, the block's share at these figures is 1.99% on VDD, against 2.32% on
+VSS for release 1.4. The figures are estimates, because each macro counts 2.2
+mW, and they are those of the testbench's peak workload. Below the peak the
+build saves more, since its gates close whenever their valids are low, while
+the snoop pipeline is clocked every cycle in every release.
+
+What stays the same for you: the module name, release 1.4's function with
+STATUS bit 16 (``fill_overrun``), the register map, the interface and every
+cycle count, the reset sequence, the BIST, the outline and pins, the bumps,
+the constraints of the 1.1 GHz grade in every mode and corner, and the layers.
+Setup keeps +37.2 ps at SS and hold +10.5 ps at FF on sign-off's parasitics,
+above the build's floors of +10 and +6 ps, which leave room for the 4 to 6 ps
+of hold that a top level reads worse than the block alone.
+
+The build is made by ``make lowpower-gds``, signed off by ``make
+lowpower-signoff`` and handed off by ``make lowpower-handoff``, which writes
+the views into ``build/lowpower/handoff/``. Its manifest names the layout by
+the final DEF's SHA-256 where no run name is given (``HANDOFF_RUN``), as every
+hand-off now does. The committed text views are in
+``handoff/1100mhz_lowpower/`` and sign-off compares each with the one built
+again. Its scripts and settings are in ``lowpower_1100mhz/``.

@@ -367,7 +367,9 @@ equal to the committed ones. In a third, ``make -j8 wide-signoff``, limited
 the same way, built the derivative's chain in 4 minutes with the DEF of run w1
 and its six text views equal to the committed ones. The hand-off manifest of
 the release run names the layout run "not named", because ``HANDOFF_RUN`` was
-not set. A hand-off has since named such a layout by its final DEF's SHA-256. A first release run from b690996 was cut off by a machine shutdown, and nothing of it (signoff-26 and
+not set. A hand-off has since named such a layout by its final DEF's SHA-256.
+A first release run from b690996 was cut off by a machine shutdown, and
+nothing of it (signoff-26 and
 signoff-27) is used. The two commits after 22d4357 that record the release,
 de0318d and 4b28d55, change documents, records and pictures only. The
 development run w1 was timed in wide-timing and signed off with ``--record``
@@ -441,11 +443,113 @@ The layout picture ``doc/layout_1100mhz_wide.png`` is drawn from layout run
 w1, the same DEF as the release run's w2, and the IR maps
 ``doc/ir_map_release_1_5_*.png`` from signoff-28's drop.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit f1ee076, the low-power build of the 1.1 GHz grade in
+release 1.4's slot. It takes release 1.4's sources with ECO 1's and ECO 2's
+patches and adds ``lowpower_1100mhz/clock_gates.patch``, which gives 26
+register groups of the snoop caches, the fill input and the forward merge a
+clock gate through the design's wrapper. It synthesizes them with its own
+script, with the peak workload's activity and a weight of 0.1 on power, and
+lays them out in release 1.3's floorplan, grid and spare lattice, with the
+router pricing the workload's power and recovering power on the global
+routes. It drops into release 1.4's place, held there by ``[frozen]`` against
+release 1.4's final layout, and draws 30.89 mW at the peak workload against
+34.76 mW.
+
+Five lever runs (p1 to p5) and two development layouts (lp1, lp2) came
+first (record lowpower_01): the gates alone saved 3.35 mW, the power weight
+0.39 mW, the router's pricing 0.52 mW and the recovery 0.04 mW, while larger
+clock tree leaves cost 0.23 mW and were dropped. A weight of 1 placed the core
+at 56.5%, over the floorplan check's bound, so the build takes 0.1. Sign-off
+of lp2 with ``--record`` was signoff-35.
+
+The release run started from a fresh clone of commit f1ee076 with an empty
+build folder (record release_1_6). ``make lowpower-signoff
+SIGNOFF_ARGS=--release``, run alone, built everything that it reads, release
+1.4's chain included, and gave SIGNOFF PASS with 31 passed and its figures
+equal to signoff-35's (signoff-36, layout run lp3, the DEF of lp2), and all
+eight own checks passed. ``make lowpower-handoff`` built, checked and listed
+16 views, and its manifest names the layout by its final DEF. From the same
+checkout, releases 1.0 to 1.5 rebuilt their final DEFs byte for byte, and the
+sign-offs of releases 1.4 and 1.5 with ``--release`` passed again
+(signoff-37 and signoff-38). The commits after f1ee076 add the unit proofs,
+the wrap tracker's proof, CI changes and documents, and change no input of
+any layout.
+
+Release 1.6 closed these items:
+
+- the power ceiling of 33.0 mW and the slack floors of +10 ps at SS and +6 ps
+  at FF, with the budget before and after and each lever's saving
+- the clock gates' test enable on ``scan_en``, checked on the placed layout
+  in CI and on the final one in sign-off
+- the unit proofs of the patched units and the wrap tracker's proof, each with
+  its refusal case, in CI
+- review rows P1 to P11 (P12 lists what is left for a respin of release 1.5)
+- a short README, with this history and the command guide beside it
+- hand-off manifests that name their layout by the final DEF's SHA-256 where
+  no run is named, and own checks that print paths relative to the repository
+
+Figures from signoff-36 and the own checks after it. Power and drop are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release 1.6
+   * - Power at the peak workload
+     - 30.89 mW: clock tree 2.69, flip-flops 5.19, combinational 4.38,
+       macros 18.63
+   * - Setup slack, SS; hold slack, FF
+     - +37.2 ps; +10.5 ps
+   * - Drop at the peak; at 1.25 times the peak
+     - 1.60% (worst rail); 1.99% VDD, 1.90% VSS
+   * - Port-register skew; clock latency at SS
+     - 18.3 ps; 252.1 ps
+   * - Synthesized cells; placed utilization, final
+     - 30,121; 56.0%, 57.2%
+   * - SLVT share
+     - 2.42%
+   * - Spare reach, worst and 95th percentile
+     - 24.41 um, 17.82 um
+   * - Coverage; mutants
+     - 100% lines and branches; 29 of 30, 18 of 20 (one more proved equivalent)
+
+The layout picture ``doc/layout_1100mhz_lowpower.png`` is drawn from layout
+run lp2, the same DEF as the release run's lp3, and the IR maps
+``doc/ir_map_release_1_6_*.png`` from signoff-36's drop.
+
 What the releases leave open
 ----------------------------
 
 These weaknesses stand after the passes of every release. The README lists
 each in one line.
+
+Low-power build (release 1.6):
+
+- Power is sign-off's on the testbench's peak workload, with the
+  specification's 2.2 mW a macro. Below the peak the gates close more often,
+  and no run measures that saving.
+- The placed core fills 56.0%, at the floorplan check's bound of 54% plus 2
+  points, so the synthesis takes a power weight of 0.1, where a weight of 1
+  saved 0.39 mW more and placed 56.5%.
+- The unit proofs model each macro by the one row at an address that the
+  solver picks, hold ``scan_en`` at 0, assume reset in the first cycle and
+  need the solver's bit-blasting mode, without which the snoop cache's proof
+  did not end. A patch that loads ``buffer_addr`` under ``insert_valid``
+  passes them, since no reader can tell it from the released unit.
+- Sign-off's mutation check on the patched RTL draws a mutant that survives
+  the locked testbench: the wrap tracker's row write inverted, which re-marks
+  the held slot of the last fill. The wrap tracker's proof
+  (``make lowpower-wrap-check``) kills it; the testbench does not.
+- The four-state model of the kit's clock gate loads a register on an unknown
+  gated clock, so the probe watches the gates' enables rather than the gated
+  registers.
+- The snoop pipeline keeps its clock, since it loads every cycle at the peak.
+  Larger clock tree leaves cost 0.23 mW, so the tree is the default one.
 
 Metal-only change (release 1.4):
 

@@ -2026,3 +2026,171 @@ path is the same range compare, from ``slice[1].u_port_in.s1_addr[1]`` to
 ``u_range.range_hit_s2[1]``, and its worst hold path a shift path from the
 spare flip-flop ``spare_g25_sdfh_0`` into the wrap tracker. The ``rst_n``
 bound keeps +78.8 ps in the shift mode.
+
+Low-power build
+---------------
+
+The low-power build is release 1.4's slice, with release 1.4's function,
+footprint, pins, macro places, bumps, grid and spare lattice, drawing less at
+the peak workload. Its scripts are in ``lowpower_1100mhz/`` and its make
+targets are ``lowpower-*``. The peak workload (``+test=workload`` of release
+1.4's bench at 0.909 ns) drives four snoops into the slice every cycle, a fill
+every second cycle and one forward every cycle, and makes no insert.
+
+Clock gates
+~~~~~~~~~~~
+
+In release 1.4, 2,790 flip-flops were clocked every cycle and drew 5.66 of the
+6.98 mW of all flip-flops, mostly at their clock pins. Some of them load every
+cycle although every reader takes their content only under a valid. The build
+gives these registers a clock gate through the design's wrapper
+(``sf_clock_gate``, test enable on ``scan_en``), one gate for each group of
+bits that share a valid. The change is an RTL patch after freeze,
+``lowpower_1100mhz/clock_gates.patch``, applied after ECO 1's and ECO 2's
+patches to the build's own copy of the sources. It changes no port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 8 27 25
+
+   * - Registers
+     - Bits
+     - Gates
+     - Gate enable
+     - Read under
+   * - ``f1_addr``, ``f1_set``, ``f1_way`` (fill input)
+     - 48
+     - 1
+     - ``rst | fill_valid``
+     - ``f1_valid``
+   * - ``f2_addr``, ``f3_addr``, ``f4_addr`` (fill input)
+     - 3 x 38
+     - 3
+     - ``rst | f1_valid``, ``f2_valid``, ``f3_valid``
+     - ``f2_valid`` to ``f4_valid``
+   * - ``lookup_row_s3`` (each snoop cache)
+     - 4 x 64
+     - 4
+     - ``rst | lookup_s2``
+     - ``lookup_s3``
+   * - ``history1_addr`` to ``history3_addr`` (each snoop cache)
+     - 4 x 114
+     - 12
+     - ``rst | insert_valid``, ``history1_valid``, ``history2_valid``
+     - ``history1_valid`` to ``history3_valid``
+   * - ``buffer_addr``, ``buffer_ways`` (each snoop cache)
+     - 4 x 40
+     - 4
+     - ``rst | (candidate_valid & removal)``
+     - ``buffer_valid``
+   * - ``insert_addr``, ``insert_lookup_hit``, ``insert_ways`` (forward merge)
+     - 41
+     - 1
+     - ``rst | (fwd_valid & |out_insert)``
+     - ``insert_valid``
+   * - ``skid_data``, ``skid_insert`` (forward merge)
+     - 56
+     - 1
+     - ``rst | (take & fwd_valid & ~fwd_ready)``
+     - ``skid_valid``
+
+Each enable holds the reset, so every gated register loads in reset and is
+known from then on, as the four-state reset run requires. The buffer's and
+the insert's enables leave out the terms that only clear their valid (the
+drop terms, and ``fwd_ready``), so they open in a few more cycles than the
+valid is set, and the enable does not wait for the insert compares or for the
+port. The skid register's enable keeps ``fwd_ready``, since without it the gate
+would open in every cycle of the peak workload. A gated register now holds
+its last value between loads where it followed its source before, so the
+fill input's ``f*_addr`` outputs differ from release 1.4's where no reader
+looks, and the snoop caches' history and buffer registers, which reach only
+the macros' write port, differ in cycles where the write is not enabled. The
+unit proofs (``make lowpower-proofs``) show each changed unit equal to its
+released self wherever a reader looks.
+
+The snoop pipeline (``s1_addr`` to ``s4_addr`` and their kin) keeps its
+clock. A snoop arrives on every port in every cycle of the peak workload, so
+an enable there saves nothing at the peak and costs a gate's clock pin, and
+the S1 address registers start the tightest paths of the grade.
+
+Synthesis, placement and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build synthesizes the patched RTL with a script of its own, because the
+grade's is locked. It reads the workload's activity from a dump of the ports
+and builds with a weight of 0.1 on power, under the grade's register policy,
+so that sign-off's rtl check can follow. A weight of 1 saved 0.39 mW more but
+filled the placed core to 56.5%, over the floorplan check's 56%. Inferred clock
+gates are off, since no step would tie their test enable to ``scan_en``, and
+the netlist's 250 clock gates are the RTL's own: 224 of release 1.4 and 26
+new.
+
+Placement, repair, the clock tree and global routing price the workload's
+power from the same dump. On the global routes, cells off the critical paths
+are downsized or moved to a higher threshold voltage where that leaves 12 ps
+of setup at the estimate. The clock tree is the grade's default tree:
+larger leaf clusters (32 sinks within 60 um) built 827 buffers against 744 and
+drew 0.23 mW more, so they were not kept. The floorplan, macros, grid, pins,
+spare lattice and scan hooks are release 1.3's, held against release 1.4's
+final layout by sign-off's ``[frozen]`` check (ports, pins, pin order and
+outline).
+
+Timing
+~~~~~~
+
+The table compares the worst setup slack of each path class at the slow
+corner on the flow's extraction of the final layouts (``make spares-paths``
+and ``make lowpower-paths`` with ``6_final``). Release 1.4's figures are those
+of release 1.3's layout, spare run s1, whose paths ECO 2 did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Class (slack in ps)
+     - Run s1
+     - Run lp2
+   * - Snoop and fill inputs (S4 compare with the fill pins)
+     - +27.6
+     - +33.3
+   * - Outputs
+     - +50.5
+     - +66.0
+   * - Stream compares (S2 to S3)
+     - +67.3
+     - +89.7
+   * - Affinity scores (F2 to F3)
+     - +35.3
+     - +32.5
+   * - Affinity update (F3)
+     - +56.1
+     - +36.2
+   * - Macro write, snoop cache control
+     - +43.2
+     - +56.7, +50.3
+   * - Forward ready
+     - +37.2
+     - +44.7
+   * - Forward merge
+     - +29.3
+     - +28.5
+   * - Forward queues
+     - +94.3
+     - +118.5
+   * - Configuration
+     - +122.5
+     - +110.3
+   * - Range compares
+     - +26.4
+     - +31.2
+   * - All
+     - +26.4
+     - +28.5
+
+One new enable is the worst path of its class: the skid gate's, from the
+``fwd_ready`` port through two gates to the gate's latch, with +44.7 ps (the
+forward ready class). The other new enables come from registers one or two
+gate levels away. Sign-off's slack check on run
+lp2 (signoff-35, on sign-off's parasitics) gave +37.2 ps of setup at SS and
++10.5 ps of hold at FF, against the build's floors of +10 and +6 ps and
+release 1.4's +28.5 and +10.6 ps.

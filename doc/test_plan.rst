@@ -900,3 +900,91 @@ What is not tested
   derivative's placed layout. CI runs the same cases on the base's layout.
 * As in every release, no ATPG pattern set was made, and the macros have a
   typical-only view and an estimated power.
+
+Release 1.6
+-----------
+
+Release 1.6, the low-power build, changes the RTL after freeze: a patch gives
+26 groups of registers a clock gate, so that each loads only under the valid
+that its readers look at. No port behaviour changes, so release 1.4's patched
+testbench, reference model and protocol model stay as they are, and every
+bench run, coverage and mutant draw of sign-off runs on the patched RTL. The
+checks below judge what the patch could break: a register loaded under the
+wrong valid, a gate without its test enable, an enable unknown after reset,
+and the power and slack that the build must reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Check
+     - Judged
+     - Where
+   * - ``make lowpower-ci``
+     - sign-off's lock, design, bench, coverage and mutant checks on the
+       patched RTL with release 1.4's patched bench
+     - CI
+   * - ``make lowpower-proofs``
+     - each changed unit (fill input, snoop cache, forward merge) against its
+       released self in one miter, with a macro model that stores writes and
+       ``multiclock on`` with a latch model of the clock gate: macro enables
+       equal in every cycle, address, data and mask equal under them, each
+       other output equal under its reader's valid
+     - CI
+   * - ``make lowpower-proofs-bad``
+     - the same proof on a patch that loads one register group under the
+       wrong valid, which must fail
+     - CI
+   * - ``make lowpower-formal``
+     - the insert-buffer proof of ``make formal`` on the patched snoop cache
+       and fill input
+     - CI
+   * - ``make lowpower-wrap-check``, ``make lowpower-wrap-check-mutant``
+     - the wrap tracker marks a slot only with a write and counts only new
+       slots, by k-induction; the proof fails on the mutant with the row write
+       inverted, which the bench no longer catches
+     - CI
+   * - ``make lowpower-four-state``, ``make lowpower-four-state-cases``
+     - the reset run in four states on the patched RTL, with a probe that
+       every new gate's enable is known at every edge after reset; the probe
+       must refuse a patch whose enable is unknown
+     - CI; on the final netlist as an own check of sign-off
+   * - ``make lowpower-synth-equivalence``, ``make
+       lowpower-placed-equivalence``
+     - the synthesized and the placed netlist, spares included, against the
+       patched RTL, with ``scan_en`` held at 0
+     - the placed one in CI, the synthesized one in development
+   * - ``make lowpower-layout-check``
+     - the floorplan check: release 1.4's die and pins, placed utilization
+       within two points of 54%, the eight chains
+     - CI
+   * - ``make lowpower-gate-enable-placed``, ``make lowpower-gate-enable-cases``
+     - every clock gate's test enable on ``scan_en`` through buffers alone;
+       refused on a copy with one gate's test enable tied low and on one
+       with it inverted
+     - CI; on the final layout as an own check of sign-off
+   * - ``make lowpower-spares-check-placed``, ``make lowpower-early``
+     - the spare check on the placed layout, and sign-off's early run
+     - CI
+   * - ``make lowpower-budget-cases``
+     - the power budget refuses a truncated instance table
+     - CI
+   * - ``make lowpower-signoff``
+     - the whole sign-off with the build's limits: power at most 33.0 mW,
+       setup at least +10 ps at SS and hold at least +6 ps at FF, the
+       ``[frozen]`` ports, pins, pin order and outline of release 1.4, memory
+       BIST on the final netlist among the gate-level runs; then the own
+       checks, the scan shift through every chain among them
+     - development layout and release run
+
+What is not tested in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The equivalence checks hold ``scan_en`` at 0, so a gate that blocked the
+  shift would pass them. The test-enable check and the scan shift cover it.
+* Power is judged on the testbench's peak workload alone. Below the peak the
+  gates save more, which no run measures.
+* The four-state model of the kit's clock gate lets a register load on an
+  unknown gated clock, so the probe watches the enables themselves.
+* The locked testbench no longer catches the mutant with the wrap tracker's
+  row write inverted. The wrap tracker's proof does.

@@ -564,6 +564,119 @@ grade; the overflow is global routing's.
      - same DEF as w1 (SHA-256 beginning 4c33a0448ad7); SIGNED OFF with the release bars, hand-off views built
        (record release_1_5, sign-off run signoff-28)
 
+Low-power build
+---------------
+
+Each row is one run of the layout flow on the build's own synthesis of the clock-gated RTL, with the build's settings
+in ``lowpower_1100mhz/``, the grade's constraints, release 1.3's floorplan and spare lattice, and release 1.0's stages.
+Columns as for the grade; WNS and hold are the flow's at global routing unless marked, and power is sign-off's at the
+peak workload (record lowpower_01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 18 10 8 6 6 7 7 12 21
+
+   * - Run
+     - Date
+     - Commit and change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2), util.
+     - Note
+   * - p1
+     - 2026-12-21
+     - scripts of 57fa147, clock-gate patch, power weight 0, no power pricing, no recovery
+     - GDS, power
+     - +11.1
+     - 0
+     - +11.2
+     - not recorded
+     - not recorded
+     - not measured, 56.0% placed
+     - 31.41 mW (power-p1)
+   * - p2
+     - 2026-12-21
+     - as p1, power weight 1
+     - GDS, power
+     - +10.5
+     - 0
+     - +11.1
+     - not recorded
+     - not recorded
+     - not measured, 56.5% placed
+     - 31.02 mW (power-p2)
+   * - p3
+     - 2026-12-21
+     - as p2, power pricing in placement, repair, clock tree and global routing; recovery at 25 ps taken back
+     - GDS, power
+     - +20.2
+     - 0
+     - +11.2
+     - not recorded
+     - not recorded
+     - not measured, 56.6% placed
+     - 30.50 mW (power-p3)
+   * - p4
+     - 2026-12-21
+     - as p3, recovery at a 12 ps margin
+     - GDS, power, slack
+     - +20.0
+     - 0
+     - +10.7 (sign-off)
+     - not recorded
+     - not recorded
+     - not measured, 56.6% placed
+     - 30.46 mW (power-p4); sign-off slack +35.7 ps SS, +10.7 ps FF (timing-p4)
+   * - p5
+     - 2026-12-21
+     - as p4, leaf clusters of 32 sinks within 60 um
+     - GDS, power
+     - +13.6
+     - 0
+     - +11.0
+     - not recorded
+     - not recorded
+     - not measured, 56.6% placed
+     - 30.69 mW, 827 clock buffers (power-p5); dropped
+   * - lp1
+     - 2026-12-21
+     - e32ef4d, p4's settings (power weight 1) in the build's own folder
+     - GDS, whole sign-off
+     - +35.7 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - not recorded
+     - passed (sign-off drc)
+     - 5,837, 57.5%
+     - same DEF as p4 (32f0130f95bd); signoff-34 PASS with 30.46 mW, own floorplan check failed at 56.5% placed
+   * - lp2
+     - 2026-12-21
+     - 3ebf3b9, as lp1 with a power weight of 0.1
+     - GDS, whole sign-off
+     - +37.2 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - not recorded
+     - passed (sign-off drc)
+     - 5,802, 57.2%
+     - DEF eaf6d3f47cf2; 56.0% placed; SIGNED OFF, 30.89 mW (signoff-35 with --record)
+   * - lp3
+     - 2026-12-21
+     - f1ee076, release 1.6 run in a fresh clone with an empty build folder, built by ``make lowpower-signoff``
+     - GDS, whole sign-off with the release bars
+     - +37.2 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - not recorded
+     - passed (sign-off drc)
+     - 5,802, 57.2%
+     - same DEF as lp2 (eaf6d3f47cf2); SIGNED OFF with the release bars, hand-off views built (record release_1_6,
+       sign-off run signoff-36)
+
 Sign-off
 --------
 
@@ -740,3 +853,38 @@ Sign-off
      - PASS
      - release 1.0 configuration from the release 1.5 checkout, ``--release``; 30 passed, record compared, seven
        own checks pass (record release_1_5)
+   * - power-p1 to power-p5
+     - runs p1 to p5
+     - PASS (power only)
+     - ``--only power`` on each layout with its own ``--out``: 31.409, 31.022, 30.501, 30.458 and 30.686 mW (record
+       lowpower_01)
+   * - timing-p4
+     - run p4
+     - PASS (slack, electrical, clocks)
+     - setup +35.7 ps SS, hold +10.7 ps FF, clock slew 32.8 ps (record lowpower_01)
+   * - signoff-34
+     - run lp1, b6c3ed6's record
+     - PASS
+     - ``signoff/orpine_sf_1100mhz_lowpower.toml``, ``--record``; 30 passed, 30.46 mW, setup +35.7 ps SS, hold
+       +10.7 ps FF, eight own checks pass; superseded, since the floorplan check read 56.5% placed (record
+       lowpower_01)
+   * - signoff-35
+     - run lp2, f1ee076's record
+     - PASS
+     - ``--record``; 30 passed, 30.89 mW, setup +37.2 ps SS, hold +10.5 ps FF, drop 1.60% at the peak, eight own
+       checks pass (record lowpower_01)
+   * - signoff-36
+     - run lp3, f1ee076
+     - PASS
+     - ``--release``, from an empty build folder; 31 passed, record compared, frozen held against release 1.4,
+       goals met, figures as signoff-35; eight own checks pass (record release_1_6)
+   * - signoff-37
+     - ECO run e2-7 rebuilt, f1ee076
+     - PASS
+     - release 1.4 configuration from the release 1.6 checkout, ``--release``; 31 passed, record compared, seven
+       own checks pass (record release_1_6)
+   * - signoff-38
+     - run w2 rebuilt, f1ee076
+     - PASS
+     - release 1.5 configuration from the release 1.6 checkout, ``--release``; 30 passed, record compared, seven
+       own checks pass (record release_1_6)
