@@ -25,19 +25,25 @@ Every landing
 -------------
 
 ``make ci`` is the test command, and ``.ci/run`` calls it after ``make
-tools-check``, with the build folder under ``/var/cache``. It runs 34 targets:
+tools-check``, with the build folder under ``/var/cache``. It runs 47 targets:
 sign-off's source checks with coverage and mutants for release 1.0 and for the
-patched designs of 1.1 and 1.4, and its lock and design checks for the grade,
-the spare base and the derivative. Then the defeature and overrun probes, the
-four-state reset run, the formal check, the test of the sign-off target's last
-line, synthesis and the cell count. Then, for release 1.0, the grade, the
-spare base and the derivative, the layout through placement, the floorplan
-check, the equivalence of the placed netlist and the early sign-off, with the
-spare check on the placed layouts of the base and of the derivative, the
-base's damaged copies and lists, and the change lists that it must refuse. At
-22d4357 it took 32 minutes (1,913 s) with the release run on the same
-machine, within the 35 minutes that the design review (row W5) allows, so no
-check moved from CI to the release run.
+patched designs of 1.1, 1.4 and 1.6, and its lock and design checks for the
+grade, the spare base and the derivative. Then the defeature and overrun
+probes, the four-state reset runs, the formal checks (the insert buffer, and
+for release 1.6 the unit proofs, the insert buffer on the patched units and
+the wrap tracker, each with its refusal case), the test of the sign-off
+target's last line, synthesis and the cell count. Then, for release 1.0, the
+grade, the spare base, the derivative and the low-power build, the layout
+through placement, the floorplan check and the equivalence of the placed
+netlist, the early sign-off of the derivative and of the low-power build, the
+spare check on the placed layouts of the base, the derivative and the
+low-power build, the base's damaged copies and lists, the change lists that it
+must refuse, the clock gates' test enable with its damaged copies, and the
+power budget's refusal case. At ef2ff27 it took 24 minutes (1,451 s) with the
+release run on the same machine. The early sign-offs of releases 1.0, 1.2 and
+1.3, whose placed layouts no longer change, moved to the release run (``make
+release-run-checks``), because with them and the build's checks CI took 39
+minutes at b5559e1, over the 35 minutes that it may take.
 
 .. list-table::
    :header-rows: 1
@@ -46,15 +52,10 @@ check moved from CI to the release run.
    * - Command
      - What it does
    * - ``make ci``
-     - the test command, 34 targets: sign-off source checks with coverage and
-       mutants for release 1.0 and for the patched designs of 1.1 and 1.4, the
-       defeature and overrun probes, four-state reset run, formal check,
-       synthesis and cell count, layout through placement, floorplan check,
-       equivalence of the placed netlist and early sign-off, for release 1.0,
-       for the 1.1 GHz grade, for the spare base and for the 3:1 derivative,
-       and the spare check on the placed layouts of the base and the
-       derivative, the base's damaged copies and lists, and the change lists
-       it must refuse
+     - the test command, 47 targets, as above
+   * - ``make release-run-checks``
+     - the early sign-offs of releases 1.0, 1.2 and 1.3, run in each release
+       run instead of CI
    * - ``make model``
      - the protocol models, 19 runs of at most five minutes each (about 13
        minutes in all, outside CI)
