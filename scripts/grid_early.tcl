@@ -27,6 +27,7 @@ set odb_file [grid_setting GRID_ODB ""]
 set power_table [grid_setting GRID_POWER ""]
 set config [grid_setting GRID_CONFIG $root/signoff/orpine_sf_1100mhz.toml]
 set liberty_files [grid_setting GRID_LIBERTY ""]
+set sdc_file [grid_setting GRID_SDC [file rootname $odb_file].sdc]
 set clock_scale [grid_setting GRID_CLOCK_SCALE 1.1]
 set load_scale [grid_setting GRID_LOAD_SCALE 1.25]
 set macro_watts [expr {[grid_setting GRID_MACRO_MW 2.2] * 1e-3}]
@@ -35,13 +36,39 @@ set limit_pct [grid_setting GRID_LIMIT_PCT 3.0]
 set share [grid_setting GRID_SHARE unit]
 set tree_patterns {clkbuf_* clkload*}
 set supply 0.7
+
+# Take the tree's libraries and settings from the platform of the typical libraries, as the flow's tree stage has them
+# The builder places the leaf buffers of the macro clock pins, where the routed peak lies, in the same rows from the
+# same placed layout, libraries and settings.
+set platform [file dirname [file dirname [file dirname [lindex $liberty_files 0]]]]
+set tree_liberty [grid_setting GRID_TREE_LIBERTY ""]
+if {$tree_liberty eq ""} {
+  foreach flavor {LVT RVT SLVT} {
+    foreach kind {AO INVBUF OA SEQ SIMPLE} {
+      lappend tree_liberty {*}[lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${kind}_${flavor}_SS_nldm_*.lib*]]
+    }
+  }
+  lappend tree_liberty {*}[lsearch -all -inline -not $liberty_files */asap7sc7p5t_*]
+}
+set tree_rc [grid_setting GRID_TREE_RC $platform/setRC.tcl]
+set tree_hook [grid_setting GRID_TREE_TCL $root/flow/hooks/pre_cts.tcl]
+# Bar the cells that the layout configurations bar
+set tree_dont_use [grid_setting GRID_TREE_DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 if {$share ni {unit instance}} {
   grid_fail "GRID_SHARE is '$share', not unit or instance"
 }
 if {$liberty_files eq ""} {
   grid_fail "no Liberty files in GRID_LIBERTY, so the clock pins are unknown"
 }
-foreach file [list $odb_file $power_table $config {*}$liberty_files] {
+set inputs [list $odb_file $power_table $config {*}$liberty_files]
+if {$share eq "unit"} {
+  set slow_libraries [llength [lsearch -all $tree_liberty */asap7sc7p5t_*_SS_*]]
+  if {$slow_libraries != 15} {
+    grid_fail "found $slow_libraries slow-corner cell libraries for the clock tree in $platform, not 15"
+  }
+  lappend inputs $sdc_file {*}$tree_liberty $tree_rc $tree_hook
+}
+foreach file $inputs {
   if {![file isfile $file]} {
     grid_fail "missing input '$file'"
   }
@@ -94,6 +121,7 @@ set instance_watts [dict create]
 set macro_leakage [dict create]
 set tree_watts 0.0
 set tree_cells 0
+set tree_rows {}
 set rows 0
 while {[gets $handle line] >= 0} {
   set fields [split $line \t]
@@ -110,6 +138,7 @@ while {[gets $handle line] >= 0} {
   if {[grid_tree_cell $name]} {
     set tree_watts [expr {$tree_watts + $watts}]
     incr tree_cells
+    lappend tree_rows [list [expr {$switching * $clock_scale}] $watts]
     continue
   }
   grid_add unit_watts [grid_unit $name] $watts
@@ -128,9 +157,11 @@ puts [format "Power: %.2f mW of cells from %d rows of the earlier layout's table
 puts [format "Power: %.2f mW of its clock tree in %d cells, shared among the clock pins" \
   [expr {$tree_watts * 1e3}] $tree_cells]
 
-# Read the clock pins' capacitance
-foreach file $liberty_files {
-  read_liberty $file
+# Read the slow-corner libraries that time the tree, and the macros' own
+if {$share eq "unit"} {
+  foreach file $tree_liberty {
+    read_liberty $file
+  }
 }
 
 # Find the clock pins of each cell type once
@@ -148,7 +179,15 @@ proc grid_clock_pins {master} {
     if {[$mterm getIoType] ne "INPUT"} {
       continue
     }
-    set port [get_lib_pins -quiet $name/[$mterm getName]]
+    set port {}
+    foreach library $::typical_libraries {
+      if {$port eq ""} {
+        set port [get_lib_pins -quiet $library/$name/[$mterm getName]]
+      }
+    }
+    if {$port eq ""} {
+      set port [lindex [get_lib_pins -quiet $name/[$mterm getName]] 0]
+    }
     if {[llength $port] == 1 && [get_property $port is_clock]} {
       lappend pins [list [$mterm getName] [get_property $port capacitance]]
     } elseif {[$mterm getSigType] eq "CLOCK"} {
@@ -159,11 +198,53 @@ proc grid_clock_pins {master} {
   return $pins
 }
 
-# Read the placed layout and list its loads and clock pins
+# Read the placed layout
 read_db $odb_file
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+
+# Build the clock tree on this copy of the layout as the flow's tree stage builds it
+# The timing repair that follows the tree in the flow is left out, so the buffers stay where the builder put them.
+# A layout past the tree stage keeps its own tree.
+set built_tree 0
+foreach inst [$block getInsts] {
+  incr built_tree [grid_tree_cell [$inst getName]]
+}
+if {$share eq "unit" && $built_tree > 0} {
+  read_sdc $sdc_file
+  puts "Clock: the layout keeps its own tree of $built_tree cells"
+} elseif {$share eq "unit"} {
+  read_sdc $sdc_file
+  source $tree_rc
+  source $tree_hook
+  set_dont_use $tree_dont_use
+  set before [llength [$block getInsts]]
+  if {[catch {
+    repair_clock_inverters
+    clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+    detailed_placement
+  } message]} {
+    grid_fail "the clock tree could not be built: $message"
+  }
+  set added [expr {[llength [$block getInsts]] - $before}]
+  puts "Clock: tree of $added cells built and placed as the flow's tree stage builds it"
+}
+
+# Read the clock pins' capacitance from the typical libraries
+# The tree is built first, because the builder sizes its buffers differently with these libraries loaded.
+set timing_libraries [lmap library [get_libs -quiet *] {get_name $library}]
+foreach file $liberty_files {
+  read_liberty $file
+}
+set typical_libraries {}
+foreach library [get_libs *] {
+  if {[get_name $library] ni $timing_libraries} {
+    lappend typical_libraries [get_name $library]
+  }
+}
+
+# List the loads and clock pins
 set unit_area [dict create]
 set loads {}
 set sinks {}
@@ -220,7 +301,33 @@ if {[llength $sinks] == 0} {
 }
 puts "Layout: [llength $loads] loads, $unfed cells with no supply net left out, $later_tree clock tree cells left out"
 
-# Share each unit's power by cell area, and give each macro its estimate and leakage
+# Find the cells that the table names
+# A placed layout of the table's own netlist keeps most cell names, and each such cell takes its own figure. The rest
+# of each unit's power goes by area to the unit's cells that the table lacks, or to all its cells where there are none.
+set rest_watts $unit_watts
+set rest_area [dict create]
+set named 0
+set named_watts 0.0
+foreach load $loads {
+  lassign $load inst unit area
+  set name [string map {\\ ""} [$inst getName]]
+  if {$unit eq "macro"} {
+    continue
+  }
+  if {[dict exists $instance_watts $name]} {
+    grid_add rest_watts $unit [expr {-[dict get $instance_watts $name]}]
+    incr named
+    set named_watts [expr {$named_watts + [dict get $instance_watts $name]}]
+  } else {
+    grid_add rest_area $unit $area
+  }
+}
+if {$share eq "unit"} {
+  puts [format "Power: %.2f mW on %d cells that the table names, %.2f mW on the others by area" \
+    [expr {$named_watts * 1e3}] $named [expr {([tcl::mathop::+ {*}[dict values $rest_watts]]) * 1e3}]]
+}
+
+# Give each cell its power, and each macro its estimate and leakage
 set inst_power [dict create]
 foreach load $loads {
   lassign $load inst unit area
@@ -232,56 +339,117 @@ foreach load $loads {
     set watts [expr {$macro_watts + [dict get $macro_leakage $name]}]
   } elseif {$share eq "instance"} {
     set watts [expr {[dict exists $instance_watts $name] ? [dict get $instance_watts $name] : 0.0}]
+  } elseif {[dict exists $instance_watts $name]} {
+    set watts [dict get $instance_watts $name]
+    if {![dict exists $rest_area $unit]} {
+      set watts [expr {$watts + [dict get $rest_watts $unit] * $area / [dict get $unit_area $unit]}]
+    }
   } else {
-    set watts [expr {[dict get $unit_watts $unit] * $area / [dict get $unit_area $unit]}]
+    set watts [expr {[dict get $rest_watts $unit] * $area / [dict get $rest_area $unit]}]
   }
   grid_add inst_power $inst $watts
 }
 
-# Share the tree's power among the clock pins by capacitance
-# The tree gives each macro clock pin a leaf buffer of its own beside the pin, so that pin's share goes to the
-# nearest standard cell that holds no other macro pin's share. Registers take theirs in place.
-if {$share eq "unit"} {
-  set centres {}
-  foreach load $loads {
-    lassign $load inst unit
-    if {$unit ne "macro"} {
-      set box [$inst getBBox]
-      lappend centres [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Price a macro clock pin's leaf buffer from the earlier tree
+# The tree gives each macro clock pin a buffer of its own. It draws the pin's switching power at the clock and its own
+# internal power, about a quarter more than the pin's share of the tree by capacitance. The earlier tree's buffers with
+# the switching power of one such pin give the price, as the median of their whole power.
+proc grid_pin_price {capacitance} {
+  set switching [expr {[sta::capacitance_ui_sta $capacitance] * $::supply * $::supply / $::period}]
+  set matches {}
+  foreach row $::tree_rows {
+    lassign $row tree_switching watts
+    if {abs($tree_switching - $switching) <= 0.05 * $switching} {
+      lappend matches $watts
     }
   }
-  set taken [dict create]
-  set macro_pins 0
-  set farthest 0.0
+  if {[llength $matches] < $::macro_pin_count / 2} {
+    grid_fail [format "only %d buffers of the earlier tree switch %.2f uW, the power of one %.1f fF macro clock pin" \
+      [llength $matches] [expr {$switching * 1e6}] $capacitance]
+  }
+  set matches [lsort -real $matches]
+  return [list [lindex $matches [expr {[llength $matches] / 2}]] [llength $matches]]
+}
+
+if {$share eq "unit"} {
+  set periods [lsort -unique -real [lmap clock [all_clocks] {get_property $clock period}]]
+  if {[llength $periods] != 1} {
+    grid_fail "expected one clock period in $sdc_file, found '$periods'"
+  }
+  set period [sta::time_ui_sta [lindex $periods 0]]
+
+  # Price the macro pins, and share the rest of the tree among the registers by capacitance
+  set macro_pin_count 0
+  foreach sink $sinks {
+    lassign $sink inst
+    if {[[$inst getMaster] isBlock]} {
+      incr macro_pin_count
+    }
+  }
+  set prices [dict create]
+  set macro_tree_watts 0.0
+  set register_capacitance 0.0
   foreach sink $sinks {
     lassign $sink inst iterm capacitance
-    set watts [expr {$tree_watts * $capacitance / $sink_capacitance}]
-    if {[[$inst getMaster] isBlock]} {
-      set box [$iterm getBBox]
-      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set nearest ""
-      set distance Inf
-      foreach centre $centres {
-        lassign $centre cell x y
-        set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$here < $distance && ![dict exists $taken $cell]} {
-          set distance $here
-          set nearest $cell
-        }
-      }
-      if {$nearest eq ""} {
-        grid_fail "no standard cell left near [$inst getName]/[[$iterm getMTerm] getName]"
-      }
-      dict set taken $nearest 1
-      set inst $nearest
-      incr macro_pins
-      set farthest [expr {max($farthest, $distance / double($dbu))}]
+    if {![[$inst getMaster] isBlock]} {
+      set register_capacitance [expr {$register_capacitance + $capacitance}]
+      continue
     }
-    grid_add inst_power $inst $watts
+    if {![dict exists $prices $capacitance]} {
+      dict set prices $capacitance [grid_pin_price $capacitance]
+    }
+    set macro_tree_watts [expr {$macro_tree_watts + [lindex [dict get $prices $capacitance] 0]}]
   }
-  puts [format "Clock: %d pins of %.1f fF in all, %d of them on macros, each at most %.2f um from the cell that takes its share" \
-    [llength $sinks] $sink_capacitance $macro_pins $farthest]
+  set register_tree_watts [expr {$tree_watts - $macro_tree_watts}]
+  if {$register_tree_watts <= 0.0 || $register_capacitance <= 0.0} {
+    grid_fail [format "the macro clock pins' buffers take %.2f mW of a %.2f mW tree" [expr {$macro_tree_watts * 1e3}] \
+      [expr {$tree_watts * 1e3}]]
+  }
+
+  # Give each macro pin's share to the buffer that the tree put beside it, and join that buffer to the rails
+  # The registers' share stays on the registers. Giving it to the buffers that drive them read up to 0.04 points
+  # under the routed drop.
+  set leaves {}
+  foreach sink $sinks {
+    lassign $sink inst iterm capacitance
+    if {![[$inst getMaster] isBlock]} {
+      grid_add inst_power $inst [expr {$register_tree_watts * $capacitance / $register_capacitance}]
+      continue
+    }
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![grid_tree_cell [$driver getName]]} {
+      grid_fail "no clock tree buffer drives [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach driver_term [$driver getITerms] {
+      if {[$driver_term getNet] ne "NULL"} {
+        continue
+      }
+      switch [$driver_term getSigType] {
+        POWER { $driver_term connect [$block findNet VDD] }
+        GROUND { $driver_term connect [$block findNet VSS] }
+      }
+    }
+    grid_add inst_power $driver [lindex [dict get $prices $capacitance] 0]
+    lappend leaves [list $driver "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  puts [format "Clock: %d pins of %.1f fF in all, period %.0f ps, tree %.2f mW shared among the registers" \
+    [llength $sinks] $sink_capacitance [expr {$period * 1e12}] [expr {$register_tree_watts * 1e3}]]
+  dict for {capacitance price} $prices {
+    lassign $price watts matches
+    puts [format "Clock: macro pins of %.1f fF, each with a buffer of %.2f uW, the median of %d in the earlier tree" \
+      $capacitance [expr {$watts * 1e6}] $matches]
+  }
+  foreach leaf $leaves {
+    lassign $leaf driver pin
+    set box [$driver getBBox]
+    puts [format "Clock: %s takes the share of %s at x = %.2f um, y = %.2f um" [$driver getName] $pin \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
 }
 
 # Set each load's power at the scaled peak

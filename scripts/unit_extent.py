@@ -199,6 +199,7 @@ def read_power(path):
     except OSError as error:
         raise InputError(f"cannot read power table {path}: {error}")
     unit_watts = {}
+    instance_watts = {}
     tree = 0.0
     macro_leakage = []
     with stream:
@@ -218,9 +219,10 @@ def read_power(path):
             else:
                 unit = unit_of(name) or "top"
                 unit_watts[unit] = unit_watts.get(unit, 0.0) + watts
+                instance_watts[name] = watts
     if len(macro_leakage) != 8 or tree == 0.0:
         raise InputError(f"{path} holds {len(macro_leakage)} macros and {tree * 1e3:.2f} mW of clock tree")
-    return unit_watts, tree, macro_leakage
+    return unit_watts, instance_watts, tree, macro_leakage
 
 
 # Share the power over the placed cells and give each cell's current to its nearest bump of each rail
@@ -228,14 +230,17 @@ def command_bumps(args):
     sizes, blocks = read_lef(args.lef)
     cells, die = read_def(args.def_file, sizes)
     bumps = read_bumps(args.config)
-    unit_watts, tree, macro_leakage = read_power(args.power)
+    unit_watts, instance_watts, tree, macro_leakage = read_power(args.power)
     print(f"unit_extent: {sum(unit_watts.values()) * 1e3:.2f} mW of cells, {tree * 1e3:.2f} mW of clock tree and "
           f"{len(macro_leakage)} macros from {args.power}", file=sys.stderr)
 
     # Group the loads as the grid screen does
-    # Spare cells draw nearly nothing until a change uses them, and the unit 'top' holds every unnamed cell.
+    # Spare cells draw nearly nothing until a change uses them, and the unit 'top' holds every unnamed cell. A cell
+    # that the table names takes its own figure, and the rest of its unit goes by area to the cells the table lacks.
     loads = []
     unit_area = {}
+    rest_watts = dict(unit_watts)
+    rest_area = {}
     for cell in cells:
         if cell["master"] in blocks:
             cell["unit"] = "macro"
@@ -245,6 +250,10 @@ def command_bumps(args):
             unit = unit_of(cell["name"]) or "top"
             cell["unit"] = unit if unit in unit_watts else "top"
             unit_area[cell["unit"]] = unit_area.get(cell["unit"], 0.0) + cell["area"]
+            if cell["name"] in instance_watts:
+                rest_watts[cell["unit"]] -= instance_watts[cell["name"]]
+            else:
+                rest_area[cell["unit"]] = rest_area.get(cell["unit"], 0.0) + cell["area"]
         loads.append(cell)
     missing = [unit for unit in unit_watts if unit not in unit_area]
     if missing:
@@ -258,7 +267,13 @@ def command_bumps(args):
         if cell["unit"] == "macro":
             cell["watts"] = macro_watts + 2 * tree / pins
         else:
-            cell["watts"] = unit_watts[cell["unit"]] * cell["area"] / unit_area[cell["unit"]]
+            unit = cell["unit"]
+            if cell["name"] not in instance_watts:
+                cell["watts"] = rest_watts[unit] * cell["area"] / rest_area[unit]
+            elif unit in rest_area:
+                cell["watts"] = instance_watts[cell["name"]]
+            else:
+                cell["watts"] = instance_watts[cell["name"]] + rest_watts[unit] * cell["area"] / unit_area[unit]
             if is_register(cell["master"]):
                 cell["watts"] += tree / pins
     total = sum(cell["watts"] for cell in loads)
