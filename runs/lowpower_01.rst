@@ -184,10 +184,11 @@ Development layouts
 
 Run lp1 is p4's settings rebuilt in the build's own folder (DEF 32f0130f95bd,
 the same as p4). Its whole sign-off with ``--record``, signoff-34, gave
-SIGNOFF PASS with 30 passed and all eight own checks, at 30.458 mW, setup
-+35.7 ps at SS and hold +10.7 ps at FF. Its floorplan check then failed on
-the placed utilization (56.5%), which sign-off does not judge, so lp1 was
-superseded.
+SIGNOFF PASS with 30 passed and all eight own checks on the final layout, at
+30.458 mW, setup +35.7 ps at SS and hold +10.7 ps at FF. The floorplan check
+of the placed layout (``make lowpower-layout-check``), which the own checks
+on the final layout do not repeat, then failed on the placed utilization
+(56.5%), which sign-off does not judge either, so lp1 was superseded.
 
 Run lp2 takes the weight of 0.1 and is otherwise lp1. Its DEF (eaf6d3f47cf2)
 is that of run w01. Its whole sign-off with ``--record``, signoff-35, gave
@@ -320,8 +321,8 @@ What failed or went unchecked
 * Recovery at a 25 ps margin was taken back (RSZ-9930) because the worst slack
   at global routing was +20.2 ps, under the margin. 12 ps kept it.
 * Larger leaf clusters (p5) cost power and were dropped.
-* The power weight of 1 failed the floorplan check's utilization bound; the
-  weight is 0.1 (lp2).
+* The power weight of 1 failed the placed floorplan check's utilization
+  bound; the weight is 0.1 (lp2).
 * Sign-off's mutation check on the patched RTL drew a mutant that survives:
   ``u_wrap.write_f3`` inverted in the tracker's row select. Since ``f1_set``
   and ``f1_way`` now hold between fills, the mutant re-marks the last filled

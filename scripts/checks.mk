@@ -8,6 +8,8 @@ CHECK_PARASITICS ?= $(CHECK_ROOT)/build/signoff/orpine_sf/parasitics
 CHECK_THREADS ?= 2
 CHECK_CONFIG  ?= $(CHECK_ROOT)/flow/config.mk
 CHECK_SDC     ?= $(CHECK_ROOT)/constraints/orpine_sf.sdc
+# A build with a tighter drop target than the specification's 3% sets its own limit
+CHECK_IR_LIMIT ?=
 FLOW_HOME     ?= /opt/orfs/flow
 
 .PHONY: scan-shift clock-skew ir-map floorplan-final slvt-share layout-checks
@@ -30,7 +32,7 @@ clock-skew:
 # Drop maps of both rails from the sign-off's IR run
 ir-map:
 	python3 $(CHECK_ROOT)/scripts/ir_map.py --ir $(CHECK_IR) --def $(CHECK_RESULTS)/6_final.def \
-	  --out $(CHECK_WORK)/ir_map
+	  --out $(CHECK_WORK)/ir_map$(if $(CHECK_IR_LIMIT), --limit-pct $(CHECK_IR_LIMIT))
 
 # Floorplan and scan check on the final layout
 floorplan-final:

@@ -5,6 +5,7 @@ import argparse
 import datetime
 import hashlib
 import json
+import os
 import pathlib
 import subprocess
 import sys
@@ -44,6 +45,13 @@ def commit_line(root):
     return f"{commit}, with {len(changed)} changed files: {shown}"
 
 
+def repository_path(path, root):
+    try:
+        return str(pathlib.Path(os.path.abspath(path)).relative_to(os.path.abspath(root)))
+    except ValueError:
+        return str(path)
+
+
 def signoff_line(folder, root, layout_def):
     report = folder / "report.json"
     if not report.is_file():
@@ -63,7 +71,7 @@ def signoff_line(folder, root, layout_def):
         raise ManifestError(f"the sign-off run in {folder} did not read {layout_def}")
     if read[layout_def.resolve()] != sha256(layout_def):
         raise ManifestError(f"the sign-off run in {folder} read another version of {layout_def}")
-    return f"{folder}, verdict {verdict} on this layout's DEF, report written {written(report)}"
+    return f"{repository_path(folder, root)}, verdict {verdict} on this layout's DEF, report written {written(report)}"
 
 
 def main():
@@ -93,7 +101,7 @@ def main():
         else:
             digest = sha256(arguments.layout_def)
             run_name = f"final DEF SHA-256 {digest[:12]} ({digest})"
-        layout = f"{run_name}; {arguments.layout}, sha256 {sha256(arguments.layout)}, written {written(arguments.layout)}"
+        layout = f"{run_name}; {repository_path(arguments.layout, arguments.root)}, sha256 {sha256(arguments.layout)}, written {written(arguments.layout)}"
         signoff = signoff_line(arguments.signoff, arguments.root, arguments.layout_def)
         commit = commit_line(arguments.root)
 
