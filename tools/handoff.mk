@@ -25,6 +25,8 @@ HANDOFF_ODB      = $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/orpine_sf
 HANDOFF_IR      ?= $(HANDOFF_SIGNOFF)/ir
 HANDOFF_RUN     ?=
+# A build with a tighter drop target than the specification's 3% sets its own limit for the IR map
+HANDOFF_IR_LIMIT ?=
 
 # Cell libraries by corner
 HANDOFF_KIT          := $(FLOW_HOME)/platforms/asap7
@@ -244,7 +246,7 @@ $(HANDOFF_IR_MAP)/drop.txt: $(HANDOFF_IR)/VDD.voltage.csv $(HANDOFF_IR)/VSS.volt
   $(HANDOFF_SCRIPTS)/ir_map.py
 	mkdir -p $(HANDOFF_WORK)
 	python3 $(HANDOFF_SCRIPTS)/ir_map.py --ir $(HANDOFF_IR) --def $(LAYOUT_RESULTS)/6_final.def --out $(@D) \
-	  --run '$(HANDOFF_RUN)' > $(HANDOFF_WORK)/ir_map.log 2>&1; \
+	  --run '$(HANDOFF_RUN)'$(if $(HANDOFF_IR_LIMIT), --limit-pct $(HANDOFF_IR_LIMIT)) > $(HANDOFF_WORK)/ir_map.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_WORK)/ir_map.log; [ $$status -eq 0 ]
 
 # Check every view against the layout
