@@ -18,6 +18,7 @@ include tools/spares.mk
 include tools/eco2.mk
 include tools/wide.mk
 include tools/lowpower.mk
+include tools/wide_lowpower.mk
 include lowpower_1100mhz/wrap_check/wrap_check.mk
 include lowpower_1100mhz/formal/formal.mk
 include scripts/spares_check.mk
@@ -36,6 +37,7 @@ help:
 	@echo "make eco2-signoff        release 1.4, ECO 2 on the spare base, then eco2-handoff"
 	@echo "make wide-gds            1.1 GHz grade in a 3:1 outline to GDS, then wide-signoff, wide-handoff"
 	@echo "make lowpower-gds        low-power build of the grade to GDS, then lowpower-signoff, lowpower-handoff"
+	@echo "make wide-lowpower-gds   low-power build in the 3:1 outline to GDS, then wide-lowpower-signoff, wide-lowpower-handoff"
 	@echo "make sim                 testbench runs on the RTL"
 	@echo "make sim-four-state      reset run in four states"
 	@echo "make model               protocol models (outside CI)"
@@ -79,7 +81,9 @@ CI_TARGETS := signoff-ci eco1-ci eco1-probes sim-four-state formal verdict-test 
   spares-check-change-cases wide-ci wide-place wide-layout-check wide-spares-check-placed wide-placed-equivalence \
   wide-early lowpower-ci lowpower-proofs lowpower-proofs-bad lowpower-formal lowpower-wrap-check lowpower-wrap-check-mutant lowpower-four-state lowpower-four-state-cases \
   lowpower-budget-cases lowpower-place lowpower-layout-check lowpower-gate-enable-placed lowpower-gate-enable-cases \
-  lowpower-spares-check-placed lowpower-placed-equivalence lowpower-early
+  lowpower-spares-check-placed lowpower-placed-equivalence lowpower-early wide-lowpower-ci wide-lowpower-place \
+  wide-lowpower-layout-check wide-lowpower-gate-enable-placed wide-lowpower-spares-check-placed \
+  wide-lowpower-placed-equivalence wide-lowpower-early
 ci: $(CI_TARGETS)
 	@echo "ci: ran $(CI_TARGETS)"
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
