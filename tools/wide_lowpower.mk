@@ -198,3 +198,16 @@ wide-lowpower-handoff-refresh: $(WIDE_LOWPOWER_HANDOFF_TEXT)
 wide-lowpower-balance-trial:
 	WIDE_LOWPOWER_BALANCE=1 $(MAKE) --no-print-directory wide-lowpower-gds wide-lowpower-paths WIDE_LOWPOWER_STAGE=6_final \
 	  WIDE_LOWPOWER_ROOT=$(LAYOUT_ROOT)/build/wide_lowpower_balance
+
+# Static drop before routing, from the placed layout and a power table of this netlist
+# The table defaults to the build's own sign-off; WIDE_LOWPOWER_GRID_POWER names another, such as a first layout's.
+WIDE_LOWPOWER_GRID_POWER ?= $(WIDE_LOWPOWER_SIGNOFF)/power/instances.tsv
+.PHONY: wide-lowpower-grid-estimate
+wide-lowpower-grid-estimate: $(WIDE_LOWPOWER_RESULTS)/3_place.odb
+	@test -s $(WIDE_LOWPOWER_GRID_POWER) || { echo "grid: no power table $(WIDE_LOWPOWER_GRID_POWER)"; exit 1; }
+	mkdir -p $(WIDE_LOWPOWER_ROOT)/grid
+	cd $(WIDE_LOWPOWER_ROOT)/grid && GRID_ODB=$(WIDE_LOWPOWER_RESULTS)/3_place.odb GRID_POWER=$(WIDE_LOWPOWER_GRID_POWER) \
+	  GRID_CLOCK_SCALE=1.0 GRID_OUT=. GRID_CONFIG=$(LAYOUT_ROOT)/$(WIDE_LOWPOWER_SIGNOFF_CONFIG) \
+	  GRID_LIBERTY="$(GRID_LIBERTY)" GRID_LIMIT_PCT=2.2 \
+	  $(LAYOUT_TOOL) -exit -no_init -threads 4 $(LAYOUT_ROOT)/scripts/grid_early.tcl > grid.log 2>&1; \
+	  status=$$?; $(GRID_REPORT); [ $$status -eq 0 ] && grep -q '^GRID ESTIMATE PASS' grid.log
