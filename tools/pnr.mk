@@ -287,3 +287,9 @@ layout-timing: $(LAYOUT_RESULTS)/$(TIMING_STAGE).odb
 layout-paths: $(LAYOUT_RESULTS)/$(TIMING_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=paths_$(TIMING_STAGE) \
 	  TIMING_STAGE=$(TIMING_STAGE)
+
+# Launch and capture clock latency of each class's worst path on a routed stage
+.PHONY: layout-latency
+layout-latency: $(LAYOUT_RESULTS)/$(TIMING_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/class_latency.tcl RUN_LOG_NAME_STEM=latency_$(TIMING_STAGE) \
+	  TIMING_STAGE=$(TIMING_STAGE)

@@ -211,3 +211,8 @@ wide-lowpower-grid-estimate: $(WIDE_LOWPOWER_RESULTS)/3_place.odb
 	  GRID_LIBERTY="$(GRID_LIBERTY)" GRID_LIMIT_PCT=2.2 \
 	  $(LAYOUT_TOOL) -exit -no_init -threads 4 $(LAYOUT_ROOT)/scripts/grid_early.tcl > grid.log 2>&1; \
 	  status=$$?; $(GRID_REPORT); [ $$status -eq 0 ] && grep -q '^GRID ESTIMATE PASS' grid.log
+
+# Launch and capture latency of each class's worst path, on the flow's extraction of a routed stage
+.PHONY: wide-lowpower-latency
+wide-lowpower-latency: $(WIDE_LOWPOWER_RESULTS)/$(WIDE_LOWPOWER_STAGE).odb
+	$(WIDE_LOWPOWER_MAKE) layout-latency TIMING_STAGE=$(WIDE_LOWPOWER_STAGE)
