@@ -320,15 +320,18 @@ of x = 75 um, and the split trades one rail's drop there for the other's.
 No split of M8 alone brought both rails to 2.0% on the screen.
 
 The build's floorplan and placement were then run again with the script, in
-a scratch folder from copies of wl0's floorplan stages (run wl1, placed
-only). The peak workload's activity file had been written again since wl0,
-and the placement differs from wl0's. The screen with wl0's table read:
+a scratch folder from copies of wl0's floorplan stages (placed only). The
+placement differs from wl0's, because the grid's straps changed (the peak
+workload's activity file was written again in between, with the same
+content). It is the placement of the build's layout wl4 (record
+wide_lowpower_01), whose screen through ``make wide-lowpower-grid-estimate``
+gave the same figures. The screen with wl0's table read:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Run wl1's placement
+   * - The script's placement (wl4)
      - VDD
      - VSS
    * - With the script's grid, as placed (run 3-41)
@@ -370,4 +373,6 @@ table from another netlist names few cells, and then the screen falls back
 on the area share within each unit. It judges static drop only, with the
 macros at their 2.2 mW estimate, so its figures are estimates. The split's
 figures rest on a placement that was not routed, and the routed layout's IR
-check decides.
+check decides. Sign-off's IR check on the routed wl4 read 1.719% and 1.634%
+at the peak, 2.15% and 2.04% at 1.25 times, 0.01 and 0.08 points under the
+screen, at the same two leaf buffers (record wide_lowpower_01).

@@ -676,6 +676,72 @@ peak workload (record lowpower_01).
      - 5,802, 57.2%
      - same DEF as lp2 (eaf6d3f47cf2); SIGNED OFF with the release bars, hand-off views built (record release_1_6,
        sign-off run signoff-36)
+   * - wl0
+     - 2026-12-21
+     - working copy before 9dbf5a9: the low-power netlist (weight 1) in release 1.5's scripts and grid
+     - GDS, slack, power and ir
+     - +31.0 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 30.71 mW; VDD drop 1.776% at the peak, over 1.76 (wlp-l0, wlp-l0-ir; record wide_lowpower_01)
+   * - wl1
+     - 2026-12-21
+     - as wl0 with the BIST and decision register guides
+     - GDS, slack and power
+     - +44.8 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - DEF ba47fa59f01a; 31.05 mW (wlp-wl1)
+   * - wl2
+     - 2026-12-22
+     - as wl1 with a hold margin of 16 ps
+     - GDS, slack and power
+     - +34.8 (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - DEF d4f73660e5c8; 31.07 mW (wlp-wl2)
+   * - wl3
+     - 2026-12-22
+     - as wl2 with the range compares' leaf balance
+     - GDS, slack and power
+     - +37.6 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - DEF 8dd605963fb2; 31.04 mW; balance left out (wlp-wl3)
+   * - wl4
+     - 2026-12-22
+     - 9dbf5a9: as wl2 with the build's own grid
+     - GDS, whole sign-off
+     - +30.0 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 1 edge over adjusted capacity
+     - 0
+     - not recorded
+     - DEF bc146327da5e; 54.4% placed; 31.07 mW, drop 1.72% VDD and 1.63% VSS at the peak (wlp-wl4, signoff-39)
+   * - wl5
+     - 2026-12-22
+     - as wl4 with a synthesis power weight of 0.1
+     - GDS, slack and power
+     - +31.1 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - DEF 2f8d3ab837ef; 54.4% placed; 31.19 mW, 0.12 mW over wl4 (wlp-wl5)
 
 Sign-off
 --------
@@ -888,3 +954,9 @@ Sign-off
      - PASS
      - release 1.5 configuration from the release 1.6 checkout, ``--release``; 30 passed, record compared, seven
        own checks pass (record release_1_6)
+   * - signoff-39
+     - run wl4, de7362b
+     - PASS
+     - ``signoff/orpine_sf_1100mhz_wide_lowpower.toml``, ``--record``; 30 passed, frozen held against release 1.5,
+       31.07 mW, setup +30.0 ps SS, hold +9.3 ps FF, drop 1.72% at the peak, eight own checks pass, IR map 2.15%
+       VDD and 2.04% VSS against 2.2% (record wide_lowpower_01)

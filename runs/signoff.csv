@@ -95,6 +95,22 @@ orpine_sf_1100mhz_wide,setup_slack_ns,0.016326
 orpine_sf_1100mhz_wide,synth_cells,29661
 orpine_sf_1100mhz_wide,timed_endpoints,53575
 orpine_sf_1100mhz_wide,wire_length_um,294418
+orpine_sf_1100mhz_wide_lowpower,bench_forwards_per_cycle,1
+orpine_sf_1100mhz_wide_lowpower,bench_response_latency,5
+orpine_sf_1100mhz_wide_lowpower,bench_snoops_per_cycle,4
+orpine_sf_1100mhz_wide_lowpower,cell_area_um2,5884.65
+orpine_sf_1100mhz_wide_lowpower,core_area_um2,14780.6
+orpine_sf_1100mhz_wide_lowpower,die_area_um2,15552
+orpine_sf_1100mhz_wide_lowpower,excepted_endpoints,18096
+orpine_sf_1100mhz_wide_lowpower,exceptions,4
+orpine_sf_1100mhz_wide_lowpower,hold_slack_ns,0.009261
+orpine_sf_1100mhz_wide_lowpower,max_delays_ns,0.8
+orpine_sf_1100mhz_wide_lowpower,period_ns,0.909
+orpine_sf_1100mhz_wide_lowpower,power_mw,31.0726
+orpine_sf_1100mhz_wide_lowpower,setup_slack_ns,0.029988
+orpine_sf_1100mhz_wide_lowpower,synth_cells,30419
+orpine_sf_1100mhz_wide_lowpower,timed_endpoints,53653
+orpine_sf_1100mhz_wide_lowpower,wire_length_um,293746
 orpine_sf_eco1,bench_forwards_per_cycle,1
 orpine_sf_eco1,bench_response_latency,5
 orpine_sf_eco1,bench_snoops_per_cycle,4
