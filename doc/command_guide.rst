@@ -284,6 +284,53 @@ Release 1.6, the low-power build
      - the whole sign-off of release 1.6 and the own checks on its layout, and
        its hand-off views in ``build/lowpower/handoff``
 
+Release 1.7, the low-power build in the 3:1 outline
+---------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make wide-lowpower-synth``, ``make wide-lowpower-synth-equivalence``
+     - release 1.6's synthesis of the clock-gated RTL in the build's own
+       folder, with a power weight of 1 (``WIDE_LOWPOWER_WEIGHT``), and its
+       netlist against the RTL
+   * - ``make wide-lowpower-gds``
+     - the build to GDS in release 1.5's floorplan with its own grid and
+       placement guides and release 1.6's power settings
+       (``wide-lowpower-place`` and ``wide-lowpower-final-netlist`` on the
+       way). ``WIDE_LOWPOWER_ROOT`` puts a trial in a folder of its own
+   * - ``make wide-lowpower-balance-trial``
+     - the same layout with the range compares' leaf balance after the tree,
+       in ``build/wide_lowpower_balance``, and its paths by class
+   * - ``make wide-lowpower-layout-check``, ``make
+       wide-lowpower-gate-enable-placed``, ``make
+       wide-lowpower-spares-check-placed``
+     - the floorplan check against release 1.5's outline, the clock gates'
+       test enable and the spare check, on the placed layout
+   * - ``make wide-lowpower-placed-equivalence``, ``make wide-lowpower-early``,
+       ``make wide-lowpower-ci``
+     - the placed netlist against the RTL, the early sign-off, and sign-off's
+       lock and design checks
+   * - ``make wide-lowpower-grid-estimate``
+     - the grid screen on the placed layout at 1.25 times the peak, held to
+       2.2%, with the build's own sign-off table or another
+       (``WIDE_LOWPOWER_GRID_POWER``)
+   * - ``make wide-lowpower-paths``, ``make wide-lowpower-latency``, ``make
+       wide-lowpower-signoff-timing``
+     - the worst setup path of each class at a saved stage
+       (``WIDE_LOWPOWER_STAGE``), its launch and capture latencies on a
+       routed stage, and sign-off's slack, electrical and clocks checks
+   * - ``make wide-lowpower-power``, ``make wide-lowpower-budget``
+     - sign-off's power alone on the routed layout, and its budget against
+       release 1.5's (``WIDE_LOWPOWER_BUDGET_BASE``)
+   * - ``make wide-lowpower-signoff``, ``make wide-lowpower-handoff``
+     - the whole sign-off of release 1.7 and the own checks on its layout,
+       with the IR map held to 2.2%, and its hand-off views in
+       ``build/wide_lowpower/handoff``
+
 Hand-off manifest
 -----------------
 
@@ -300,15 +347,17 @@ which are equal), ``handoff/1100mhz/`` (release 1.2),
 ``handoff/1100mhz_spares/`` (release 1.3, with the spare-cell list),
 ``handoff/1100mhz_eco2/`` (release 1.4, with the used and free spares and the
 masks that change), ``handoff/1100mhz_wide/`` (release 1.5, with the
-spare-cell list) and ``handoff/1100mhz_lowpower/`` (release 1.6, with the
-spare-cell list). ``handoff/README.rst`` names each view's generator.
+spare-cell list), ``handoff/1100mhz_lowpower/`` (release 1.6, with the
+spare-cell list) and ``handoff/1100mhz_wide_lowpower/`` (release 1.7, with
+the spare-cell list). The manifest names the routed database and the sign-off
+folder by their paths in the repository. ``handoff/README.rst`` names each view's generator.
 
 Pictures and IR maps
 --------------------
 
 The layout pictures are drawn by ``make layout-picture``, ``make
 grade-picture``, ``make spares-picture``, ``make eco2-picture``, ``make
-wide-picture`` and ``make lowpower-picture``, with ``scripts/layout_picture.tcl`` and
+wide-picture``, ``make lowpower-picture`` and ``make wide-lowpower-picture``, with ``scripts/layout_picture.tcl`` and
 ``scripts/layout_picture.py``. The IR maps at 1.25 times peak are drawn by
 ``scripts/ir_map.py``, and each names its run under the map.
 
@@ -333,6 +382,8 @@ wide-picture`` and ``make lowpower-picture``, with ``scripts/layout_picture.tcl`
    * - ``layout_1100mhz_lowpower.png``
      - the release 1.6 layout (layout run lp2, the same DEF as the release
        run's lp3)
+   * - ``layout_1100mhz_wide_lowpower.png``
+     - the release 1.7 layout (layout run wl4)
    * - ``ir_map_release_1_0_*.png``
      - sign-off run signoff-5
    * - ``ir_map_release_1_1_*.png``

@@ -926,6 +926,127 @@ records.
        pins, and VDD binds at 2.48% with one M8 strap in three west of x = 75
        um.
      - minor
-     - None in this release: they are left for a respin of release 1.5.
-     - the README's open items
-     - open
+     - None in release 1.6. Release 1.7, the low-power build in release
+       1.5's slot, balances what it can and writes the rest: the decision
+       registers stay under the fill pins by a guide, with the reason in the
+       specification, the M8 straps are shared by current moments, and the
+       range compares' leaf balance was tried and left out (rows D1 to D5).
+     - release 1.7's release run (signoff-40) and record wide_lowpower_01
+     - closed by release 1.7: setup +30.0 ps at SS, VDD 2.15% at 1.25 times
+       the peak
+
+Review of the 3:1 low-power plan
+--------------------------------
+
+Rows D1 to D10 come from a review of the plan of release 1.7, the low-power
+build in release 1.5's 3:1 slot with release 1.5's weaknesses fixed, made
+before its work began, against the requirements, the locked limits, the
+landed RTL, constraints, layout scripts, make rules and the run records of
+releases 1.5 and 1.6. Runs wl0 to wl5 are the build's layouts (record
+wide_lowpower_01), b0 to b3 the leaf balance's trials on release 1.5's chain
+(record clock_balance_01), and runs 3-1 to 3-42 the grid screen's (record
+grid_screen_03).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 22 18 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - D1
+     - The plan judged the decision registers by the S4 compare from the fill
+       stages and by the response outputs. The binding path is
+       ``s4_pin_match``, straight from ``fill_addr``; moving port 0's register
+       95 um west to its response pins adds about 45 ps and ends the class
+       near -2 ps, under the +25 ps floor.
+     - serious
+     - The registers stay under the fill pins by a guide, with a reach of 0
+       toward the response pins, and the specification gives the reason and
+       each register's distance to its pins.
+     - sign-off's slack; the record's distances and class table
+     - fixed; the S4 compare keeps +49.4 ps on the flow's extraction of wl4
+       (release 1.5: +38.1 ps)
+   * - D2
+     - The floor needs at least 9 ps of the 29 ps that clock skew takes from
+       the range compare, and sink clustering or a latency target can't give
+       it.
+     - serious
+     - A step of the build's own after the tree balances the range compares'
+       leaves, tried first on release 1.5's layout and held to hold at FF.
+     - the launch and capture latencies by class in the record; sign-off's
+       setup and hold
+     - tried and left out; the step moved the capture clock by about 30 ps on
+       both chains, but the repair after the tree spent the gain (b1 +11.5 ps
+       against +16.3 ps, wl3 +37.6 ps against +34.8 ps) and hold fell. The
+       floor is met without it
+   * - D3
+     - The IR map's limit defaults to 3.0% in the own check and the hand-off,
+       and judging release 1.7 at 2.2% through it would fail releases 1.2 to
+       1.5 again.
+     - serious
+     - The limit is 2.2 for this build alone (``CHECK_IR_LIMIT`` and
+       ``HANDOFF_IR_LIMIT``), the default stays, and the release record names
+       the scripts whose change forces a re-sign-off.
+     - the build's IR map; the release record
+     - fixed
+   * - D4
+     - After a missed goal the plan still put release 1.7 in the README's
+       table and closed row P12, and its fallback covered goals but not the
+       drop.
+     - serious
+     - The table carries the signed-off release for each outline, P12 closes
+       only with a passing release, and the fallback covers every locked bar.
+     - the README and the release record
+     - fixed
+   * - D5
+     - A two-sided screen band passes a screen that reads under the routed
+       drop, and one 3:1 layout can't show the band.
+     - serious
+     - The band is one-sided, checked on w0, w1, release 1.3's placement and
+       release 1.6's lp2, and the split is screened against 2.2% less the
+       band.
+     - record grid_screen_03
+     - fixed for the screen, which reads 0.05 to 0.17 points above the routed
+       drop on all five layouts (w0 0.24 on VSS, against w1's figures); the
+       split reads 2.16% and 2.12%, not under 2.0%, and routed 2.15% and
+       2.04%
+   * - D6
+     - The BIST paths' losses were quoted against release 1.5's first run, not
+       release 1.3's layout.
+     - minor
+     - Reworded.
+     - the record's class table
+     - fixed
+   * - D7
+     - The power weight's saving was quoted as 0.39 mW against none, not 0.44
+       mW against the build's 0.1.
+     - minor
+     - Reworded.
+     - the build's power by weight (wl4 and wl5)
+     - fixed; 0.12 mW in the 3:1 outline
+   * - D8
+     - The integration notes would hide the clock latency that the top level
+       balances to.
+     - minor
+     - The notes give the new latency against release 1.5's 245.9 ps.
+     - the clock skew check's latency
+     - fixed
+   * - D9
+     - Exported settings or a new file in ``wide_1100mhz/`` would move release
+       1.5's or 1.6's final DEF.
+     - minor
+     - The settings are in the build's own configuration alone, and nothing
+       is added to ``wide_1100mhz/``.
+     - the DEF hashes of releases 1.0 to 1.6 in the release run
+     - fixed
+   * - D10
+     - No development sign-off with ``--record`` was planned, so the release
+       run's record check would have nothing to compare.
+     - minor
+     - wl4 is signed off with ``--record`` (signoff-39) before the release run.
+     - the record check of the release run
+     - fixed

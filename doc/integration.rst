@@ -735,3 +735,69 @@ the final DEF's SHA-256 where no run name is given (``HANDOFF_RUN``), as every
 hand-off now does. The committed text views are in
 ``handoff/1100mhz_lowpower/`` and sign-off compares each with the one built
 again. Its scripts and settings are in ``lowpower_1100mhz/``.
+
+Release 1.7, the low-power build in the 3:1 outline
+---------------------------------------------------
+
+Release 1.7 is release 1.6's slice, with release 1.6's function and clock
+gates, laid out in release 1.5's 3:1 slot. It drops into release 1.5's
+place. Its die (216 x 72 um), pins and their order, bump row and macro places
+are release 1.5's, and sign-off's ``[frozen]`` check holds the ports, the
+pins, the pin order and the outline against release 1.5's final layout, so
+nothing changes at the ports or the bumps. Inside the die the grid's M8
+straps are shared between the rails anew, and the placement and clock tree
+are new.
+
+What differs for you from release 1.5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 1.7
+   * - Power at the peak workload
+     - 31.07 mW against 34.66 mW, of which the macros' estimate is 18.6 mW
+       (sign-off power)
+   * - Static drop
+     - 1.72% at the peak on the worst rail (VDD); at 1.25 times the peak
+       2.15% on VDD and 2.04% on VSS, against 2.48% and 1.99% (the IR map in
+       the hand-off, held to 2.2% for this build)
+   * - Clock latency at SS
+     - 259.2 ps, against 245.9 ps; balance your tree to it
+   * - Grid straps inside the die
+     - VDD takes 0.46 of the M8 tracks west of x = 75 um, 0.60 between the
+       bump columns and 0.56 east of x = 125 um (release 1.5: 0.33, 0.50 and
+       0.67). M9 and the bump points are unchanged
+   * - Scan chains
+     - eight chains of 1,025 or 1,026 flip-flops, spares included, in
+       ``scan_chains.txt`` beside the layout; 250 clock gates, each with its
+       test enable on ``scan_en``
+   * - Spare cells
+     - release 1.5's 30 groups, placed anew, listed in
+       ``handoff/1100mhz_wide_lowpower/orpine_sf_spares.csv``
+   * - GDS, netlist, SPEF, Liberty, IR map
+     - those of the new layout
+
+If you split the 3% drop between the two levels, the block's share at these
+figures is 2.15% on VDD, 0.33 points less than release 1.5's. Setup keeps
++30.0 ps at SS and hold +9.3 ps at FF on sign-off's parasitics, against the
+build's floors of +25 and +6 ps. The worst setup path is ``fwd_ready`` into
+the forward merge, and the worst hold path a snoop input into port 0's S1
+register, so your side of those ports sees the same budgets as before. The
+figures are estimates, because each macro counts 2.2 mW and the macro has a
+typical-only timing view.
+
+What stays the same for you: the module name, the function, register map,
+interface and every cycle count of release 1.6 (and so of release 1.4), the
+reset sequence, the BIST, the outline, pins and pin order, the bumps, the
+constraints of the 1.1 GHz grade in every mode and corner, and the layers.
+The LEF and the pin order view equal release 1.5's byte for byte.
+
+The build is made by ``make wide-lowpower-gds``, signed off by ``make
+wide-lowpower-signoff`` and handed off by ``make wide-lowpower-handoff``,
+which writes the views into ``build/wide_lowpower/handoff/``. Its manifest
+names the layout by the final DEF's SHA-256 and the layout database and
+sign-off folder by their paths in the repository. The committed text views
+are in ``handoff/1100mhz_wide_lowpower/``. Its scripts and settings are in
+``wide_lowpower_1100mhz/``.

@@ -9,8 +9,10 @@ stream registers and a snoop cache per channel provide the proofs. The block
 is one flat level, ``orpine_sf``, on ASAP7, with eight ``fakeregfile_128x64``
 macros, in two speed grades: 1.0 GHz (releases 1.0 and 1.1) and 1.1 GHz
 (release 1.2, release 1.3 with spare cells for metal-only fixes, release 1.4,
-the first such fix, and release 1.5, release 1.4's function laid out anew in a
-3:1 outline), each signed off by the machine's ``signoff`` command.
+the first such fix, release 1.5, release 1.4's function laid out anew in a
+3:1 outline, release 1.6, a low-power build in release 1.4's slot, and release
+1.7, the same build in release 1.5's slot), each signed off by the machine's
+``signoff`` command.
 
 Each release is one commit. Its release run rebuilt every stage from a fresh
 clone with an empty build folder and gave SIGNOFF PASS with the release bars
@@ -59,6 +61,16 @@ reports. The table of every run is in ``runs/runs.rst``.
      - layout run w2
      - signoff-28
      - 4c33a0448ad7 (layout runs w1 and w2)
+   * - 1.6
+     - f1ee076
+     - layout run lp3
+     - signoff-36
+     - eaf6d3f47cf2 (layout runs lp2 and lp3)
+   * - 1.7
+     - e428011
+     - layout run wl6
+     - signoff-40
+     - bc146327da5e (layout runs wl4 and wl6)
 
 From release 1.1 on, every release run also rebuilt the earlier releases'
 final DEFs byte for byte and signed them off again from its own checkout.
@@ -522,13 +534,91 @@ The layout picture ``doc/layout_1100mhz_lowpower.png`` is drawn from layout
 run lp2, the same DEF as the release run's lp3, and the IR maps
 ``doc/ir_map_release_1_6_*.png`` from signoff-36's drop.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit e428011, release 1.6's low-power build laid out in
+release 1.5's 3:1 slot, with release 1.5's respin items fixed. It takes
+release 1.6's patched RTL and synthesis script, runs the synthesis in its own
+folder at a power weight of 1, and lays the netlist out in release 1.5's
+floorplan, pins, macro places and spare lattice with release 1.6's power
+pricing and recovery, two placement guides (the BIST unit above the middle of
+the macros, the decision registers under the fill pins), 16 ps of hold margin
+and its own M8 split. It drops into release 1.5's place, held there by
+``[frozen]`` against release 1.5's final layout.
+
+Six development layouts came first (record wide_lowpower_01). wl0, with
+release 1.5's grid, failed the drop bar on VDD by 0.016 points and kept only
++6.4 ps of hold. The guides raised the S4 compare and moved setup from +31.0
+to +44.8 ps (wl1), the hold margin brought hold to +14.2 ps (wl2), the range
+compares' leaf balance gave nothing that the repair kept and was left out
+(wl3, record clock_balance_01 on release 1.5's chain), and the new grid, after
+the grid screen was mended for the one-row grid (record grid_screen_03),
+passed the drop bar (wl4). A power weight of 0.1 drew 0.12 mW more (wl5).
+Sign-off of wl4 with ``--record`` was signoff-39.
+
+The release run started from a fresh clone of commit e428011 with an empty
+build folder (record release_1_7). ``make wide-lowpower-signoff
+SIGNOFF_ARGS=--release``, run alone, built everything that it reads, release
+1.5's chain included, and gave SIGNOFF PASS with its figures equal to
+signoff-39's (signoff-40, layout run wl6, the DEF of wl4), and all eight own
+checks passed. ``make wide-lowpower-handoff`` built, checked and listed 16
+views. From the same checkout, releases 1.0 to 1.6 rebuilt their final DEFs
+byte for byte. The release changed no own check and no compared hand-off view
+of an earlier release, so none was signed off again.
+
+Release 1.7 closed these items:
+
+- release 1.5's respin items (review row P12): setup +30.0 ps at SS against
+  +16.3, VDD 2.15% at 1.25 times the peak against 2.48%, the BIST unit placed
+  from the data flow, and the decision registers' places written with their
+  reason
+- the grid screen on the one-row grid, at or above the routed drop and naming
+  the binding rail
+- review rows D1 to D10
+- the README at 106 lines, with one targets table for the release to take in
+  each outline
+- hand-off manifests that name their layout database and sign-off folder by
+  their paths in the repository
+
+Figures from signoff-40 and the own checks after it. Power and drop are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release 1.7
+   * - Power at the peak workload
+     - 31.07 mW: clock tree 2.71, flip-flops 5.23, combinational 4.50,
+       macros 18.63
+   * - Setup slack, SS; hold slack, FF
+     - +30.0 ps; +9.3 ps
+   * - Drop at the peak; at 1.25 times the peak
+     - 1.72% (VDD); 2.15% VDD, 2.04% VSS
+   * - Port-register skew; clock latency at SS
+     - 13.3 ps; 259.2 ps
+   * - Synthesized cells; placed utilization, final
+     - 30,410; 54.4%, 55.5%
+   * - SLVT share
+     - 3.83%
+   * - Spare reach, worst and 95th percentile
+     - 23.60 um, 16.09 um
+   * - Coverage; mutants
+     - 100% lines and branches; 29 of 30, 18 of 20 (one more proved equivalent)
+
+The layout picture ``doc/layout_1100mhz_wide_lowpower.png`` is drawn from
+layout run wl4, the same DEF as the release run's wl6, and the IR maps
+``doc/ir_map_release_1_7_*.png`` from signoff-40's drop.
+
 What the releases leave open
 ----------------------------
 
 These weaknesses stand after the passes of every release. The README lists
 each in one line.
 
-Low-power build (release 1.6):
+Low-power build (release 1.6, and release 1.7 where it applies):
 
 - Power is sign-off's on the testbench's peak workload, with the
   specification's 2.2 mW a macro. Below the peak the gates close more often,
@@ -583,36 +673,34 @@ Spares:
 - The groups of release 1.3 are 23, sized to the 0.45 points of utilization
   left under the floorplan bar, and reach 24.25 um at worst, against about 19
   um for the 40 groups first planned.
-- No metal-only change has been tried on release 1.5, so its spare groups are
-  judged by count, mix, hold and reach alone.
+- No metal-only change has been tried on releases 1.5 to 1.7, so their spare
+  groups are judged by count, mix, hold and reach alone.
 - CI runs the spare check's refusal cases on the base's placed layout only. On
   the derivative's, ``make wide-spares-check-cases`` ran once, in the release
   run's checkout, and refused all ten damaged copies and lists.
 
-Release 1.5 layout and the grid:
+Low-power build in the 3:1 outline (release 1.7):
 
-- Release 1.5 has +16.3 ps of setup at SS and +8.1 ps of hold at FF, less
-  than release 1.4's +28.5 and +10.6 ps. Its worst setup path is the range
-  compare from port 1's S1 address register, on which the clock tree's skew
-  costs about 29 ps, and those leaves were not balanced. Release 1.4's rst_n
-  bound keeps +44.7 ps, and all pass with less margin than release 1.1's +39.1
-  ps setup.
-- In release 1.5 VDD binds, at 2.48% at 1.25 times the peak, and not VSS as
-  the plan expected, because the M8 bias leaves VDD one strap in three west
-  of x = 75 um, where its bump at x = 25 um feeds four macros and the stream
-  unit. It passes with 0.52 points to spare. An alternating M8 segment west
-  of x = 75 um was not tried.
-- On release 1.5 the grid screen read VDD 0.57 points low (1.91% against the
-  IR map's 2.48%) and named the wrong rail, and between the placements w0 and
-  w1 its VSS figure moved by 0.38 points for the same current a bump, for a
-  cause not isolated (record wide_01).
-- Release 1.5's port decision registers sit under the fill pins, at x = 138
-  to 163 um, not under their channels, so port 0's response leaves its
-  decision register about 95 um east of its pins. The S4 compare and the
-  outputs pass with +38.1 and +82.2 ps on the flow's extraction of run w1.
-- The grid screen reads only 0.06 to 0.16 points above the routed drop, and
-  where a macro clock pin's share lands moves it by up to 0.25 points (record
-  grid_screen_02).
+- VDD keeps 0.04 points under the drop bar of 1.76% at the peak (1.72%), and
+  the grid screen read the placed layout only 0.01 points above the routed
+  VDD drop. No split of M8 alone brought both rails under 2.0% on the screen.
+- The range compares still lose about 34 ps to the clock tree on the flow's
+  extraction. The leaf balance moved their capture clock by about 30 ps, but
+  the repair after the tree spent the gain, so the step is left out and the
+  floor is met by the placement guides and the hold margin.
+- Sign-off's setup spread from +30.0 to +44.8 ps between runs that differ in
+  one setting, so a single run does not separate a setting's effect under
+  about 10 ps.
+- A change of a tree script reruns a build's tree stage from its placed
+  database, whose chain file the last tree stage has rewritten; a restitch
+  from it left the scan inputs unloaded (record clock_balance_01). Release
+  runs start from the floorplan, so they are not affected.
+
+Release 1.5's items left for a respin (setup +16.3 ps with the range compare
+losing 29 ps to skew, VDD binding at 2.48% with one M8 strap in three west of
+x = 75 um, the decision registers 95 um from port 0's response pins, and a
+grid screen that read VDD 0.57 points low) are fixed or answered in release
+1.7. Release 1.5 itself stands as released.
 
 Verification and sign-off, every release:
 

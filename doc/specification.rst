@@ -2194,3 +2194,122 @@ gate levels away. Sign-off's slack check on run
 lp2 (signoff-35, on sign-off's parasitics) gave +37.2 ps of setup at SS and
 +10.5 ps of hold at FF, against the build's floors of +10 and +6 ps and
 release 1.4's +28.5 and +10.6 ps.
+
+Low-power build in the 3:1 outline
+----------------------------------
+
+The 3:1 low-power build is the low-power build's slice (release 1.6's
+function and clock gates) laid out in release 1.5's slot: the 216 x 72 um
+die, its pins, pin order, bump row, macro places and spare lattice. Its
+scripts are in ``wide_lowpower_1100mhz/`` and its make targets are
+``wide-lowpower-*``. Sign-off's ``[frozen]`` check holds its ports, pins, pin
+order and outline against release 1.5's final layout. The grid straps inside
+the die, the placement and the clock tree are new, so the top level must take
+this build's clock latency, IR map and power.
+
+Synthesis
+~~~~~~~~~
+
+The build runs the low-power build's synthesis script in a folder of its own
+with a power weight of 1. The 3:1 outline leaves the room that the 2:1 one
+did not: the placed core is at 54.4%, against 56.0% for the low-power build
+at a weight of 0.1, and the weight of 1 draws 0.12 mW less than 0.1 in this
+outline.
+
+Placement guides
+~~~~~~~~~~~~~~~~
+
+Two guides are laid before global placement by
+``wide_lowpower_1100mhz/place_guides.tcl``. Each is an inclusive region, so
+other cells may stand in it too, and both are found from the layout by query.
+
+The BIST unit drives and reads all eight macros. Its 37 registers are held in
+a 20 x 6.5 um box just above the macro halo, centred on the mean x of the
+macros' pin edges (75.0 um), where the longest reach to a pin edge is least.
+
+Each port's decision register (``rsp_forwarded``) ends the S4 compare with
+the fill pins (``s4_pin_match``), which starts at ``fill_addr`` with its
+500 ps input budget and is the tightest input path of the slice. The four
+registers are held in one box under the west end of the fill pins (x = 135.4
+to 151.4 um, the north 13 um of the core). The script could let a register
+stand west of the fill pins, toward its own response pins, by a set reach,
+and the reach is 0. A response output is registered and has a 400 ps
+budget, so a register moved toward its pins gains no slack, while each
+micron west costs the S4 compare about 0.47 ps, and the layout keeps only
+5 ps of setup above its +25 ps floor at sign-off. The response pins therefore
+lie west of their registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Port
+     - Register at x, y (um)
+     - To its response pin (x plus y)
+     - To ``fill_valid``
+   * - 0
+     - 135.4, 58.6
+     - 100.8 um
+     - 21.3 um
+   * - 1
+     - 135.6, 60.5
+     - 72.3 um
+     - 19.2 um
+   * - 2
+     - 135.4, 60.2
+     - 45.6 um
+     - 19.7 um
+   * - 3
+     - 136.0, 59.1
+     - 20.4 um
+     - 20.2 um
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.5's, bumps to rails, except for the share of the M8
+straps that each rail takes (``wide_lowpower_1100mhz/pdn.tcl``). Each rail's
+current flows sideways from its two bumps on the one row. In each region
+between bump columns, VDD takes the share of the M8 tracks that its current
+moment (current times distance from its feeding bump) has of both rails', so
+that both rails drop about as much across the region. From the placed layout
+of this netlist with its own power table at 1.25 times the peak, the moments
+west of the VSS bump at x = 75 um are 547 mA um for VDD and 637 for VSS, and
+east of the VDD bump at x = 125 um 226 and 179. Between the columns the
+moments would give VDD 0.47, but the VDD peak west of x = 75 um draws on both
+VDD bumps, and a share of 0.60 there read 0.05 points less VDD drop on the
+grid screen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Region
+     - VDD share of M8, release 1.5
+     - This build
+   * - West of x = 75 um
+     - 0.33
+     - 0.46
+   * - x = 75 to 125 um
+     - 0.50
+     - 0.60
+   * - East of x = 125 um
+     - 0.67
+     - 0.56
+
+Each rail's drop is held to 2.2% at 1.25 times the peak, 0.8 points under the
+specification's 3%, which is 1.76% at the peak in sign-off's terms.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree is the default tree of the low-power build, without larger leaf
+clusters. A step that delays the range unit's capture leaves after the tree
+(``wide_lowpower_1100mhz/balance_clock.tcl``) was tried and is left out: the
+repair after the tree spent the setup that it gave back on smaller cells, and
+hold at FF fell. It runs only in its trial layout (``make
+wide-lowpower-balance-trial``).
+
+Hold keeps 16 ps in hand in the flow, not 11. Sign-off references the snoop
+inputs' budget to the tree's earliest leaf and reads their hold about 5 ps
+under the flow, which times them against the tree's mean arrival.

@@ -988,3 +988,57 @@ What is not tested in release 1.6
   unknown gated clock, so the probe watches the enables themselves.
 * The locked testbench no longer catches the mutant with the wrap tracker's
   row write inverted. The wrap tracker's proof does.
+
+Release 1.7
+-----------
+
+Release 1.7 lays release 1.6's RTL out again in release 1.5's slot. The RTL,
+testbench and reference model are release 1.6's, so its unit proofs, wrap
+tracker proof, four-state cases and source checks stand for this build as
+they are and run in CI under their ``lowpower-*`` names. The checks below
+judge the new netlist and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Check
+     - Judged
+     - Where
+   * - ``make wide-lowpower-ci``
+     - sign-off's lock and design checks with the build's configuration
+     - CI
+   * - ``make wide-lowpower-synth-equivalence``, ``make
+       wide-lowpower-placed-equivalence``
+     - the build's own synthesized netlist and its placed netlist, spares
+       included, against the patched RTL, with ``scan_en`` held at 0
+     - the placed one in CI, the synthesized one in development
+   * - ``make wide-lowpower-layout-check``
+     - the floorplan check against release 1.5's outline and bump row, placed
+       utilization within two points of 54%, the eight chains
+     - CI
+   * - ``make wide-lowpower-gate-enable-placed``, ``make
+       wide-lowpower-spares-check-placed``, ``make wide-lowpower-early``
+     - every clock gate's test enable on ``scan_en``, the spare check with
+       the build's list, and sign-off's early run, on the placed layout
+     - CI
+   * - ``make wide-lowpower-grid-estimate``
+     - the grid screen at 1.25 times the peak against 2.2%; the screen reads
+       at or above the routed drop on every layout of record grid_screen_03
+     - development
+   * - ``make wide-lowpower-signoff``
+     - the whole sign-off with the build's limits: power at most 33.0 mW,
+       setup at least +25 ps at SS, hold at least +6 ps at FF, the drop at
+       most 1.76% a rail at the peak, the ``[frozen]`` ports, pins, pin order
+       and outline of release 1.5; then the eight own checks, with the IR map
+       held to 2.2% at 1.25 times the peak for this build alone
+     - development layout and release run
+
+What is not tested in release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The spare check's refusal cases run on release 1.3's and release 1.5's
+  placed layouts, not on this build's.
+* The grid screen reads the build's placed layout only 0.01 points above the
+  routed VDD drop, inside its band, but with less room than on the other
+  layouts of its record.
