@@ -729,7 +729,7 @@ peak workload (record lowpower_01).
      - +9.3 (sign-off)
      - 1 edge over adjusted capacity
      - 0
-     - not recorded
+     - 5,885, 55.5%
      - DEF bc146327da5e; 54.4% placed; 31.07 mW, drop 1.72% VDD and 1.63% VSS at the peak (wlp-wl4, signoff-39)
    * - wl5
      - 2026-12-22
@@ -742,6 +742,18 @@ peak workload (record lowpower_01).
      - 0
      - not recorded
      - DEF 2f8d3ab837ef; 54.4% placed; 31.19 mW, 0.12 mW over wl4 (wlp-wl5)
+   * - wl6
+     - 2026-12-22
+     - e428011, release 1.7 run in a fresh clone with an empty build folder, built by ``make wide-lowpower-signoff``
+     - GDS, whole sign-off with the release bars
+     - +30.0 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 1 edge over adjusted capacity
+     - 0
+     - 5,885, 55.5%
+     - same DEF as wl4 (bc146327da5e); SIGNED OFF with the release bars, hand-off views built (record release_1_7,
+       sign-off run signoff-40)
 
 Sign-off
 --------
@@ -960,3 +972,8 @@ Sign-off
      - ``signoff/orpine_sf_1100mhz_wide_lowpower.toml``, ``--record``; 30 passed, frozen held against release 1.5,
        31.07 mW, setup +30.0 ps SS, hold +9.3 ps FF, drop 1.72% at the peak, eight own checks pass, IR map 2.15%
        VDD and 2.04% VSS against 2.2% (record wide_lowpower_01)
+   * - signoff-40
+     - run wl6, e428011
+     - PASS
+     - ``--release``, from an empty build folder; 31 passed, record compared, frozen held against release 1.5,
+       goals met, figures as signoff-39; eight own checks pass (record release_1_7)
