@@ -72,16 +72,16 @@ placed-equivalence: placed-netlist
 
 # Checks on every landing
 # Make stops at the first target that fails, so reaching the end means that every target listed passed. The early
-# sign-offs of releases 1.0, 1.2 and 1.3, whose placed layouts no longer change, run in each release run instead, to
-# keep CI within about 35 minutes.
-RELEASE_RUN_TARGETS := early grade-early spares-early
+# sign-offs of releases 1.0, 1.2, 1.3, 1.5 and 1.6, whose placed layouts no longer change, run in each release run
+# instead, to keep CI within about 35 minutes.
+RELEASE_RUN_TARGETS := early grade-early spares-early wide-early lowpower-early
 CI_TARGETS := signoff-ci eco1-ci eco1-probes sim-four-state formal verdict-test synth cells place layout-check placed-equivalence \
   grade-ci grade-synth grade-place grade-layout-check grade-placed-equivalence spares-ci spares-place \
   spares-layout-check spares-check-placed spares-check-cases spares-placed-equivalence eco2-ci eco2-probes \
   spares-check-change-cases wide-ci wide-place wide-layout-check wide-spares-check-placed wide-placed-equivalence \
-  wide-early lowpower-ci lowpower-proofs lowpower-proofs-bad lowpower-formal lowpower-wrap-check lowpower-wrap-check-mutant lowpower-four-state lowpower-four-state-cases \
+  lowpower-ci lowpower-proofs lowpower-proofs-bad lowpower-formal lowpower-wrap-check lowpower-wrap-check-mutant lowpower-four-state lowpower-four-state-cases \
   lowpower-budget-cases lowpower-place lowpower-layout-check lowpower-gate-enable-placed lowpower-gate-enable-cases \
-  lowpower-spares-check-placed lowpower-placed-equivalence lowpower-early wide-lowpower-ci wide-lowpower-place \
+  lowpower-spares-check-placed lowpower-placed-equivalence wide-lowpower-ci wide-lowpower-place \
   wide-lowpower-layout-check wide-lowpower-gate-enable-placed wide-lowpower-spares-check-placed \
   wide-lowpower-placed-equivalence wide-lowpower-early
 ci: $(CI_TARGETS)
