@@ -25,25 +25,26 @@ Every landing
 -------------
 
 ``make ci`` is the test command, and ``.ci/run`` calls it after ``make
-tools-check``, with the build folder under ``/var/cache``. It runs 47 targets:
+tools-check``, with the build folder under ``/var/cache``. It runs
 sign-off's source checks with coverage and mutants for release 1.0 and for the
 patched designs of 1.1, 1.4 and 1.6, and its lock and design checks for the
-grade, the spare base and the derivative. Then the defeature and overrun
-probes, the four-state reset runs, the formal checks (the insert buffer, and
-for release 1.6 the unit proofs, the insert buffer on the patched units and
-the wrap tracker, each with its refusal case), the test of the sign-off
-target's last line, synthesis and the cell count. Then, for release 1.0, the
-grade, the spare base, the derivative and the low-power build, the layout
-through placement, the floorplan check and the equivalence of the placed
-netlist, the early sign-off of the derivative and of the low-power build, the
-spare check on the placed layouts of the base, the derivative and the
-low-power build, the base's damaged copies and lists, the change lists that it
-must refuse, the clock gates' test enable with its damaged copies, and the
-power budget's refusal case. At ef2ff27 it took 24 minutes (1,451 s) with the
-release run on the same machine. The early sign-offs of releases 1.0, 1.2 and
-1.3, whose placed layouts no longer change, moved to the release run (``make
-release-run-checks``), because with them and the build's checks CI took 39
-minutes at b5559e1, over the 35 minutes that it may take.
+grade, the spare base, the derivative and the 3:1 low-power build. Then the
+defeature and overrun probes, the four-state reset runs, the formal checks
+(the insert buffer, and for release 1.6 the unit proofs, the insert buffer on
+the patched units and the wrap tracker, each with its refusal case), the test
+of the sign-off target's last line, synthesis and the cell count. Then, for
+release 1.0, the grade, the spare base, the derivative and both low-power
+builds, the layout through placement, the floorplan check and the equivalence
+of the placed netlist, the early sign-off of the 3:1 low-power build, the
+spare check on the placed layouts of the base, the
+derivative and both low-power builds, the base's damaged copies and lists, the
+change lists that it must refuse, the clock gates' test enable on both
+low-power builds with its damaged copies on release 1.6's, and the power
+budget's refusal case, 52 targets in all. At 0b39f47 it took 33.5 minutes
+(2,009 s), with two early sign-offs on the same machine in its first 9
+minutes. With the 3:1 low-power build's targets and the early sign-offs of
+releases 1.5 and 1.6 it had taken 38 minutes (2,294 s) alone at 6c049a5, so
+those two moved to the release run.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +53,9 @@ minutes at b5559e1, over the 35 minutes that it may take.
    * - Command
      - What it does
    * - ``make ci``
-     - the test command, 47 targets, as above
+     - the test command, 52 targets, as above
    * - ``make release-run-checks``
-     - the early sign-offs of releases 1.0, 1.2 and 1.3, run in each release
+     - the early sign-offs of releases 1.0, 1.2, 1.3, 1.5 and 1.6, run in each release
        run instead of CI
    * - ``make model``
      - the protocol models, 19 runs of at most five minutes each (about 13

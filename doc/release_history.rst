@@ -564,8 +564,9 @@ SIGNOFF_ARGS=--release``, run alone, built everything that it reads, release
 signoff-39's (signoff-40, layout run wl6, the DEF of wl4), and all eight own
 checks passed. ``make wide-lowpower-handoff`` built, checked and listed 16
 views. From the same checkout, releases 1.0 to 1.6 rebuilt their final DEFs
-byte for byte. The release changed no own check and no compared hand-off view
-of an earlier release, so none was signed off again.
+byte for byte, and the early sign-offs of releases 1.0, 1.2, 1.3, 1.5 and 1.6
+passed. The release changed no own check and no compared hand-off view of an
+earlier release, so none was signed off again.
 
 Release 1.7 closed these items:
 
@@ -580,6 +581,8 @@ Release 1.7 closed these items:
   each outline
 - hand-off manifests that name their layout database and sign-off folder by
   their paths in the repository
+- CI with the build's seven targets, 52 in all, in 33.5 minutes (0b39f47),
+  after the early sign-offs of releases 1.5 and 1.6 moved to the release run
 
 Figures from signoff-40 and the own checks after it. Power and drop are
 estimates.

@@ -38,7 +38,7 @@ releases and their figures are in the [release history](doc/release_history.rst)
 | Synthesized logic cells | at most 96,000 | 30,121 | 30,410 | sign-off size |
 | Coverage; mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%, 100%; 29 of 30, 18 of 20 | 100%, 100%; 29 of 30, 18 of 20 | sign-off coverage and mutants |
 | Spare reach, worst and 95th percentile | at most 26.0 and 19.0 um | 24.41, 17.82 um | 23.60, 16.09 um | `make spares-check` |
-| CI time | 20 minutes; about 35 allowed | 24 minutes (ef2ff27) | see the release record | `make ci` with `env -i` and an empty `HOME` |
+| CI time | 20 minutes; about 35 allowed | 24 minutes, 47 targets (ef2ff27) | 33.5 minutes, 52 targets (0b39f47); the early sign-offs of releases 1.5 and 1.6 moved to the release run | `make ci` with `env -i` and an empty `HOME` |
 
 ## Releases
 
@@ -92,7 +92,7 @@ tool runs each step.
 | `make signoff` | the whole sign-off of release 1.0 and the own checks; the last line says whether the design is signed off |
 | `make lowpower-signoff`, `make lowpower-handoff` | the same for release 1.6, and its hand-off views in `build/lowpower/handoff` |
 | `make wide-lowpower-signoff`, `make wide-lowpower-handoff` | the same for release 1.7, and its hand-off views in `build/wide_lowpower/handoff` |
-| `make release-run-checks` | the early sign-offs of releases 1.0, 1.2 and 1.3, run in each release run instead of CI |
+| `make release-run-checks` | the early sign-offs of releases 1.0, 1.2, 1.3, 1.5 and 1.6, run in each release run instead of CI |
 
 `build/` should be a link to a folder outside the checkout. The [command
 guide](doc/command_guide.rst) lists every target of every release.
