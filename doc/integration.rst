@@ -716,9 +716,12 @@ What differs for you:
 Your power grid sees less current: if you split the 3% drop between the two
 levels, the block's share at these figures is 1.99% on VDD, against 2.32% on
 VSS for release 1.4. The figures are estimates, because each macro counts 2.2
-mW, and they are those of the testbench's peak workload. Below the peak the
-build saves more, since its gates close whenever their valids are low, while
-the snoop pipeline is clocked every cycle in every release.
+mW, and they are those of the testbench's peak workload, which makes no
+insert. The 17 clock gates of the insert path (the snoop caches' history and
+buffer registers and the forward merge's insert register) stay shut through
+it. Each forwarded invalidate opens them, so traffic that forwards
+invalidates can save less than the peak workload does. No run measures such
+traffic.
 
 What stays the same for you: the module name, release 1.4's function with
 STATUS bit 16 (``fill_overrun``), the register map, the interface and every

@@ -452,15 +452,16 @@ takes one credit. The slice returns it:
    * - passed snoop
      - when it leaves its queue for the forward output stage, in cycle s+5 or
        later
-   * - slice packet, legal or dropped
+   * - slice packet or reserved opcode, legal or dropped
      - in cycle s+5
 
 A port's released credits go into its return counter, which pulses
 ``snpP_credit`` for one cycle per credit, at most one pulse a cycle, while it
 holds any. A credit released in cycle c pulses in cycle c+1 at the earliest.
 No credit is lost when two are released in one cycle. In every cycle the
-agent's count, the requests that the slice holds, the credits in its return
-counter and a pulse on ``snpP_credit`` add up to 12 for each channel.
+agent's count, the requests that the slice holds ahead of the forward output
+stage, the credits in its return counter and a pulse on ``snpP_credit`` add up
+to 12 for each channel.
 
 Configuration
 -------------
@@ -583,8 +584,8 @@ Here r is 0 to 3, so the ranges take indices 0x10 to 0x1F.
    * - STATUS
      - 7:4
      - error[3:0]
-     - bit 4 + P is set by a dropped slice packet on channel P, cleared by
-       writing 1 to it
+     - bit 4 + P is set by a dropped packet (opcode 8 to 15) on channel P,
+       cleared by writing 1 to it
    * - STATUS
      - 15:8
      - bist_fail[7:0]
@@ -599,7 +600,8 @@ Here r is 0 to 3, so the ranges take indices 0x10 to 0x1F.
    * - BIST
      - 0
      - start
-     - writing 1 starts BIST, ignored while bist_busy is 1
+     - writing 1 starts BIST. A start is ignored while bist_busy is 1, and
+       so is one sampled in the cycle after a start that was taken
    * - STREAM
      - 0
      - active_set
@@ -703,9 +705,25 @@ STATUS.bist_fail are cleared when it starts, and at the end bist_done becomes
 1 and bist_fail shows each macro that failed. The init walk follows, and
 STATUS.init_busy rises in the cycle in which bist_busy falls. A BIST started
 during an init walk stops the walk at once, and init_busy falls in the cycle in
-which bist_busy rises. BIST and its
-walk end within 2,048 cycles of the write. Poll STATUS until bist_done is 1
-and init_busy is 0.
+which bist_busy rises. BIST and its walk end within 2,048 cycles of the write.
+For a start sampled in cycle w that is taken, the bits are 1 in these cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - STATUS bit
+     - Cycles
+   * - bist_busy
+     - w+6 to w+1287
+   * - bist_done
+     - w+1288 until the next start
+   * - init_busy
+     - w+1288 to w+1415
+
+A STATUS read sampled in cycle w+2 is therefore the first to show bist_busy,
+and one sampled in w+1412 the first to show init_busy 0 after BIST. Poll
+STATUS until bist_done is 1 and init_busy is 0.
 
 While BIST and the walk run, snoops are answered and forwarded at the usual
 latency, but the snoop caches find nothing, and inserts and removals are
@@ -779,8 +797,8 @@ Where requests meet
      - Order is free. A snoop uses the range fields as they stand in its cycle
        s+1, stream_off as it stands in s+2, and filter_en and cache_off as they
        stand in s+4, so it may see old and new values mixed. A fill uses the
-       affinity fields of its cycles f+2 and f+3. Change ranges only while no
-       snoop of an affected line can arrive.
+       affinity fields as they stand in its cycle f+2. Change ranges only
+       while no snoop of an affected line can arrive.
    * - A CTRL write sampled in cycle w that sets or clears stream_off or
        cache_off, with snoops in flight on any channel
      - The new value holds from cycle w+5. A snoop sampled in cycle s uses the
@@ -808,13 +826,14 @@ Where requests meet
      - Snoops keep their 5-cycle response. The caches find nothing and drop
        inserts and removals until the walk ends. Range and stream filtering go
        on.
-   * - A BIST start while BIST runs
+   * - A BIST start while BIST runs, or sampled in the cycle after a start
+       that was taken
      - Ignored.
    * - A BIST start during an init walk
      - BIST starts at once and the walk stops, so STATUS.init_busy falls in
        the cycle in which bist_busy rises. The walk runs again in full after
        BIST.
-   * - A slice packet on channel 1, 2 or 3, or opcode 10 to 15 on channel 0
+   * - A slice packet on channel 1, 2 or 3, or opcode 10 to 15 on any channel
      - Dropped. No response and no configuration answer. STATUS.error[P] is
        set at the edge ending s+4, and the credit is released in cycle s+5.
    * - ``fwd_ready`` low while the channels run out of credits

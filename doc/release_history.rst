@@ -624,8 +624,11 @@ each in one line.
 Low-power build (release 1.6, and release 1.7 where it applies):
 
 - Power is sign-off's on the testbench's peak workload, with the
-  specification's 2.2 mW a macro. Below the peak the gates close more often,
-  and no run measures that saving.
+  specification's 2.2 mW a macro. That workload makes no insert, so the 17
+  clock gates of the insert path (the snoop caches' history and buffer
+  registers and the forward merge's insert register) stay shut. Each forwarded
+  invalidate opens them, so traffic that forwards invalidates can save less
+  than the peak workload does. No run measures such traffic.
 - The placed core fills 56.0%, at the floorplan check's bound of 54% plus 2
   points, so the synthesis takes a power weight of 0.1, where a weight of 1
   saved 0.39 mW more and placed 56.5%.

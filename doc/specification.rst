@@ -67,8 +67,9 @@ all of the following hold in its decision stage S4:
    * - Snoop cache
      - CTRL.cache_off is 0 in cycle s+4, and the port's own snoop copy, read
        at the edge ending s+1, holds a valid way at index addr[6:0] whose tag
-       equals addr[37:7]. The hit is forced to 0 if the cache was in its init
-       walk or in BIST during cycle s+1.
+       equals addr[37:7]. The hit and the valid bits that the lookup records
+       for its insert are forced to 0 if the cache was in its init walk or in
+       BIST during cycle s+1.
 
 Opcodes 1 to 7 are never filtered. Every snoop that is not filtered is passed,
 answered with ``rspP_forwarded`` = 1 and queued, whatever its opcode.
@@ -249,7 +250,8 @@ read found. Dropping an insert only costs filtering, never correctness.
 
 The insert takes the lowest way that was invalid in its lookup's valid bits.
 If both were valid it takes the way named by the port's victim pointer, a
-single bit that toggles after each insert written into the way it names. A
+single bit, 0 after reset and kept through BIST and the walk, that toggles
+after each insert written into the way it names. A
 line can still end up in both ways, for instance when two inserts of one line
 are accepted more than three cycles apart. That is safe because a removal
 clears every way holding the line.
@@ -601,7 +603,8 @@ Memory BIST
 
 ``sf_mbist`` runs a March C- test on all eight macros at once, with write data of
 all zeros and all ones and the full write mask. A write of BIST.data[0] = 1
-starts it, and such a write is ignored while BIST is busy. The expected row is
+starts it, except where the Orpine-SF interface, Register map, says under
+BIST.start that a start is ignored. The expected row is
 compared one cycle after the read edge, when the data leaves the macro. While
 BIST runs it owns the macros, filter writes are dropped and lookups miss. The
 range and stream filters keep working, so traffic goes on.
@@ -610,10 +613,8 @@ At the end, STATUS.bist_done becomes 1 and STATUS.bist_fail holds one sticky
 bit per macro (m = 2P + copy, copy 0 being the snoop copy). Both clear when the
 next BIST starts. The init walk follows at once, and STATUS.init_busy rises in
 the cycle in which bist_busy falls. BIST and its walk end within 2,048 cycles
-of the write that started them. In the testbench run ``bist`` on the RTL,
-bist_busy rises 2 cycles after the write takes effect and stays high for 1,282
-cycles, and the 128-cycle walk follows, so both end 1,412 cycles after the
-write takes effect.
+of the write that started them. The Orpine-SF interface, Memory BIST, gives
+the cycles in which bist_busy, bist_done and init_busy are 1 after a start.
 
 Clocks, modes and clock gates
 -----------------------------
@@ -2189,8 +2190,9 @@ of release 1.3's layout, spare run s1, whose paths ECO 2 did not change.
 
 One new enable is the worst path of its class: the skid gate's, from the
 ``fwd_ready`` port through two gates to the gate's latch, with +44.7 ps (the
-forward ready class). The other new enables come from registers one or two
-gate levels away. Sign-off's slack check on run
+forward ready class). The fill input's enable comes from the
+``fill_valid`` port through one gate, and the other new enables from registers
+one or two gate levels away. Sign-off's slack check on run
 lp2 (signoff-35, on sign-off's parasitics) gave +37.2 ps of setup at SS and
 +10.5 ps of hold at FF, against the build's floors of +10 and +6 ps and
 release 1.4's +28.5 and +10.6 ps.

@@ -30,8 +30,9 @@ Checks in every run
   rid, in cycle s+6 or later, in order within its channel, and ``fwd_*``
   stays unchanged while it is not taken.
 * In every cycle, for each channel, the agent's credit count, the requests
-  that the slice holds, the credits in its return counter and a pulse on
-  ``snpP_credit`` add up to 12, and no channel gets two pulses in one cycle.
+  that the slice holds ahead of the forward output stage, the credits in its
+  return counter and a pulse on ``snpP_credit`` add up to 12, and no channel
+  gets two pulses in one cycle.
 * Every configuration answer comes in cycle s+5 with its rid and the value that
   the reference model gives.
 * No output is unknown after reset.
@@ -982,8 +983,11 @@ What is not tested in release 1.6
 
 * The equivalence checks hold ``scan_en`` at 0, so a gate that blocked the
   shift would pass them. The test-enable check and the scan shift cover it.
-* Power is judged on the testbench's peak workload alone. Below the peak the
-  gates save more, which no run measures.
+* Power is judged on the testbench's peak workload alone, which makes no
+  insert, so the 17 clock gates of the insert path (the snoop caches' history
+  and buffer registers and the forward merge's insert register) stay shut.
+  Each forwarded invalidate opens them, so traffic that forwards invalidates
+  can save less than the peak workload does. No run measures such traffic.
 * The four-state model of the kit's clock gate lets a register load on an
   unknown gated clock, so the probe watches the enables themselves.
 * The locked testbench no longer catches the mutant with the wrap tracker's
